@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed against the specification before any design work, by
+readers who worked concrete cases through it. The table keeps each fault that
+was shown, what we changed, and the test or run that covers it. Bench runs are
+named by their ``+test`` plusarg in ``design.json``. A second round of cases
+came later (rows S1 to S4), and we added the rows marked "own" while building
+the model and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Scaling every FFE tap, h0 and h1 by one factor leaves every slicer-error
+       sign unchanged, so the common gain random-walks until y saturates or the
+       level spacing sinks into the rounding step.
+     - high
+     - Cursor and pre-cursor taps are programmed and held; h0 and h1 carry the
+       gain.
+     - model long run (``model/long_runs.py r1``); bench ``adapt``
+   * - R2
+     - The plain Mueller-Muller error has mean proportional to p1 - p-1, so
+       with the detector keeping h1 the loop and the FFE disagree on the
+       rest point.
+     - medium
+     - The error subtracts h1 (a(k-1)^2 - a(k) a(k-2)); the pre-cursor tap is
+       held.
+     - model long run (``model/long_runs.py r2``); bench ``timing``
+   * - R3
+     - With two pre-cursor taps the loop from ADC pin to phase code was 13
+       cycles against a limit of 12.
+     - medium
+     - One pre-cursor tap and the decision merged into the error stage:
+       eleven registers.
+     - bench ``latency`` (asserts at most 12 cycles)
+   * - R4
+     - Beats hold five symbols in a phase fixed by the first window, so a
+       codeword that starts at symbol 3 never ends on a beat.
+     - medium
+     - A per-lane slip register drops a programmed number of symbols once.
+     - bench ``codeword``
+   * - R5
+     - Five symbols per 64-bit word held only 640 symbols, not about 680.
+     - medium
+     - Dense 12-bit packing, six words per window, 21 windows in 126 words,
+       straddling symbols merged into the next masked write.
+     - bench ``backpressure`` (21 windows before the first drop)
+   * - R6
+     - A lane or core reset alone can let the other side sample a mixed Gray
+       count and send stale beats.
+     - high
+     - Either reset clears both sides of the buffer by a clear handshake.
+     - bench ``reset_lane``, ``reset_core``, ``reset_all``
+   * - R7
+     - A dropped window moves every later codeword boundary by 32 symbols.
+     - high
+     - The read side sends erasure windows in place of dropped ones.
+     - bench ``backpressure``
+   * - R8
+     - A register reset alone returns the registers to defaults while the
+       lanes keep old values.
+     - medium
+     - Every bridge resends the whole configuration when the register reset
+       ends.
+     - bench ``reset_reg``
+   * - R9
+     - Writes to a domain in reset returned OKAY and were lost.
+     - medium
+     - Reset states are brought into ``reg_clk``; such accesses get SLVERR,
+       except lane configuration, which is held and sent.
+     - bench ``reset_core``, ``reset_lane``, ``registers``
+   * - R10
+     - A 50 ps balance of strip sinks used up the skew and port budgets.
+     - medium
+     - Strip lane-clock sinks balanced within 15 ps to the partition's mean
+       register arrival; partition south budgets 415 ps in and 465 ps out.
+     - partition port budgets in ``signoff/sod_lane.toml``; skew scripts at
+       the quad (not yet run: no clock tree)
+   * - R11
+     - 2,680 scan flops at 977 um^2 leave too little area for the datapath in
+       64 x 86 um.
+     - medium
+     - Partition planned at 64 x 110 um, quad at about 290 x 157 um.
+     - first synthesis area and ``scripts/check_floorplan.py`` utilization
+   * - R12
+     - The plan called the ``cells`` setting a ceiling.
+     - medium
+     - Placed counts are reported against 22,000 and 12,000; the setting is
+       twice the estimate.
+     - placed counts in the README's targets table
+   * - R13 (own)
+     - With tap 2 adapting against h1, both track the first post-cursor and
+       any pair that matches is an equilibrium, the fault of R1 one tap later.
+     - medium
+     - Tap 2 is programmed and held as well; taps 3 to TAPS-1 adapt.
+     - bench ``adapt`` (tap 2 never moves)
+   * - S1
+     - Two drop toggles carry no position, so an erasure can land ahead of the
+       window before it.
+     - high
+     - Each admitted window carries the count of windows dropped just before
+       it, written before its words are counted readable.
+     - bench ``backpressure``
+   * - S2
+     - After a long stall the port sends mostly erasures for four times the
+       stall, and the owed count has no bound.
+     - high
+     - The owed count is kept modulo 5N windows (32 whole codewords).
+     - bench ``backpressure`` (long stall)
+   * - S3
+     - A lane reset in mid-codeword leaves the decoder with a misaligned or
+       overlong codeword.
+     - medium
+     - The read side completes the open codeword with erasure beats ending in
+       ``llr_tlast``, then restarts the count.
+     - bench ``reset_lane``
+   * - S4
+     - "Each side leaves reset only after the other side has" is a circular
+       wait, and the obvious repair lets the core resend old words.
+     - high
+     - Clear handshake: each side waits for the other's acknowledge and for
+       its zero pointer to cross back.
+     - bench ``reset_lane``, ``reset_core``

@@ -1,0 +1,540 @@
+Bzura-SOD implementation plan
+=============================
+
+Bzura-SOD is the receive detector quad of a four-lane 1 GBd PAM4 camera-link
+receiver in ASAP7. Each of the four lane partitions (``sod_lane``) equalizes the
+6-bit ADC samples of one coax input, recovers the symbol timing and runs a
+sliding-window max-log detector that gives a 6-bit LLR for each of the two bits
+of every symbol. The top (``sod_quad``) restores window order in one two-clock
+LLR buffer SRAM per lane, interleaves the four lanes onto one 64-bit
+AXI4-Stream port for the FEC decoder in the fabric, measures link quality and
+holds an AXI4-Lite register file. Every lane clock and the core clock run at
+1.0 GHz, the register clock at 500 MHz. Four quads serve the sixteen camera
+inputs of an automotive vision SoC.
+
+This page is the specification that the RTL, the reference model
+(``model/``) and the testbench are written from. The ports and registers are
+in the interface specification (``doc/interface.rst``). Where this page and
+the model disagree, the disagreement is a bug in one of them and is fixed
+here first.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - clocks
+     - size estimate
+   * - lane partition, hardened once and placed four times
+     - ``sod_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - ``lane_clk``
+     - 22,000 placed instances, one SRAM
+   * - quad, the top
+     - ``sod_quad``
+     -
+     - ``lane0_clk`` to ``lane3_clk``, ``core_clk``, ``reg_clk``
+     - 12,000 placed instances, four SRAMs
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+     - uncertainty setup / hold
+   * - ``laneN_clk`` (``lane_clk`` in the partition)
+     - lane N's ADC divider, south edge
+     - 1.0 ns
+     - 5.0 ns
+     - 30 / 8 ps
+   * - ``core_clk``
+     - fabric PLL, north edge
+     - 1.0 ns
+     - 5.0 ns
+     - 30 / 8 ps
+   * - ``reg_clk``
+     - ``core_clk`` divided by two in the fabric, north edge
+     - 2.0 ns
+     - 5.0 ns
+     - 60 / 8 ps
+
+The four lane clocks are asynchronous to each other and to ``core_clk``.
+``reg_clk`` rises on every other rising edge of ``core_clk`` and paths between
+the two are timed. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and
+every clock runs at 200 MHz on its own port. Scan chains never mix clock
+domains.
+
+Each domain has its own active-low reset input (``laneN_rst_n``,
+``core_rst_n``, ``reg_rst_n``; ``lane_rst_n`` in the partition). A reset input
+is asynchronous and passes a two-flop synchronizer (``sod_reset_sync``) in its
+own domain, and every register with a reset resets synchronously. Datapath
+registers without a reset are allowed where their contents are flushed before
+use; the reference model then assumes zero, so the RTL gives every register
+that the model reads before writing a reset value of zero.
+
+Numbers and symbols
+-------------------
+
+PAM4 levels are a in {-3, -1, +1, +3}, carried as a 2-bit index i = (a + 3)/2.
+Bits are Gray coded, first bit (``b1``, the MSB) then second bit (``b0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level a
+     - index
+     - b1 b0
+   * - -3
+     - 0
+     - 00
+   * - -1
+     - 1
+     - 01
+   * - +1
+     - 2
+     - 11
+   * - +3
+     - 3
+     - 10
+
+All arithmetic is two's complement. ``sat(v, n)`` clamps v to the signed n-bit
+range [-2^(n-1), 2^(n-1) - 1]. ``>>>`` is an arithmetic shift right (floor
+division by a power of two). ``sgn(e)`` is -1, 0 or +1; ``sgnx(x)`` of a
+sample is +1 for x >= 0 and -1 otherwise.
+
+.. list-table:: Word widths
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - scale
+   * - ADC sample x
+     - 6-bit signed
+     - one ADC step
+   * - FFE coefficient c_i
+     - 10-bit signed
+     - 128 = 1.0
+   * - adapted coefficient register
+     - 18-bit signed, 10 integer and 8 fraction bits
+     - c_i is its top 10 bits
+   * - equalized sample y
+     - 8-bit signed
+     - 1/4 ADC step
+   * - level estimates h0, h1
+     - 8-bit signed
+     - units of y
+   * - level estimate registers
+     - 16-bit signed, 8 integer and 8 fraction bits
+     - h is the top 8 bits
+   * - expected level L(a, b) = h0 a + h1 b
+     - 11-bit signed
+     - units of y
+   * - branch metric
+     - 9-bit unsigned, 0 to 511
+     -
+   * - state metrics alpha, beta and the combiner sums
+     - 12-bit, modulo 4096
+     -
+   * - LLR
+     - 6-bit signed, -31 to +31
+     - positive means the bit is more likely 0
+
+Lane pipeline
+-------------
+
+Stage numbers count lane-clock edges. Symbol k is the ADC sample that S1
+captures at edge k. Symbol 0 is the sample on ``adc_sample`` at the third rising
+edge of ``lane_clk`` at which ``lane_rst_n`` is sampled high: the synchronizer
+takes two edges, and every register is reset at the edge before (edge -1).
+The pipeline runs from those reset values, so the stages at edges 0 to 9 carry
+the results of reset contents (symbols -1 to -10 are zero samples); the model
+steps every register edge by edge from edge -1. A register
+"at edge t" takes its new value at edge t from values that other registers
+held just before edge t.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - register contents
+   * - k
+     - S1
+     - d[0] = x_k
+   * - k+1
+     - delay line
+     - d[i] = x_(k+1-i) for i = 1 .. TAPS-1; d[1] is the cursor tap
+   * - k+2
+     - S2
+     - products p_i = c_i d[i] for symbol k (d[0] then holds x_(k+1))
+   * - k+3
+     - S3
+     - products reduced to carry-save form
+   * - k+4
+     - S4
+     - y_k = sat((sum p_i + 16) >>> 5, 8)
+   * - k+5
+     - S5 (BMU)
+     - y_k, level table sampled
+   * - k+6
+     - S6 (BMU)
+     - BM_k(a, b) = min(511, (y_k - L(a, b))^2 >>> 4)
+   * - k+7
+     - S7 (ACS)
+     - alpha_(k+1)
+   * - k+8
+     - S8 (TED)
+     - decision d_k, timing error e_k
+   * - k+9
+     - S9 (loop filter)
+     - proportional term, integral register, slicer error sign
+   * - k+10
+     - S10
+     - ``pi_code``, ``pi_strobe``; adapted coefficients and levels
+
+From the ADC pin to the phase-code pin the timing loop holds eleven registers
+(S1, the cursor delay and S2 to S10). A sample launched at edge k-1 can move
+``pi_code`` at edge k+10, which is eleven cycles of the twelve that the
+specification allows.
+
+FFE (``sod_ffe``)
+~~~~~~~~~~~~~~~~~
+
+The parameter ``TAPS`` (default 12, 8 to 16 accepted) sets the tap count.
+Tap 0 is the pre-cursor tap, tap 1 the cursor and taps 2 to TAPS-1 the
+post-cursor taps. The product stage uses the coefficients held just before
+edge k+2:
+
+    y_k = sat((sum_i c_i d[i] + 16) >>> 5, 8)
+
+where the sum is exact (20 bits). With c_1 = 128 and the other taps zero,
+y = 4 x.
+
+Taps 0, 1 and 2 are programmed (``cfg_c0``, ``cfg_c1``, ``cfg_c2``) and never
+adapt. Holding the cursor and pre-cursor fixes the gain of y, so that h0 and h1
+alone carry it (review R1). Tap 2 is held as well, because the detector keeps
+the first post-cursor on purpose: adapting tap 2 against h1 leaves a line of
+equilibria, the same fault as R1 one tap later (review R13).
+
+FFE adaptation (``sod_ffe_lms``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Taps 3 to TAPS-1 adapt by sign-sign LMS from the slicer error of symbol k (S9)
+at edge k+10:
+
+    C_i <- sat(C_i - sgn(s_k) * sgnx(x_(k+1-i)) * 2^mu_f, 18)
+
+where C_i is the 18-bit register, c_i = C_i >>> 8, mu_f = ``cfg_ffe_mu`` (0 to
+7) and x_(k+1-i) is the sample that multiplied tap i for symbol k. The
+registers sit behind one clock gate (``sod_clock_gate``) whose enable is
+``cfg_ffe_adapt | cfg_tap_load``. When ``cfg_tap_load`` is high (one cycle),
+the tap ``cfg_tap_index`` (3 to TAPS-1; other values load nothing) is loaded
+with ``cfg_tap_value << 8`` at the next edge, in place of its update. Lane reset
+sets every adapted register to zero.
+
+Level estimator (``sod_level_lms``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At edge k+10, with ``cfg_level_adapt`` set:
+
+    H0 <- sat(H0 + sgn(s_k) * sgn(a_k) * 2^mu_l, 16)
+    H1 <- sat(H1 + sgn(s_k) * sgn(a_(k-1)) * 2^mu_l, 16)
+
+where h = H >>> 8, mu_l = ``cfg_level_mu`` (0 to 7) and a_k, a_(k-1) are the
+tentative decisions. ``cfg_level_load`` (one cycle) loads H0 =
+``cfg_h0_value << 8`` and H1 = ``cfg_h1_value << 8`` at the next edge in place
+of the update. Reset values: h0 = 32 (H0 = 8192), h1 = 0.
+
+The level table register holds L(a, b) = h0 a + h1 b for the sixteen pairs. It
+is written at every edge from the h registers held just before that edge, so a
+change of h at edge t reaches the table at edge t+1. Each branch-metric unit
+samples the table in its first stage.
+
+Branch metrics (``sod_bmu``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+    BM(a, b) = min(511, (y - L(a, b))^2 >>> 4)
+
+for the current symbol a and the previous symbol b. The first stage registers
+y and its level table sample (or y - L), the second the sixteen metrics.
+Three copies exist: one for the forward unit and one in each backward unit.
+
+Forward recursion (``sod_acs_fwd``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The state is the previous symbol. At edge k+7:
+
+    alpha_(k+1)(a) = min over b of (alpha_k(b) + BM_k(a, b)) mod 4096
+
+Metrics are costs (lower is better) in 12-bit modulo arithmetic. u is less
+than v when (u - v) mod 4096 >= 2048. A tie goes to the lower index b. Every
+metric resets to zero. The spread of the four metrics stays within 511, so
+comparisons are exact, and the combiner's three-term sums stay within 1533 of
+each other, inside the modulo half-range of 2048.
+
+Tentative decision and timing error (``sod_ted``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At edge k+8 the decision register takes a_k, the index a whose
+alpha_(k+1)(a) is least (ties to the lower index), and the timing error
+
+    e_k = y_k a_(k-1) - y_(k-1) a_k - h1 (a_(k-1)^2 - a_k a_(k-2))
+
+with levels in {-3, -1, 1, 3}, h1 as held just before edge k+8, and the two
+earlier decision registers. e_k fits 13 bits. The decision registers reset to
+index 0 (level -3). The last term takes out the post-cursor that the detector
+keeps (review R2), so the loop settles where the pre-cursor is zero.
+
+Slicer error
+~~~~~~~~~~~~
+
+At edge k+9 the slicer error sign register takes sgn(s_k), where
+
+    s_k = y_k - L(a_k, a_(k-1))
+
+with the level table as held just before edge k+9. Only its sign is kept.
+
+Loop filter (``sod_loop_filter``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``cfg_loop_en`` set, at edge k+9:
+
+    P <- sat(e_k * 2^kp, 22)
+    I <- sat(I + e_k * 2^ki, 24)
+
+with kp = ``cfg_kp`` and ki = ``cfg_ki`` (0 to 15), computed exactly before
+saturation. At edge k+10:
+
+    t = clamp(P + I, -(2^20 - 1), 2^20 - 1)
+    f = F + t
+    if f >= 2^20:       F <- f - 2^20, code <- code + 1 mod 256, strobe <- 1
+    elif f <= -2^20:    F <- f + 2^20, code <- code - 1 mod 256, strobe <- 1
+    else:               F <- f, strobe <- 0
+
+F is a 21-bit signed fraction of one code step. ``pi_code`` is the code
+register and ``pi_strobe`` the strobe register. A code step is 1/256 of a
+symbol, 3.9 ps, and a larger code samples later. With ``cfg_loop_en`` clear,
+P is 0 and I, F and the code hold, and the strobe is 0. Everything resets to
+zero.
+
+Windows, sample buffer and window SRAM (``sod_window_ctrl``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Window n holds symbols 32n to 32n+31. y_k is written into the sample buffer
+(``sod_sample_buffer``, 128 entries of 8 bits in flip-flops) at address
+k mod 128 at edge k+5. alpha_k (four metrics, 48 bits, bits [11:0] for state 0)
+is written into the window SRAM at address k mod 128. The upper 16 bits of
+each word are written as zero.
+
+A backward run serves window n. It starts when window n+1 is in the sample
+buffer, at K = 32n+63, and takes 64 steps j = 0 .. 63 over symbols
+s_j = K - j, warming up over window n+1 and computing over window n. The two
+backward units (``sod_acs_bwd``) take runs in turn, unit n mod 2, and a new run
+starts every 32 cycles.
+
+.. list-table:: Step j of the run for window n
+   :header-rows: 1
+
+   * - edge
+     - action
+   * - K+6+j
+     - read y(s_j) from the sample buffer; drive the SRAM read address s_j mod 128
+   * - K+7+j
+     - BMU stage 1 (level table sampled); SRAM read
+   * - K+8+j
+     - gamma(s_j) = BM of y(s_j); SRAM data register takes alpha(s_j)
+   * - K+9+j
+     - beta(s_j)(b) = min over a of (gamma(s_j)(a, b) + beta(s_j + 1)(a)), with beta(K+1) = 0
+   * - K+9+j, j >= 32
+     - combiner stage C1: sixteen sums alpha(s_j)(b) + gamma(s_j)(a, b) + beta(s_j + 1)(a)
+   * - K+12+j, j >= 32
+     - combiner stage C4: the LLR output register
+
+The read of the oldest word of window n (symbol 32n, at edge 32n+133) and the
+write that replaces it (symbol 32n+128) fall one cycle apart in the sample
+buffer. The window SRAM write is delayed so that the same word is rewritten at
+least two cycles after its last read, and an assertion checks both.
+
+Combiner (``sod_combiner``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each bit j of the Gray code and value v, M(j, v) is the least of the eight
+sums whose current symbol a has bit j equal to v, in modulo order. Then
+
+    D = (M(j, 1) - M(j, 0)) mod 4096, read as 12-bit signed
+    LLR_j = clamp(D >>> ``cfg_llr_shift``, -31, 31)
+
+The LLRs leave on ``llr_data[11:6]`` (b1) and ``llr_data[5:0]`` (b0) with
+``llr_valid`` and ``llr_offset`` = s mod 32, in reverse order within each
+window: offset 31 first.
+
+Timing loop
+~~~~~~~~~~~
+
+``pi_code`` and ``pi_strobe`` drive the lane's phase interpolator, which moves
+the lane clock. The code moves by one step at most per strobe, so the period
+changes by 3.9 ps at most. In the testbench the phase interpolator and the
+channel are modelled (see ``tests/cases/README.rst``).
+
+Lane configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_*`` inputs are lane-clock registers in the lane bridge, and
+``cfg_tap_load`` and ``cfg_level_load`` are one-cycle pulses. ``sts_*`` outputs
+are registered in the lane (see the interface specification for the fields).
+
+Top
+---
+
+LLR buffer (``sod_llr_buffer``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One per lane. The write side runs on the lane clock, the read side on
+``core_clk``, and the two-clock 1R1W 128x64 SRAM sits between them.
+
+Packing. A window's 32 symbols of 12 bits (``llr_data``) form a 384-bit vector
+with symbol offset m at bits 12m to 12m+11. Word w of the window (w = 0 .. 5)
+is bits 64w to 64w+63 of that vector. Each symbol is written straight into its
+final place with the SRAM's bit mask, so that window order is restored. Four
+symbols (offsets 5, 10, 21 and 26) straddle two words; their upper part is
+held and merged into the next masked write of that word, so the port takes at
+most one write per cycle. The buffer has 21 window slots of six words (126 of
+the 128 words).
+
+Admission. A window is admitted when its first symbol (offset 31) arrives and
+a whole slot is free; otherwise it is dropped whole and the drop counter
+advances. A window whose slot is full becomes readable once complete: the
+readable-word count advances by one per lane-clock cycle over its six words,
+and crosses to ``core_clk`` as a Gray code. The read pointer comes back the
+same way.
+
+Dropped windows. Each admitted window carries, in a side register of its slot,
+the number of windows dropped since the previous admitted window, modulo 5N,
+where N is the codeword length in beats (``CW_BEATS``). The read side sends that
+many erasure windows (32 zero LLRs each) ahead of the window's own words. Every
+later symbol then keeps its position in the lane's stream, and five N windows
+are exactly 32 codewords, so skipping them keeps every codeword boundary (an
+idea from the second review of the plan, cases 1 and 2). The drop count and a
+sticky drop flag per lane are readable in the core registers.
+
+Read side. A two-word register cuts the 64-bit stream into 60-bit beats (15
+words give 16 beats). Beat b of a lane carries symbols 5b to 5b+4 of its
+stream, the oldest in the low bits: symbol 5b+i at bits 12i to 12i+11 of
+``llr_tdata``, LLR of b0 in the low six bits. ``llr_tdata[63:60]`` is zero.
+
+Slip. A write of S to a lane's ``SLIP`` register makes its read side drop the
+next S symbols of that lane's stream once (review R4).
+
+Codewords. Each lane's beat counter marks the last beat of every codeword of
+N beats with ``llr_tlast``. Writing N below the running count ends the current
+codeword with the next beat of that lane.
+
+Resets. A reset of the lane or of the core clears both sides of that lane's
+buffer by a clear handshake: each side, on its own reset, clears its pointers
+and tells the other side through a synchronizer; the other side clears as well
+and answers; each side stays in reset until the other side's clear has been
+answered and its zero pointer has crossed back. The lane partition itself is
+released from its own synchronizer, and its first LLRs arrive about 107 cycles
+later, well after the buffer's handshake ends, so after a lane reset the lane's
+stream starts with window 0. After a core reset the write side starts at the
+next window boundary. After a lane reset the read side first completes that
+lane's open codeword with erasure beats ending in ``llr_tlast``, then restarts
+the beat count with the first new symbol (second review, case 3). A beat
+already on the port stays until it is taken.
+
+Arbiter and stream port (``sod_stream_arb``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Round-robin over the lanes that have a beat, one beat per cycle, with a
+registered output (``llr_tvalid``, ``llr_tdata``, ``llr_tid``, ``llr_tlast``)
+that keeps its beat until ``llr_tready``. Four lanes at one symbol per
+nanosecond need 0.8 beats per cycle.
+
+Link-quality monitor (``sod_lqm``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Per lane, over ``LQM_BEATS`` beats sent, it counts LLRs whose magnitude is
+below ``LQM_THRESH`` and sums the LLR magnitudes. At the end of each period
+both results are copied to the lane's status registers and the counters
+restart. Erasure symbols count as low-confidence LLRs of magnitude zero.
+
+Register file (``sod_csr``) and lane bridges (``sod_lane_bridge``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+AXI4-Lite, 32-bit data, 12-bit address, on ``reg_clk``. Core-domain registers
+are read and written over timed paths, and a strobe into the core domain lasts
+one core cycle. Each lane bridge carries that lane's held configuration to the
+lane by a request and acknowledge handshake, and brings a status snapshot back
+the same way, continuously. It sends the whole configuration again when the
+lane's reset or the register reset ends. An access to a domain in reset gets
+SLVERR and writes nothing, except lane configuration, which the bridge holds
+and sends once the lane leaves reset.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - scheme
+   * - readable-word count
+     - ``laneN_clk``
+     - ``core_clk``
+     - Gray code into a two-flop synchronizer
+   * - read pointer
+     - ``core_clk``
+     - ``laneN_clk``
+     - Gray code into a two-flop synchronizer
+   * - LLR words
+     - ``laneN_clk``
+     - ``core_clk``
+     - through the two-clock SRAM
+   * - window drop counts
+     - ``laneN_clk``
+     - ``core_clk``
+     - side registers written before the window's words are counted readable
+   * - configuration and status
+     - ``reg_clk`` and ``laneN_clk``
+     - each other
+     - held data qualified by a synchronized request and acknowledge
+   * - ``CW_BEATS`` into the write sides
+     - ``core_clk``
+     - ``laneN_clk``
+     - held data qualified by a synchronized request and acknowledge
+   * - buffer clear handshake
+     - each side
+     - the other side
+     - two-flop synchronizer
+   * - reset state for SLVERR
+     - ``laneN_clk``, ``core_clk``
+     - ``reg_clk``
+     - two-flop synchronizer (lanes), timed path (core)
+   * - resets
+     - outside
+     - own domain
+     - ``sod_reset_sync``
+
+SRAMs (``sod_sram_1r1w_128x64``), clock gates (``sod_clock_gate``),
+synchronizers (``sod_sync``) and reset synchronizers (``sod_reset_sync``) each
+sit behind a wrapper module. The SRAM wrapper instantiates
+``fakeregfile_128x64`` (pins ``wclk``, ``rclk``, ``waddr_in[6:0]``,
+``raddr_in[6:0]``, ``wdata_in[63:0]``, ``wmask_in[63:0]``, ``wen_in``,
+``ren_in``, ``rdata_out[63:0]``; read data follows the ``rclk`` edge that
+samples the address, 227 ps in the typical-only view).
+
+Scan
+----
+
+Full scan, chains within one clock domain each. The partition has eight chains
+(``scan_in[7:0]``, ``scan_out[7:0]``). The quad has 48 scan ports: bits 0 to
+31 serve the partitions (lane N on bits 8N to 8N+7), bits 32 to 39 the lane
+strips (lane N on 32+2N and 33+2N), 40 to 45 ``core_clk`` and 46 to 47
+``reg_clk``. The RTL declares the ports and ties the outputs low; chains are
+stitched by location after placement. The clock gate's test enable is
+``test_mode``.
