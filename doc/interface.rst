@@ -335,7 +335,7 @@ decides the response.
      - RW
      - lane config
      - [0] ``FFE_ADAPT`` (1), [1] ``LEVEL_ADAPT`` (1), [2] ``LOOP_EN`` (1),
-       [6:4] ``FFE_MU`` (2), [10:8] ``LEVEL_MU`` (4), [15:12] ``KP`` (4),
+       [6:4] ``FFE_MU`` (2), [10:8] ``LEVEL_MU`` (4), [15:12] ``KP`` (12),
        [19:16] ``KI`` (0), [22:20] ``LLR_SHIFT`` (3)
    * - 0x404 + 0x100N
      - ``FIXED_TAPS_N``

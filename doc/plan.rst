@@ -356,10 +356,13 @@ starts every 32 cycles.
    * - K+12+j, j >= 32
      - combiner stage C4: the LLR output register
 
-The read of the oldest word of window n (symbol 32n, at edge 32n+133) and the
-write that replaces it (symbol 32n+128) fall one cycle apart in the sample
-buffer. The window SRAM write is delayed so that the same word is rewritten at
-least two cycles after its last read, and an assertion checks both.
+The sample buffer's read of the oldest entry of window n (symbol 32n, at edge
+32n+132) and the write that replaces it (symbol 32n+128, at edge 32n+133) fall
+one cycle apart. The window SRAM reads the word of symbol 32n at edge 32n+133,
+and alpha of symbol 32n+128 is in the forward register after edge 32n+134, so
+the write that replaces the word can come at edge 32n+135 at the earliest. The
+write is delayed so that every word is rewritten at least two cycles after its
+last read, and assertions check both stores.
 
 Combiner (``sod_combiner``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,6 +376,20 @@ sums whose current symbol a has bit j equal to v, in modulo order. Then
 The LLRs leave on ``llr_data[11:6]`` (b1) and ``llr_data[5:0]`` (b0) with
 ``llr_valid`` and ``llr_offset`` = s mod 32, in reverse order within each
 window: offset 31 first.
+
+Reset values and output details
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane register resets to zero except H0 (32 << 8) and the decision
+registers (index 0). The level table and the BMU stages reset too, so the
+first edges work on zeros. One visible result is that the slicer sign taken
+from reset contents steps every adapted tap to -1 at edge 2, which the model
+and the RTL both do. The combiner takes the sixteen sums at C1, the eight-way
+minima at C2, the differences at C3 and the shift and clamp into the output
+register at C4, with ``cfg_llr_shift`` as seen at the C4 edge. ``llr_data``
+and ``llr_offset`` keep their last values while ``llr_valid`` is low. Every
+``sts_*`` output is registered one edge behind its source, and the window
+counter advances at the edge that outputs offset 0.
 
 Timing loop
 ~~~~~~~~~~~
@@ -445,7 +462,9 @@ later, well after the buffer's handshake ends, so after a lane reset the lane's
 stream starts with window 0. After a core reset the write side starts at the
 next window boundary. After a lane reset the read side first completes that
 lane's open codeword with erasure beats ending in ``llr_tlast``, then restarts
-the beat count with the first new symbol (second review, case 3). A beat
+the beat count with the first new symbol (second review, case 3). No erasure
+beat is sent when the delivered beats end on a codeword boundary, and a
+partly assembled beat of the old stream is discarded. A beat
 already on the port stays until it is taken.
 
 Arbiter and stream port (``sod_stream_arb``)

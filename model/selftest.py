@@ -1,0 +1,172 @@
+"""Quick checks of the lane and stream models (python3 -m model.selftest)."""
+
+import sys
+from pathlib import Path
+
+from .cases import CASES, run_case_lane
+from .channel import Channel, random_noise, random_symbols
+from .fast_model import run_front_end
+from .gen_vectors import GRAY_TO_INDEX, hard_symbol
+from .sod_lane_model import (LaneConfig, LaneModel, LaneSchedule, metric_argmin, metric_less, run_lane, sat,
+                             to_signed)
+from .sod_stream_model import (Segment, codeword_windows, lane_beats, match_slots, pack_beats,
+                               unpack_beats, window_slots)
+
+ROOT = Path(__file__).resolve().parents[1]
+checks = []
+
+
+def check(name, condition):
+    checks.append(name)
+    if not condition:
+        print(f"FAIL {name}")
+        sys.exit(1)
+
+
+class ConstantChannel:
+    def __init__(self, value):
+        self.value = value
+
+    def sample(self, symbol, code=0):
+        return self.value
+
+
+def test_arithmetic():
+    check("sat clamps to 8 bits", sat(300, 8) == 127 and sat(-300, 8) == -128)
+    check("modulo compare across the wrap", metric_less(4090, 5) and not metric_less(5, 4090))
+    check("ties go to the lower index", metric_argmin([7, 3, 3, 9]) == 1)
+    check("Gray map is a bijection", sorted(GRAY_TO_INDEX.values()) == [0, 1, 2, 3])
+
+
+def test_ffe_gain():
+    model = LaneModel()
+    for _ in range(20):
+        model.step(5, LaneConfig(ffe_adapt=0, level_adapt=0, loop_en=0))
+    check("y = 4x with c1 = 128", model.y == 20)
+
+
+def test_schedule():
+    symbols = random_symbols(400, 1)
+    channel = Channel(symbols, [0] * 400, 236)
+    model = LaneModel()
+    schedule = LaneSchedule()
+    firsts = []
+    for t in range(300):
+        model.step(channel.sample(t), schedule.at(t))
+        if model.llr_valid and model.llr_offset == 31:
+            firsts.append(t)
+    check("first LLR of window n after edge 32n + 107", firsts[:6] == [107 + 32 * n for n in range(6)])
+    check("windows counter", model.windows == 6 and model.sts_windows == 6)
+
+
+def test_loads_and_held_taps():
+    symbols = random_symbols(600, 3)
+    channel = Channel(symbols, random_noise(600, 320, 4), 236)
+    frozen = {"ffe_adapt": 0}
+    changes = {300: frozen, 400: {"tap_load": 1, "tap_index": 5, "tap_value": -77},
+               450: {"level_load": 1, "h0_value": 40, "h1_value": -9, "level_adapt": 0}}
+    schedule = LaneSchedule(LaneConfig(c0=-6, c2=11), changes)
+    model = LaneModel()
+    taps = {}
+    h = {}
+    for t in range(500):
+        model.step(channel.sample(t), schedule.at(t))
+        taps[t] = list(model.coef)
+        h[t] = (model.h0, model.h1)
+    check("adapted taps move before the freeze", taps[100] != taps[299])
+    check("taps hold while frozen", taps[300] == taps[399])
+    loaded = list(taps[399])
+    loaded[5] = -77 << 8
+    check("a load while frozen changes that tap alone", taps[400] == loaded and taps[499] == loaded)
+    check("level load", h[450] == (40, -9) and h[499] == (40, -9))
+    check("held taps on sts_tap", model.sts_taps[:3] == [(-6) & 0x3FF, 128, 11])
+
+
+def test_fast_model():
+    for closed, cfg in ((False, LaneConfig()), (True, LaneConfig(kp=12, c0=-5, c2=7))):
+        count = 3000
+        channel = Channel(random_symbols(count, 1), random_noise(count, 320, 2), 40 if closed else 236,
+                          closed_loop=closed)
+        full = []
+        model = LaneModel()
+        for t in range(count):
+            model.step(channel.sample(t, full[t - 2][0] if t >= 2 else 0), cfg)
+            full.append((model.pi_code, model.h0_reg, model.h1_reg, list(model.coef), model.loop_i,
+                         model.loop_f, model.decision))
+        fast = []
+        run_front_end(channel, count, cfg, observe=lambda t, s: fast.append(
+            (s["code"], s["H0"], s["H1"], s["coef"], s["I"], s["F"], s["decision"])))
+        check(f"fast model matches the lane model ({'closed' if closed else 'open'} loop)", full == fast)
+
+
+def test_decoding():
+    count = 6000
+    symbols = random_symbols(count, 9)
+    record = run_lane(Channel(symbols, [0] * count, 236), count + 96)
+    errors = sum(hard_symbol(record.llr[n][m]) != symbols[32 * n + m] for n in range(128, 186) for m in range(32))
+    check("noise-free channel decodes without error once adapted", errors == 0)
+
+
+def read_hex(name, bits=None):
+    path = ROOT / "tests" / "cases" / name
+    check(f"{name} exists", path.exists())
+    values = [int(line, 16) for line in path.read_text().splitlines() if not line.startswith("//")]
+    return [to_signed(v, bits) for v in values] if bits else values
+
+
+def test_vectors():
+    case = CASES["workload"]
+    values = read_hex("workload/lane0_llr.hex")
+    _, _, record = run_case_lane(case, 0, edges=32 * 12 + 110)
+    expected = [data for window in record.windows(12) for data in window]
+    check("committed workload vectors match the model", values[:len(expected)] == expected)
+
+    # the channel as the test cases page states it, from the files alone
+    pulse = read_hex("pulse.hex", 16)
+    symbols = read_hex("closed_loop/lane0_symbols.hex")
+    noise = read_hex("closed_loop/lane0_noise.hex", 16)
+    samples = read_hex("closed_loop/lane0_samples.hex", 6)
+    code = [value & 0xFF for value in read_hex("closed_loop/lane0_code.hex")]
+    offset = CASES["closed_loop"].lanes[0].offset
+    wrong = 0
+    for k in range(3000):
+        row = ((code[k - 2] if k >= 2 else 0) + offset) % 256
+        acc = noise[k] + sum(pulse[10 * row + j + 2] * (2 * symbols[k - j] - 3)
+                             for j in range(-2, 8) if 0 <= k - j < len(symbols))
+        wrong += max(-32, min(31, (acc + 128) >> 8)) != samples[k]
+    check("closed-loop samples follow the stated channel", wrong == 0)
+
+
+def test_stream():
+    windows = {n: [((n * 32 + m) % 4000) + 1 for m in range(32)] for n in range(400)}
+    dropped = {21, 23, 24} | set(range(40, 40 + 3 * codeword_windows(4) + 2))
+    slots = window_slots(0, 399, dropped, 4)
+    check("erasures before each admitted window, modulo 5N",
+          slots[21:27] == [None, 22, None, None, 25, 26] and slots[39:42] == [39, None, None])
+    check("slots keep their place modulo 5N",
+          all(w is None or (w - q) % codeword_windows(4) == 0 for q, w in enumerate(slots)))
+    beats = lane_beats(windows, [Segment(0, 399, dropped)], cw_beats=4)
+    check("tlast every N beats", all(last == ((b + 1) % 4 == 0) for b, (_, last) in enumerate(beats)))
+    check("checker walk recovers the slots", match_slots(unpack_beats(beats), windows, 0, 4) == slots[:len(slots)])
+
+    first = pack_beats(list(range(1, 41)), 3)
+    check("symbol 5b+i in bits 12i+11:12i", first[1][0] & 0xFFF == 6 and (first[1][0] >> 48) & 0xFFF == 10)
+    check("codeword length below the count ends with the next beat",
+          [last for _, last in pack_beats([1] * 40, 5, cw_changes={3: 2})] == [0, 0, 0, 1, 0, 1, 0, 1])
+
+    reset = lane_beats(windows, [Segment(0, 30, end="lane", delivered=10), Segment(0, 30)], cw_beats=4)
+    check("lane reset completes the codeword with erasure beats",
+          reset[10:12] == [(0, 0), (0, 1)] and reset[12:] == lane_beats(windows, [Segment(0, 30)], 4))
+    slipped = lane_beats(windows, [Segment(0, 30, slip=3)], cw_beats=4)
+    check("slip drops the first symbols", slipped[0][0] & 0xFFF == windows[0][3])
+
+
+def main():
+    for test in (test_arithmetic, test_ffe_gain, test_schedule, test_loads_and_held_taps, test_fast_model,
+                 test_decoding, test_vectors, test_stream):
+        test()
+    print(f"model selftest: {len(checks)} checks passed")
+
+
+if __name__ == "__main__":
+    main()
