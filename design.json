@@ -1,6 +1,33 @@
 {
   "top": "sod_quad",
-  "files": [],
+  "files": [
+    "rtl/sod_pkg.sv",
+    "rtl/sod_reset_sync.sv",
+    "rtl/sod_clock_gate.sv",
+    "rtl/sod_sram_1r1w_128x64.sv",
+    "rtl/sod_ffe.sv",
+    "rtl/sod_ffe_lms.sv",
+    "rtl/sod_level_lms.sv",
+    "rtl/sod_bmu.sv",
+    "rtl/sod_acs_fwd.sv",
+    "rtl/sod_ted.sv",
+    "rtl/sod_loop_filter.sv",
+    "rtl/sod_lane_ctrl.sv",
+    "rtl/sod_window_ctrl.sv",
+    "rtl/sod_sample_buffer.sv",
+    "rtl/sod_acs_bwd.sv",
+    "rtl/sod_combiner.sv",
+    "rtl/sod_lane_back.sv",
+    "rtl/sod_lane.sv",
+    "rtl/sod_sync.sv",
+    "rtl/sod_llr_buffer.sv",
+    "rtl/sod_stream_arb.sv",
+    "rtl/sod_lqm.sv",
+    "rtl/sod_csr.sv",
+    "rtl/sod_core_regs.sv",
+    "rtl/sod_lane_bridge.sv",
+    "rtl/sod_quad.sv"
+  ],
   "inc": [],
   "clocks": [
     {
@@ -39,7 +66,33 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "sod_quad_tb",
+    "files": [
+      "tb/sod_tb_pkg.sv",
+      "tb/sod_axil_master.sv",
+      "tb/sod_lane_channel.sv",
+      "tb/sod_stream_monitor.sv",
+      "tb/sod_quad_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=adapt",
+      "+test=timing",
+      "+test=latency",
+      "+test=slip",
+      "+test=drops",
+      "+test=lane_reset +seed=1",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=resets_together",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/sod_model.py",
   "macros": [
@@ -49,7 +102,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/sod_quad.func.sdc"
+      "constraints/sod_quad.sdc"
     ]
   },
   "goal": {
