@@ -16,7 +16,7 @@ package sod_pkg;
   localparam logic DEFAULT_LOOP_EN = 1'b1;
   localparam logic [2:0] DEFAULT_FFE_MU = 3'd2;
   localparam logic [2:0] DEFAULT_LEVEL_MU = 3'd4;
-  localparam logic [3:0] DEFAULT_KP = 4'd4;
+  localparam logic [3:0] DEFAULT_KP = 4'd12;
   localparam logic [3:0] DEFAULT_KI = 4'd0;
   localparam logic [2:0] DEFAULT_LLR_SHIFT = 3'd3;
   localparam logic [9:0] DEFAULT_C0 = 10'd0;
