@@ -79,6 +79,7 @@
     "data": [
       "tests/cases"
     ],
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=adapt",
@@ -86,17 +87,19 @@
       "+test=latency",
       "+test=slip",
       "+test=drops",
-      "+test=lane_reset +seed=1",
+      "+test=lane_reset",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=resets_together",
+      "+test=resets_together +seed=1",
+      "+test=resets_together +seed=2",
       "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/sod_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "sod_lane"
   ],
   "platform": "asap7",
   "flow": {
