@@ -1,0 +1,78 @@
+# Kit and settings shared by both levels, by stage
+
+FLOW_HOME ?= /opt/orfs/flow
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Kit views
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_TECH_LEF = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_SRAM_LEF = $(KIT_DIR)/lef/fakeregfile_128x64.lef
+KIT_SRAM_LIB = $(LIB_DIR)/fakeregfile_128x64.lib
+KIT_RC_TCL = $(KIT_DIR)/setRC.tcl
+KIT_TRACKS_TCL = $(KIT_DIR)/openRoad/make_tracks.tcl
+
+# LVT is the base Vt, and SLVT is there for repair only.
+vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+KIT_SLOW_LIBS = $(call vt_libs,LVT,SS) $(call vt_libs,SLVT,SS)
+KIT_TYPICAL_LIBS = $(call vt_libs,LVT,TT) $(call vt_libs,SLVT,TT)
+KIT_FAST_LIBS = $(call vt_libs,LVT,FF) $(call vt_libs,SLVT,FF)
+
+# Every tool run is pinned to four threads, so that runs repeat exactly.
+KIT_THREADS = 4
+
+# Synthesis
+SYNTH_LIBS = $(call vt_libs,LVT,SS)
+SYNTH_SEQ_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SYNTH_PERIOD_PS = 1000
+SYNTH_ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_speed.script
+SYNTH_TIE_HI = TIEHIx1_ASAP7_75t_L H
+SYNTH_TIE_LO = TIELOx1_ASAP7_75t_L L
+SYNTH_BLACKBOX_PARAMETERS = TAPS
+
+# Floorplan
+FLOORPLAN_SITE = asap7sc7p5t
+FLOORPLAN_PIN_LAYER_VERTICAL = M5
+FLOORPLAN_PIN_LAYER_HORIZONTAL = M4
+
+# Taps and power grid
+GRID_TAP_CELL = TAPCELL_ASAP7_75t_L
+GRID_TAP_DISTANCE = 25
+
+# Scan
+SCAN_ENABLE = scan_en
+SCAN_BUFFER = BUFx2_ASAP7_75t_L
+SCAN_NOT_LAST = sync.*meta
+
+# Placement and repair
+PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+PLACE_DENSITY = 0.62
+PLACE_TIMING_DRIVEN = 0
+PLACE_ROUTABILITY_DRIVEN = 0
+REPAIR_SETUP_MARGIN = 0
+REPAIR_TNS_PERCENT = 100
+REPAIR_MAX_UTILIZATION = 80
+
+# Reports
+REPORT_PATHS = 20
+REPORT_GLOBAL_ROUTE = 1
+REPORT_ROUTE_ITERATIONS = 10
+REPORT_WATCH =
+
+# Layout picture
+IMAGE_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)
+IMAGE_CONTAINERS =
+IMAGE_TEXT_SIZE = 1.5
+IMAGE_LABEL_REGISTERS = 100
+IMAGE_WIDTH = 400
+
+# Hardened blocks, none unless a level names them
+KIT_BLOCK_LEFS =
+KIT_BLOCK_SLOW_LIBS =
+KIT_BLOCK_TYPICAL_LIBS =
+KIT_BLOCK_FAST_LIBS =

@@ -1,0 +1,46 @@
+# sod_quad settings, by stage
+
+# Synthesis
+# The lane partitions are hardened apart, so the quad sees sod_lane as a black box.
+QUAD_MODULES := sod_quad sod_llr_buffer sod_stream_arb sod_lqm sod_csr sod_core_regs sod_lane_bridge
+sod_quad_SYNTH_TOP = sod_quad
+sod_quad_SYNTH_TAPS =
+sod_quad_SYNTH_BLACKBOXES = sod_lane
+# slang elaborates the black box's own instances too, so it reads the lane's RTL as well.
+sod_quad_SYNTH_RTL = $(wildcard rtl/*.sv)
+
+# Lane abstract
+sod_quad_KIT_BLOCK_LEFS = $(BUILD)/sod_lane/sod_lane.lef
+sod_quad_KIT_BLOCK_SLOW_LIBS = $(BUILD)/sod_lane/sod_lane_slow.lib
+sod_quad_KIT_BLOCK_TYPICAL_LIBS = $(BUILD)/sod_lane/sod_lane_typical.lib
+sod_quad_KIT_BLOCK_FAST_LIBS = $(BUILD)/sod_lane/sod_lane_fast.lib
+
+# Floorplan
+# Partitions at the front end's 72 um lane pitch, 8 um channels, a 40 um strip
+sod_quad_FLOORPLAN_SCRIPT = flow/quad_floorplan.py
+sod_quad_FLOORPLAN_WIDTH = 290.0
+sod_quad_FLOORPLAN_MARGIN = 1.08
+sod_quad_FLOORPLAN_LANE_PITCH = 72.0
+sod_quad_FLOORPLAN_LANE_Y = 3.24
+sod_quad_FLOORPLAN_STRIP = 40.0
+sod_quad_FLOORPLAN_LANE_ORIENTS = R0 R0 MY MY
+
+# Taps and power grid
+sod_quad_GRID_SCRIPT = flow/quad_grid.tcl
+
+# Scan
+# Partition chains pass straight through on bits 0 to 31. The strip's flops get
+# two chains a lane clock, six on core_clk and two on reg_clk.
+sod_quad_SCAN_DOMAINS = lane0_clk=32:2 lane1_clk=34:2 lane2_clk=36:2 lane3_clk=38:2 core_clk=40:6 reg_clk=46:2
+
+# Timing
+sod_quad_TIMING_SDC = constraints/sod_quad.sdc
+
+# Reports
+sod_quad_REPORT_ROUTING_LAYERS = M2-M7
+# label:from:through:to, - for none
+sod_quad_REPORT_WATCH = llr_sram_read:-:u_llr_buffer*.u_sram.u_ram/rdata_out[*]:- \
+    lane_llr:-:u_lane*/llr_*:- lane_cfg:-:u_lane*/cfg_*:- lane_sts:-:u_lane*/sts_*:-
+sod_quad_IMAGE_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(sod_quad_KIT_BLOCK_LEFS)
+sod_quad_IMAGE_WIDTH = 600
+sod_quad_IMAGE_TEXT_SIZE = 4
