@@ -206,7 +206,10 @@ specification allows.
 FFE (``sod_ffe``)
 ~~~~~~~~~~~~~~~~~
 
-The parameter ``TAPS`` (default 12, 8 to 16 accepted) sets the tap count.
+The parameter ``TAPS`` (8 to 16 accepted) sets the tap count. Its default is
+8, the accepted value whose placed partition comes nearest the 22,000-instance
+estimate (the partition placed at 32,551 instances with 8 taps and 35,206
+with 12, before the branch-metric units were made smaller).
 Tap 0 is the pre-cursor tap, tap 1 the cursor and taps 2 to TAPS-1 the
 post-cursor taps. The product stage uses the coefficients held just before
 edge k+2:
@@ -261,8 +264,11 @@ Branch metrics (``sod_bmu``)
 
     BM(a, b) = min(511, (y - L(a, b))^2 >>> 4)
 
-for the current symbol a and the previous symbol b. The first stage registers
-y and its level table sample (or y - L), the second the sixteen metrics.
+for the current symbol a and the previous symbol b. The metric saturates
+whenever |y - L| is 91 or more, so the first stage registers, for each
+branch, the low seven bits of |y - L| and a flag for 91 or more, computed
+from the level table as held just before that edge. The second stage squares
+the seven bits and registers the sixteen metrics.
 Three copies exist: one for the forward unit and one in each backward unit.
 
 Forward recursion (``sod_acs_fwd``)

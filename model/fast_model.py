@@ -1,11 +1,11 @@
 """Reduced lane model for long runs, without the units that feed nothing back."""
 
-from .sod_lane_model import (BM_MAX, LEVELS, LOOP_ONE, METRIC_MASK, LaneConfig, sat, sgn)
+from .sod_lane_model import (BM_MAX, DEFAULT_TAPS, LEVELS, LOOP_ONE, METRIC_MASK, LaneConfig, sat, sgn)
 
 RING = 64
 
 
-def run_front_end(channel, edges, cfg=None, taps=12, observe=None, every=1):
+def run_front_end(channel, edges, cfg=None, taps=DEFAULT_TAPS, observe=None, every=1):
     """Run edges 0 .. edges-1 with a fixed configuration.
 
     The arithmetic and latencies are the lane model's, without the backward

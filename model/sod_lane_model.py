@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, fields, replace
 
-DEFAULT_TAPS = 12
+DEFAULT_TAPS = 8
 LEVELS = (-3, -1, 1, 3)
 GRAY_BITS = (0b00, 0b01, 0b11, 0b10)
 METRIC_MASK = 0xFFF

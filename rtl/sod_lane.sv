@@ -6,7 +6,7 @@
 module sod_lane
   import sod_pkg::*;
 #(
-  parameter int TAPS = 12
+  parameter int TAPS = 8
 ) (
   input  logic                    lane_clk,
   input  logic                    lane_rst_n,

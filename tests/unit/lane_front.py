@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model.cases import CASES, lane_inputs  # noqa: E402
-from model.sod_lane_model import LaneConfig, LaneSchedule, run_lane, to_signed  # noqa: E402
+from model.sod_lane_model import DEFAULT_TAPS, LaneConfig, LaneSchedule, run_lane, to_signed  # noqa: E402
 
 RESET_EDGES = 10
 SYNC_EDGES = 2
@@ -55,10 +55,10 @@ def cases(edges):
     closed_schedule = LaneSchedule(closed.lanes[0].config)
     closed_samples = run_lane(lane_inputs(closed, 0)[2], edges, closed_schedule).samples
     return [
-        ("workload", 12, workload, LaneSchedule()),
-        ("closed_loop", 12, Replay(closed_samples), closed_schedule),
-        ("adaptation", 12, workload, adaptation_schedule()),
-        ("taps8", 8, workload, adaptation_schedule()),
+        ("workload", DEFAULT_TAPS, workload, LaneSchedule()),
+        ("closed_loop", DEFAULT_TAPS, Replay(closed_samples), closed_schedule),
+        ("adaptation", DEFAULT_TAPS, workload, adaptation_schedule()),
+        ("taps12", 12, workload, adaptation_schedule()),
         ("taps16", 16, workload, adaptation_schedule()),
     ]
 
