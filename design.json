@@ -79,7 +79,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 6,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=adapt",

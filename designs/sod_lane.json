@@ -62,12 +62,14 @@
       "+test=latency",
       "+test=slip",
       "+test=drops",
-      "+test=lane_reset +seed=1",
+      "+test=lane_reset",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=resets_together",
+      "+test=resets_together +seed=1",
+      "+test=resets_together +seed=2",
       "+test=registers"
-    ]
+    ],
+    "seconds": 10
   },
   "spec": "doc/plan.rst",
   "model": "model/sod_model.py",

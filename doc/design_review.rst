@@ -45,37 +45,37 @@ the model and the RTL.
        codeword that starts at symbol 3 never ends on a beat.
      - medium
      - A per-lane slip register drops a programmed number of symbols once.
-     - bench ``codeword``
+     - bench ``slip``
    * - R5
      - Five symbols per 64-bit word held only 640 symbols, not about 680.
      - medium
      - Dense 12-bit packing, six words per window, 21 windows in 126 words,
        straddling symbols merged into the next masked write.
-     - bench ``backpressure`` (21 windows before the first drop)
+     - bench ``drops`` (21 windows before the first drop)
    * - R6
      - A lane or core reset alone can let the other side sample a mixed Gray
        count and send stale beats.
      - high
      - Either reset clears both sides of the buffer by a clear handshake.
-     - bench ``reset_lane``, ``reset_core``, ``reset_all``
+     - bench ``lane_reset``, ``core_reset``, ``resets_together``
    * - R7
      - A dropped window moves every later codeword boundary by 32 symbols.
      - high
      - The read side sends erasure windows in place of dropped ones.
-     - bench ``backpressure``
+     - bench ``drops``
    * - R8
      - A register reset alone returns the registers to defaults while the
        lanes keep old values.
      - medium
      - Every bridge resends the whole configuration when the register reset
        ends.
-     - bench ``reset_reg``
+     - bench ``reg_reset``
    * - R9
      - Writes to a domain in reset returned OKAY and were lost.
      - medium
      - Reset states are brought into ``reg_clk``; such accesses get SLVERR,
        except lane configuration, which is held and sent.
-     - bench ``reset_core``, ``reset_lane``, ``registers``
+     - bench ``core_reset``, ``lane_reset``, ``registers``
    * - R10
      - A 50 ps balance of strip sinks used up the skew and port budgets.
      - medium
@@ -107,24 +107,66 @@ the model and the RTL.
      - high
      - Each admitted window carries the count of windows dropped just before
        it, written before its words are counted readable.
-     - bench ``backpressure``
+     - bench ``drops``
    * - S2
      - After a long stall the port sends mostly erasures for four times the
        stall, and the owed count has no bound.
      - high
      - The owed count is kept modulo 5N windows (32 whole codewords).
-     - bench ``backpressure`` (long stall)
+     - bench ``drops`` (long stall)
    * - S3
      - A lane reset in mid-codeword leaves the decoder with a misaligned or
        overlong codeword.
      - medium
      - The read side completes the open codeword with erasure beats ending in
        ``llr_tlast``, then restarts the count.
-     - bench ``reset_lane``
+     - bench ``lane_reset``
    * - S4
      - "Each side leaves reset only after the other side has" is a circular
        wait, and the obvious repair lets the core resend old words.
      - high
      - Clear handshake: each side waits for the other's acknowledge and for
        its zero pointer to cross back.
-     - bench ``reset_lane``, ``reset_core``
+     - bench ``lane_reset``, ``core_reset``
+
+Cases seen but not worked through
+---------------------------------
+
+The review also named hazards without a failing case. Each has a check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - hazard
+     - what we did
+     - covered by
+   * - The window SRAM's last read of a word and its rewrite are one cycle
+       apart.
+     - The write is delayed so that a word is rewritten three cycles after its
+       last read.
+     - assertions in ``sod_lane_back`` (every bench run and the lane unit check)
+   * - Branch metrics must stay small enough for the combiner's three-term
+       modulo sums.
+     - Metrics saturate at 511, so the sums stay within 1533 of each other,
+       inside the half-range of 2048.
+     - assertion on the metric spread in ``sod_acs_fwd``
+   * - A codeword length written below its running count.
+     - The codeword ends with the lane's next beat out of its buffer.
+     - bench ``slip``
+   * - A coefficient load while adaptation is frozen.
+     - The load opens the clock gate for its one cycle.
+     - bench ``adapt``; lane unit check ``adaptation``
+   * - Gated registers are left untimed by the flow's own timer in ``shift``.
+     - Sign-off times them.
+     - not yet run (no routed database)
+   * - The SRAM inputs at the top need 50 ps of hold.
+     - SRAM clocks are to be scheduled early.
+     - not yet run (no clock tree)
+   * - ``llr_tready`` could reach the SRAM read addresses in one cycle.
+     - A skid register in the stream port takes ``llr_tready`` off the
+       buffers' paths.
+     - placed timing of the quad
+   * - The quad's 2% IR share over the partitions.
+     - The limit is split 1% in the partition and 2% at the quad.
+     - not yet run (no routed database)

@@ -1,0 +1,1578 @@
+`timescale 1ns/1ps
+// Self-checking testbench of sod_quad against the reference model's vectors
+module sod_quad_tb;
+  import sod_tb_pkg::*;
+
+  // Clocks, resets and ports
+  logic [3:0]  lane_clk;
+  logic [3:0]  lane_rst_n;
+  logic [5:0]  adc_sample[4];
+  logic [7:0]  pi_code[4];
+  logic [3:0]  pi_strobe;
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        reg_clk;
+  logic        reg_rst_n;
+
+  logic        llr_tvalid;
+  logic        llr_tready;
+  logic [63:0] llr_tdata;
+  logic [1:0]  llr_tid;
+  logic        llr_tlast;
+
+  logic        csr_awvalid;
+  logic        csr_awready;
+  logic [11:0] csr_awaddr;
+  logic        csr_wvalid;
+  logic        csr_wready;
+  logic [31:0] csr_wdata;
+  logic [3:0]  csr_wstrb;
+  logic        csr_bvalid;
+  logic        csr_bready;
+  logic [1:0]  csr_bresp;
+  logic        csr_arvalid;
+  logic        csr_arready;
+  logic [11:0] csr_araddr;
+  logic        csr_rvalid;
+  logic        csr_rready;
+  logic [31:0] csr_rdata;
+  logic [1:0]  csr_rresp;
+
+  logic        scan_en;
+  logic        test_mode;
+  logic [47:0] scan_in;
+  logic [47:0] scan_out;
+
+  initial begin
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+  end
+
+  sod_quad dut (
+    .lane0_clk(lane_clk[0]),
+    .lane0_rst_n(lane_rst_n[0]),
+    .lane0_adc_sample(adc_sample[0]),
+    .lane0_pi_code(pi_code[0]),
+    .lane0_pi_strobe(pi_strobe[0]),
+    .lane1_clk(lane_clk[1]),
+    .lane1_rst_n(lane_rst_n[1]),
+    .lane1_adc_sample(adc_sample[1]),
+    .lane1_pi_code(pi_code[1]),
+    .lane1_pi_strobe(pi_strobe[1]),
+    .lane2_clk(lane_clk[2]),
+    .lane2_rst_n(lane_rst_n[2]),
+    .lane2_adc_sample(adc_sample[2]),
+    .lane2_pi_code(pi_code[2]),
+    .lane2_pi_strobe(pi_strobe[2]),
+    .lane3_clk(lane_clk[3]),
+    .lane3_rst_n(lane_rst_n[3]),
+    .lane3_adc_sample(adc_sample[3]),
+    .lane3_pi_code(pi_code[3]),
+    .lane3_pi_strobe(pi_strobe[3]),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .llr_tvalid(llr_tvalid),
+    .llr_tready(llr_tready),
+    .llr_tdata(llr_tdata),
+    .llr_tid(llr_tid),
+    .llr_tlast(llr_tlast),
+    .csr_awvalid(csr_awvalid),
+    .csr_awready(csr_awready),
+    .csr_awaddr(csr_awaddr),
+    .csr_wvalid(csr_wvalid),
+    .csr_wready(csr_wready),
+    .csr_wdata(csr_wdata),
+    .csr_wstrb(csr_wstrb),
+    .csr_bvalid(csr_bvalid),
+    .csr_bready(csr_bready),
+    .csr_bresp(csr_bresp),
+    .csr_arvalid(csr_arvalid),
+    .csr_arready(csr_arready),
+    .csr_araddr(csr_araddr),
+    .csr_rvalid(csr_rvalid),
+    .csr_rready(csr_rready),
+    .csr_rdata(csr_rdata),
+    .csr_rresp(csr_rresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Lane channels, with periods within 1% of the first clock's and unrelated phases
+  sod_lane_channel #(.LANE(0), .PERIOD_PPM(0),     .PHASE_PS(0))
+    u_lane0 (.lane_clk(lane_clk[0]), .lane_rst_n(lane_rst_n[0]), .pi_code(pi_code[0]),
+             .pi_strobe(pi_strobe[0]), .adc_sample(adc_sample[0]));
+  sod_lane_channel #(.LANE(1), .PERIOD_PPM(3000),  .PHASE_PS(137))
+    u_lane1 (.lane_clk(lane_clk[1]), .lane_rst_n(lane_rst_n[1]), .pi_code(pi_code[1]),
+             .pi_strobe(pi_strobe[1]), .adc_sample(adc_sample[1]));
+  sod_lane_channel #(.LANE(2), .PERIOD_PPM(-4000), .PHASE_PS(412))
+    u_lane2 (.lane_clk(lane_clk[2]), .lane_rst_n(lane_rst_n[2]), .pi_code(pi_code[2]),
+             .pi_strobe(pi_strobe[2]), .adc_sample(adc_sample[2]));
+  sod_lane_channel #(.LANE(3), .PERIOD_PPM(7000),  .PHASE_PS(771))
+    u_lane3 (.lane_clk(lane_clk[3]), .lane_rst_n(lane_rst_n[3]), .pi_code(pi_code[3]),
+             .pi_strobe(pi_strobe[3]), .adc_sample(adc_sample[3]));
+
+  sod_stream_monitor u_stream (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .llr_tvalid(llr_tvalid),
+    .llr_tready(llr_tready),
+    .llr_tdata(llr_tdata),
+    .llr_tid(llr_tid),
+    .llr_tlast(llr_tlast)
+  );
+
+  sod_axil_master u_csr (
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .csr_awvalid(csr_awvalid),
+    .csr_awready(csr_awready),
+    .csr_awaddr(csr_awaddr),
+    .csr_wvalid(csr_wvalid),
+    .csr_wready(csr_wready),
+    .csr_wdata(csr_wdata),
+    .csr_wstrb(csr_wstrb),
+    .csr_bvalid(csr_bvalid),
+    .csr_bready(csr_bready),
+    .csr_bresp(csr_bresp),
+    .csr_arvalid(csr_arvalid),
+    .csr_arready(csr_arready),
+    .csr_araddr(csr_araddr),
+    .csr_rvalid(csr_rvalid),
+    .csr_rready(csr_rready),
+    .csr_rdata(csr_rdata),
+    .csr_rresp(csr_rresp)
+  );
+
+  // Core clock and the register clock, which rises on every other core edge
+  int core_period_ps = 1000;
+
+  initial begin
+    real period_ns;
+    core_clk = 0;
+    reg_clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    core_period_ps = int'(period_ns * 1000.0 + 0.5);
+    #(53ps);
+    forever begin
+      core_clk = 1;
+      reg_clk = ~reg_clk;
+      #((core_period_ps / 2) * 1ps);
+      core_clk = 0;
+      #((core_period_ps - core_period_ps / 2) * 1ps);
+    end
+  end
+
+  // Edge index of each lane since its reset, and the lane-side views
+  int edge_index[4];
+  always_comb begin
+    edge_index[0] = u_lane0.edge_index;
+    edge_index[1] = u_lane1.edge_index;
+    edge_index[2] = u_lane2.edge_index;
+    edge_index[3] = u_lane3.edge_index;
+  end
+
+  string test_name;
+  int seed;
+  int taps_used = 12;
+  int run_ns;
+
+  //--------------------------------------------------------------------------
+  // Lane access
+
+  task automatic wait_lane_edge(int lane, int index);
+    case (lane)
+      0: u_lane0.wait_edge(index);
+      1: u_lane1.wait_edge(index);
+      2: u_lane2.wait_edge(index);
+      default: u_lane3.wait_edge(index);
+    endcase
+  endtask
+
+  task automatic wait_lane_edges(int lane, int count);
+    case (lane)
+      0: u_lane0.wait_edges(count);
+      1: u_lane1.wait_edges(count);
+      2: u_lane2.wait_edges(count);
+      default: u_lane3.wait_edges(count);
+    endcase
+  endtask
+
+  task automatic wait_all_lanes(int index);
+    for (int lane = 0; lane < 4; lane++) wait_lane_edge(lane, index);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_reg(int cycles);
+    repeat (cycles) @(posedge reg_clk);
+  endtask
+
+  function automatic void set_code_check(int lane, bit on);
+    case (lane)
+      0: u_lane0.check_code = on;
+      1: u_lane1.check_code = on;
+      2: u_lane2.check_code = on;
+      default: u_lane3.check_code = on;
+    endcase
+  endfunction
+
+  function automatic bit lane_status_seen(int lane, int field, logic [31:0] value, int span);
+    case (lane)
+      0: return u_lane0.status_seen(field, value, span);
+      1: return u_lane1.status_seen(field, value, span);
+      2: return u_lane2.status_seen(field, value, span);
+      default: return u_lane3.status_seen(field, value, span);
+    endcase
+  endfunction
+
+  function automatic bit lane_tap_seen(int lane, int tap, logic [9:0] value, int span);
+    case (lane)
+      0: return u_lane0.tap_seen(tap, value, span);
+      1: return u_lane1.tap_seen(tap, value, span);
+      2: return u_lane2.tap_seen(tap, value, span);
+      default: return u_lane3.tap_seen(tap, value, span);
+    endcase
+  endfunction
+
+  // Load one case into a lane's channel and stream checker
+  task automatic load_lane(int lane, string case_name);
+    case (lane)
+      0: begin
+        u_lane0.load(case_name);
+        lane_check[0].window_llr = new[16352];
+        foreach (lane_check[0].window_llr[i]) lane_check[0].window_llr[i] = u_lane0.llr_file[i];
+      end
+      1: begin
+        u_lane1.load(case_name);
+        lane_check[1].window_llr = new[16352];
+        foreach (lane_check[1].window_llr[i]) lane_check[1].window_llr[i] = u_lane1.llr_file[i];
+      end
+      2: begin
+        u_lane2.load(case_name);
+        lane_check[2].window_llr = new[16352];
+        foreach (lane_check[2].window_llr[i]) lane_check[2].window_llr[i] = u_lane2.llr_file[i];
+      end
+      default: begin
+        u_lane3.load(case_name);
+        lane_check[3].window_llr = new[16352];
+        foreach (lane_check[3].window_llr[i]) lane_check[3].window_llr[i] = u_lane3.llr_file[i];
+      end
+    endcase
+    lane_check[lane].windows = 511;
+  endtask
+
+  // Only the form of the stream is checked on a lane whose configuration leaves the model's
+  function automatic void lane_unchecked(int lane);
+    set_code_check(lane, 0);
+    lane_check[lane].check_content = 0;
+    lane_check[lane].pending.delete();
+  endfunction
+
+  function automatic void lane_checked(int lane);
+    set_code_check(lane, 1);
+    lane_check[lane].check_content = 1;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Register access
+
+  task automatic csr_write(logic [11:0] address, logic [31:0] data, logic [1:0] want = RESP_OKAY,
+                           logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    u_csr.write(address, data, strobe, response);
+    checks++;
+    if (response !== want)
+      fail($sformatf("write %08h to %03h: response %0d, expected %0d", data, address, response, want));
+  endtask
+
+  task automatic csr_read(logic [11:0] address, output logic [31:0] data, input logic [1:0] want = RESP_OKAY);
+    logic [1:0] response;
+    u_csr.read(address, data, response);
+    checks++;
+    if (response !== want)
+      fail($sformatf("read of %03h: response %0d, expected %0d", address, response, want));
+    if (response === RESP_SLVERR && data !== 32'd0)
+      fail($sformatf("read of %03h: SLVERR with data %08h", address, data));
+  endtask
+
+  task automatic csr_expect(logic [11:0] address, logic [31:0] want, logic [31:0] mask = 32'hFFFF_FFFF,
+                            logic [1:0] want_response = RESP_OKAY);
+    logic [31:0] data;
+    csr_read(address, data, want_response);
+    checks++;
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("register %03h: read %08h, expected %08h (mask %08h)", address, data, want, mask));
+  endtask
+
+  // Read a lane tap through TAP_SEL. We wait for the selection to reach the
+  // lane and for a snapshot taken after it to come back.
+  task automatic read_tap(int lane, int tap, output logic [31:0] value);
+    csr_write(addr_lane(lane, TAP_SEL), tap);
+    wait_reg(36);
+    csr_read(addr_lane(lane, TAP_STATUS), value);
+    checks++;
+    if (value[31:10] !== {22{value[9]}}) fail($sformatf("lane %0d TAP_STATUS %08h not sign-extended", lane, value));
+  endtask
+
+  // Status reads against the model's per-edge status
+  task automatic check_lane_status(int lane);
+    logic [31:0] value;
+    csr_read(addr_lane(lane, LEVEL_STATUS), value);
+    checks++;
+    if (!lane_status_seen(lane, 0, value, 96))
+      fail($sformatf("lane %0d LEVEL_STATUS %08h not seen in the model near edge %0d", lane, value,
+                     edge_index[lane]));
+    csr_read(addr_lane(lane, LOOP_STATUS), value);
+    checks++;
+    if (!lane_status_seen(lane, 1, value, 96))
+      fail($sformatf("lane %0d LOOP_STATUS %08h not seen in the model near edge %0d", lane, value,
+                     edge_index[lane]));
+    csr_read(addr_lane(lane, WINDOW_STATUS), value);
+    checks++;
+    if (!lane_status_seen(lane, 2, value, 96))
+      fail($sformatf("lane %0d WINDOW_STATUS %08h not seen in the model near edge %0d", lane, value,
+                     edge_index[lane]));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets, asserted and released away from their own clock's edge
+
+  task automatic lane_reset(int lane, int cycles);
+    wait_lane_edges(lane, 1);
+    #0.45;
+    lane_rst_n[lane] = 0;
+    lane_check[lane].lane_reset($realtime);
+    wait_lane_edges(lane, cycles);
+    #0.45;
+    lane_rst_n[lane] = 1;
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 0;
+    wait_core(cycles);
+    #0.3;
+    core_rst_n = 1;
+    core_restarted();
+  endtask
+
+  // After a core reset every lane restarts at a whole window, with the
+  // core registers back at their reset values.
+  function automatic void core_restarted();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_check[lane].core_reset();
+      lane_check[lane].cw_beats = CW_BEATS_DEFAULT;
+    end
+    u_stream.lqm_clear();
+    u_stream.lqm_beats = LQM_BEATS_DEFAULT;
+    u_stream.lqm_thresh = LQM_THRESH_DEFAULT;
+  endfunction
+
+  task automatic reg_reset(int cycles, real phase = 0.0);
+    @(posedge reg_clk);
+    #(0.3 + phase);
+    reg_rst_n = 0;
+    wait_reg(cycles);
+    #0.3;
+    reg_rst_n = 1;
+  endtask
+
+  // Every run starts with all resets asserted together. The lanes leave
+  // reset last, so each stream starts at window 0.
+  task automatic boot(bit hold_lanes = 0);
+    lane_rst_n = '0;
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_check[lane] = new(lane);
+      load_lane(lane, "workload");
+      set_code_check(lane, 1);
+    end
+    taps_used = u_lane0.tap_count;
+    $display("vectors for %0d FFE taps", taps_used);
+    if (taps_used < 8 || taps_used > 16) fail($sformatf("the vectors show %0d taps", taps_used));
+    wait_reg(12);
+    u_stream.enable = 1;
+    u_csr.enable = 1;
+    wait_reg(4);
+    #0.3;
+    reg_rst_n = 1;
+    core_rst_n = 1;
+    wait_reg(4);
+    if (!hold_lanes) release_lanes();
+  endtask
+
+  task automatic release_lanes();
+    fork
+      begin
+        wait_lane_edges(0, 1);
+        #0.45;
+        lane_rst_n[0] = 1;
+      end
+      begin
+        wait_lane_edges(1, 1);
+        #0.45;
+        lane_rst_n[1] = 1;
+      end
+      begin
+        wait_lane_edges(2, 1);
+        #0.45;
+        lane_rst_n[2] = 1;
+      end
+      begin
+        wait_lane_edges(3, 1);
+        #0.45;
+        lane_rst_n[3] = 1;
+      end
+    join
+  endtask
+
+  // Wait until every checked lane has seen its whole model stream
+  task automatic drain(int index);
+    wait_all_lanes(index);
+    wait_core(200);
+  endtask
+
+  task automatic finish_streams();
+    for (int lane = 0; lane < 4; lane++) lane_check[lane].finish_stream();
+  endtask
+
+  // At the end of a run with a fast port, no window was dropped and every
+  // checked stream has caught up with its lane.
+  task automatic expect_no_drops();
+    int newest;
+    for (int lane = 0; lane < 4; lane++) begin
+      csr_expect(addr_drop(lane), 0);
+      newest = (edge_index[lane] - 150) / 32 - 3;
+      if (newest > 510) newest = 510;
+      checks++;
+      if (lane_check[lane].check_content && !lane_check[lane].broken && lane_check[lane].last_window < newest)
+        fail($sformatf("lane %0d: stream stopped at window %0d at edge %0d", lane, lane_check[lane].last_window,
+                       edge_index[lane]));
+    end
+  endtask
+
+  // Link-quality registers against the monitor's own count
+  // A period can end between the two reads, so a pair that matches no
+  // period is read once more.
+  task automatic check_lqm(int lane);
+    logic [31:0] low;
+    logic [31:0] magnitude;
+    bit found;
+    checks++;
+    if (u_stream.lqm_periods[lane] == 0) begin
+      fail($sformatf("lane %0d: no link-quality period completed", lane));
+      return;
+    end
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      csr_read(addr_lqm_low(lane), low);
+      csr_read(addr_lqm_mag(lane), magnitude);
+      found = 0;
+      for (int i = 0; i < 2; i++) begin
+        if (i < u_stream.lqm_periods[lane] && low == u_stream.lqm_last_low[lane][i]
+            && magnitude == u_stream.lqm_last_mag[lane][i]) found = 1;
+      end
+      if (found) return;
+    end
+    fail($sformatf("lane %0d LQM_LOW %0d LQM_MAG %0d; periods ended with %0d/%0d and %0d/%0d", lane, low,
+                   magnitude, u_stream.lqm_last_low[lane][0], u_stream.lqm_last_mag[lane][0],
+                   u_stream.lqm_last_low[lane][1], u_stream.lqm_last_mag[lane][1]));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Sustained four-lane workload and the throughput figure
+
+  task automatic test_workload();
+    int start_symbols[4];
+    int start_edge[4];
+    real rate;
+    real lowest;
+
+    boot();
+    u_stream.ready_percent = 95;
+
+    wait_all_lanes(2000);
+    for (int lane = 0; lane < 4; lane++) begin
+      start_symbols[lane] = lane_check[lane].symbols_total;
+      start_edge[lane] = edge_index[lane];
+    end
+
+    for (int round = 0; round < 6; round++) begin
+      wait_all_lanes(3000 + 2000 * round);
+      for (int lane = 0; lane < 4; lane++) check_lane_status(lane);
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [31:0] value;
+        csr_read(addr_lane(lane, TAP_STATUS), value);
+        checks++;
+        if (!lane_tap_seen(lane, 1, value[9:0], 96)) fail($sformatf("lane %0d TAP_STATUS %08h", lane, value));
+      end
+    end
+
+    wait_all_lanes(15500);
+    lowest = 2.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      rate = real'(lane_check[lane].symbols_total - start_symbols[lane])
+           / real'(edge_index[lane] - start_edge[lane]);
+      $display("lane %0d: %0d symbols over %0d lane cycles, %0.4f per cycle", lane,
+               lane_check[lane].symbols_total - start_symbols[lane], edge_index[lane] - start_edge[lane], rate);
+      if (rate < lowest) lowest = rate;
+    end
+
+    drain(16600);
+    for (int lane = 0; lane < 4; lane++) begin
+      checks++;
+      if (lane_check[lane].last_window != 510)
+        fail($sformatf("lane %0d: last window seen %0d, expected 510", lane, lane_check[lane].last_window));
+      check_lqm(lane);
+    end
+    expect_no_drops();
+    $display("FIGURE lane_symbols_per_cycle %0.4f", lowest);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Adaptation from reset, freeze and unfreeze, loads while frozen (R1)
+
+  task automatic read_adapted_taps(int lane, output logic [31:0] taps[16]);
+    for (int tap = 3; tap < taps_used; tap++) read_tap(lane, tap, taps[tap]);
+  endtask
+
+  task automatic check_held_taps(int lane, int c0, int c1, int c2);
+    logic [31:0] value;
+    read_tap(lane, 0, value);
+    expect_equal($sformatf("lane %0d tap 0", lane), $signed(value), c0);
+    read_tap(lane, 1, value);
+    expect_equal($sformatf("lane %0d tap 1", lane), $signed(value), c1);
+    read_tap(lane, 2, value);
+    expect_equal($sformatf("lane %0d tap 2", lane), $signed(value), c2);
+  endtask
+
+  // Other lanes sweep TAP_SEL and check every tap against the model
+  task automatic sweep_model_taps(int lane, int first, int last);
+    logic [31:0] value;
+    for (int tap = first; tap <= last; tap++) begin
+      read_tap(lane, tap, value);
+      checks++;
+      if (!lane_tap_seen(lane, tap, value[9:0], 160))
+        fail($sformatf("lane %0d tap %0d = %0d not seen in the model near edge %0d", lane, tap,
+                       $signed(value[9:0]), edge_index[lane]));
+    end
+  endtask
+
+  task automatic test_adapt();
+    logic [31:0] held_taps[16];
+    logic [31:0] new_taps[16];
+    logic [31:0] value;
+    int moved;
+    int level_before;
+
+    boot(1);
+    lane_unchecked(0);
+    csr_write(addr_lane(0, FIXED_TAPS), fixed_taps_value(-6, 120, 20));
+    release_lanes();
+
+    // adapting from reset, while the other lanes show the model's taps
+    wait_lane_edge(0, 600);
+    check_held_taps(0, -6, 120, 20);
+    read_adapted_taps(0, held_taps);
+    sweep_model_taps(1, 0, 15);
+    sweep_model_taps(2, 0, 7);
+    sweep_model_taps(3, 8, 15);
+    for (int lane = 1; lane < 4; lane++) check_lane_status(lane);
+    read_adapted_taps(0, new_taps);
+    moved = 0;
+    for (int tap = 3; tap < taps_used; tap++) if (new_taps[tap] != held_taps[tap] || new_taps[tap] != 0) moved++;
+    checks++;
+    if (moved == 0) fail("lane 0: no adapted tap moved from reset");
+    check_held_taps(0, -6, 120, 20);
+
+    // frozen adapted taps hold
+    csr_write(addr_lane(0, LANE_CTRL), LANE_CTRL_DEFAULT & ~32'h1);
+    wait_reg(40);
+    read_adapted_taps(0, held_taps);
+    wait_lane_edges(0, 700);
+    read_adapted_taps(0, new_taps);
+    for (int tap = 3; tap < taps_used; tap++)
+      expect_equal($sformatf("lane 0 frozen tap %0d", tap), new_taps[tap], held_taps[tap]);
+    check_held_taps(0, -6, 120, 20);
+
+    // loads while frozen, two in a row, and nothing else moves
+    csr_write(addr_lane(0, TAP_LOAD), {12'd0, 4'd5, 6'd0, 10'h3B3});
+    csr_write(addr_lane(0, TAP_LOAD), {12'd0, 4'(taps_used - 1), 6'd0, 10'h02A});
+    wait_reg(20);
+    read_adapted_taps(0, new_taps);
+    for (int tap = 3; tap < taps_used; tap++) begin
+      if (tap == 5) expect_equal("lane 0 loaded tap 5", new_taps[tap], 32'hFFFF_FFB3);
+      else if (tap == taps_used - 1) expect_equal("lane 0 loaded last tap", new_taps[tap], 32'h0000_002A);
+      else expect_equal($sformatf("lane 0 tap %0d after loads", tap), new_taps[tap], held_taps[tap]);
+    end
+    check_held_taps(0, -6, 120, 20);
+
+    // a load of a held tap index loads nothing
+    csr_write(addr_lane(0, TAP_LOAD), {12'd0, 4'd1, 6'd0, 10'h011});
+    csr_write(addr_lane(0, TAP_LOAD), {12'd0, 4'd15, 6'd0, 10'h011});
+    wait_reg(20);
+    check_held_taps(0, -6, 120, 20);
+    read_adapted_taps(0, held_taps);
+    expect_equal("lane 0 tap 5 after a held-tap load", held_taps[5], 32'hFFFF_FFB3);
+
+    // unfrozen taps move again
+    csr_write(addr_lane(0, LANE_CTRL), LANE_CTRL_DEFAULT);
+    wait_lane_edges(0, 1000);
+    read_adapted_taps(0, new_taps);
+    moved = 0;
+    for (int tap = 3; tap < taps_used; tap++) if (new_taps[tap] != held_taps[tap]) moved++;
+    checks++;
+    if (moved == 0) fail("lane 0: adapted taps did not move after the unfreeze");
+    check_held_taps(0, -6, 120, 20);
+
+    // level estimator frozen, loaded and released
+    csr_write(addr_lane(0, LANE_CTRL), LANE_CTRL_DEFAULT & ~32'h2);
+    wait_reg(40);
+    csr_read(addr_lane(0, LEVEL_STATUS), value);
+    level_before = value;
+    wait_lane_edges(0, 400);
+    csr_expect(addr_lane(0, LEVEL_STATUS), level_before);
+    csr_write(addr_lane(0, LEVEL_LOAD), {16'd0, 8'd9, 8'd40});
+    wait_reg(40);
+    csr_expect(addr_lane(0, LEVEL_STATUS), {16'd0, 8'd9, 8'd40});
+    wait_lane_edges(0, 300);
+    csr_expect(addr_lane(0, LEVEL_STATUS), {16'd0, 8'd9, 8'd40});
+    csr_write(addr_lane(0, LANE_CTRL), LANE_CTRL_DEFAULT);
+    wait_lane_edges(0, 600);
+    csr_read(addr_lane(0, LEVEL_STATUS), value);
+    checks++;
+    if (value == {16'd0, 8'd9, 8'd40}) fail("lane 0: levels did not adapt after the unfreeze");
+
+    drain(u_lane1.edge_index + 200);
+    expect_no_drops();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Timing recovery on the closed-loop channel (R2)
+
+  task automatic test_timing();
+    longint sum;
+    real mean;
+    int lowest;
+    int highest;
+    int code;
+    int errors_found;
+    int decided;
+    logic [31:0] value;
+    int h1;
+    int want;
+    logic [11:0] symbol;
+    int index;
+
+    boot(1);
+    load_lane(0, "closed_loop");
+    u_lane0.closed_loop = 1;
+    u_lane0.offset = 40;
+    lane_check[0].record = 1;
+    release_lanes();
+
+    wait_lane_edge(0, 8000);
+    check_lane_status(0);
+    check_lane_status(1);
+    // the symbols end at 16384, so h1 is read while they still arrive
+    wait_lane_edge(0, 16000);
+    csr_read(addr_lane(0, LEVEL_STATUS), value);
+    checks++;
+    if (!lane_status_seen(0, 0, value, 96)) fail($sformatf("lane 0 LEVEL_STATUS %08h not seen in the model", value));
+    drain(16600);
+    expect_no_drops();
+
+    // settled code
+    sum = 0;
+    for (int n = 8192; n < 16384; n++) sum += longint'($signed(u_lane0.code_history[n]));
+    mean = real'(sum) / 8192.0;
+    lowest = 127;
+    highest = -128;
+    for (int n = 12000; n < 16384; n++) begin
+      code = $signed(u_lane0.code_history[n]);
+      if (code < lowest) lowest = code;
+      if (code > highest) highest = code;
+    end
+    $display("lane 0 closed loop: mean code %0.2f over edges 8192 to 16383, %0d to %0d over 12000 to 16383",
+             mean, lowest, highest);
+    checks++;
+    if (mean < -68.0 || mean > -58.0) fail($sformatf("closed loop: mean code %0.2f outside -68 to -58", mean));
+    if (lowest < -72 || highest > -54) fail($sformatf("closed loop: code %0d to %0d outside -72 to -54", lowest,
+                                                      highest));
+
+    // hard decisions of windows 256 to 510
+    errors_found = 0;
+    decided = 0;
+    for (int n = 256 * 32; n < 511 * 32 && n < lane_check[0].recorded.size(); n++) begin
+      symbol = lane_check[0].recorded[n];
+      case ({$signed(symbol[11:6]) < 0, $signed(symbol[5:0]) < 0})
+        2'b00: index = 0;
+        2'b01: index = 1;
+        2'b11: index = 2;
+        default: index = 3;
+      endcase
+      if (index != u_lane0.symbol_file[n]) errors_found++;
+      decided++;
+    end
+    $display("lane 0 closed loop: %0d symbol errors in %0d decisions", errors_found, decided);
+    checks++;
+    if (decided != 255 * 32) fail($sformatf("closed loop: only %0d symbols of windows 256 to 510", decided));
+    if (errors_found > 4) fail($sformatf("closed loop: %0d symbol errors", errors_found));
+
+    // h1 keeps the first post-cursor of the settled row
+    h1 = $signed(value[15:8]);
+    want = (4 * int'(u_lane0.pulse[10 * 236 + 3]) + 128) / 256;
+    $display("lane 0 closed loop: h1 %0d, channel post-cursor %0d", h1, want);
+    checks++;
+    if (h1 < want - 2 || h1 > want + 2) fail($sformatf("closed loop: h1 = %0d, post-cursor %0d", h1, want));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // ADC pin to phase-code pin latency (R3)
+
+  task automatic test_latency();
+    int k0;
+    int k2;
+    int ramp_step;
+    int changed;
+    logic [31:0] value;
+    logic [7:0] code_before;
+
+    boot(1);
+    u_lane0.direct = 1;
+    lane_unchecked(0);
+    csr_write(addr_lane(0, LANE_CTRL), lane_ctrl_value(0, 0, 1, 2, 4, 15, 0, 3));
+    release_lanes();
+
+    // a quiet input with h1 = 0, the FFE taps zero and nothing adapting
+    wait_lane_edge(0, 200);
+    csr_write(addr_lane(0, LEVEL_LOAD), {16'd0, 8'd0, 8'd32});
+    for (int tap = 3; tap < taps_used; tap++) csr_write(addr_lane(0, TAP_LOAD), {12'd0, 4'(tap), 16'd0});
+    wait_reg(40);
+    csr_expect(addr_lane(0, LEVEL_STATUS), {16'd0, 8'd0, 8'd32});
+    for (int tap = 3; tap < taps_used; tap++) begin
+      read_tap(0, tap, value);
+      expect_equal($sformatf("lane 0 tap %0d loaded", tap), value, 0);
+    end
+
+    // A burst whose timing errors sum to a negative integrator leaves the
+    // phase accumulator falling a few thousand per cycle once the input is
+    // quiet again, so the code steps down every couple of hundred cycles.
+    // Right after such a step the accumulator is just below zero, and one
+    // sample with a negative timing error must step the code at once.
+    // The quiet input gives no other error, so that step is its effect.
+    k0 = edge_index[0] + 40;
+    for (int period = 0; period < 60; period++) begin
+      u_lane0.direct_value[k0 + 3 * period] = 6'd10;
+      u_lane0.direct_value[k0 + 3 * period + 1] = 6'h36;
+    end
+    ramp_step = -1;
+    wait_lane_edge(0, k0 + 200);
+    while (ramp_step < 0 && edge_index[0] < k0 + 1200) begin
+      wait_lane_edges(0, 1);
+      #0.3;
+      if (u_lane0.code_history[edge_index[0]] != u_lane0.code_history[edge_index[0] - 1])
+        ramp_step = edge_index[0];
+    end
+    checks++;
+    if (ramp_step < 0) fail("lane 0: the phase code did not drift after the burst");
+    else begin
+      k2 = ramp_step + 10;
+      u_lane0.direct_value[k2] = 6'd10;
+      wait_lane_edge(0, k2 + 40);
+      code_before = u_lane0.code_history[k2 - 1];
+      changed = -1;
+      for (int n = k2; n < k2 + 40 && changed < 0; n++)
+        if (u_lane0.code_history[n] != code_before || u_lane0.strobe_history[n]) changed = n;
+      checks++;
+      if (changed < 0) fail("lane 0: the test sample did not move the phase code");
+      else begin
+        $display("lane 0: sample launched after edge %0d moved pi_code from %0d to %0d at edge %0d", k2 - 1,
+                 code_before, u_lane0.code_history[changed], changed);
+        $display("FIGURE loop_latency_cycles %0d", changed - (k2 - 1));
+        if (changed - (k2 - 1) > 12) fail($sformatf("timing loop latency %0d cycles", changed - (k2 - 1)));
+        if (u_lane0.code_history[changed] != code_before - 8'd1 || !u_lane0.strobe_history[changed])
+          fail("lane 0: the test sample did not step the code down with a strobe");
+      end
+    end
+
+    drain(u_lane1.edge_index + 300);
+    expect_no_drops();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Slip and codeword length (R4)
+
+  logic [63:0] slip_beats[0:3270];
+  int slip_beat_count = 0;
+  bit slip_compare = 0;
+
+  always @(posedge core_clk) begin
+    if (slip_compare && llr_tvalid === 1'b1 && llr_tready === 1'b1 && llr_tid == 0 && slip_beat_count < 3200) begin
+      checks++;
+      if ({llr_tlast, 3'b000, llr_tdata[59:0]} !== slip_beats[slip_beat_count])
+        fail($sformatf("lane 0 beat %0d: %b %015h, model file %b %015h", slip_beat_count, llr_tlast,
+                       llr_tdata[59:0], slip_beats[slip_beat_count][63], slip_beats[slip_beat_count][59:0]));
+      slip_beat_count <= slip_beat_count + 1;
+    end
+  end
+
+  // The port is stopped around the write, so every beat after it has the new length
+  task automatic set_cw_beats_idle(int beats);
+    u_stream.ready_low = 1;
+    wait_core(8);
+    csr_write(ADDR_STREAM_CTRL, beats);
+    wait_core(4);
+    #0.1;
+    for (int lane = 0; lane < 4; lane++) lane_check[lane].set_length(beats, llr_tvalid === 1'b1 && llr_tid == lane);
+    u_stream.ready_low = 0;
+  endtask
+
+  task automatic test_slip();
+    int longest;
+    boot(1);
+    u_lane0.require("tests/cases/stream/lane0_slip7_cw20_beats.hex");
+    $readmemh("tests/cases/stream/lane0_slip7_cw20_beats.hex", slip_beats);
+    csr_write(ADDR_STREAM_CTRL, 20);
+    csr_write(addr_slip(0), 7);
+    csr_write(addr_slip(1), 40);
+    csr_write(addr_slip(3), 3);
+    csr_expect(addr_slip(0), 7, 32'hFFF);
+    csr_expect(addr_slip(1), 40, 32'hFFF);
+    lane_check[0].restart(0, 7);
+    lane_check[1].restart(0, 40);
+    lane_check[3].restart(0, 3);
+    for (int lane = 0; lane < 4; lane++) lane_check[lane].cw_beats = 20;
+    slip_compare = 1;
+    u_stream.ready_percent = 90;
+    release_lanes();
+
+    // a slip in mid-stream
+    wait_lane_edge(2, 3000);
+    lane_check[2].expect_slip(13);
+    csr_write(addr_slip(2), 13);
+    wait_lane_edge(2, 3600);
+    checks++;
+    if (lane_check[2].slip_pending != 0) fail("lane 2: the slip of 13 was not seen");
+
+    // CW_BEATS written below a running count ends that codeword with the next beat
+    while (lane_check[0].beat_count < 9 || lane_check[0].beat_count > 15) @(posedge core_clk);
+    longest = 0;
+    u_stream.ready_low = 1;
+    wait_core(8);
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_check[lane].beat_count > longest) longest = lane_check[lane].beat_count;
+    $display("running beat counts %0d %0d %0d %0d when CW_BEATS becomes 7", lane_check[0].beat_count,
+             lane_check[1].beat_count, lane_check[2].beat_count, lane_check[3].beat_count);
+    checks++;
+    if (longest < 8) fail("no lane had a running count above the new length");
+    slip_compare = 0;
+    csr_write(ADDR_STREAM_CTRL, 7);
+    wait_core(4);
+    #0.1;
+    for (int lane = 0; lane < 4; lane++) lane_check[lane].set_length(7, llr_tvalid === 1'b1 && llr_tid == lane);
+    u_stream.ready_low = 0;
+    wait_lane_edges(0, 1500);
+
+    // zero acts as one
+    set_cw_beats_idle(0);
+    csr_expect(ADDR_STREAM_CTRL, 0, 32'h3FF);
+    wait_lane_edges(0, 600);
+    set_cw_beats_idle(1023);
+    wait_lane_edges(0, 600);
+    set_cw_beats_idle(20);
+    wait_lane_edges(0, 1200);
+
+    // a second slip on lane 0
+    lane_check[0].expect_slip(5);
+    csr_write(addr_slip(0), 5);
+    wait_lane_edges(0, 600);
+    checks++;
+    if (lane_check[0].slip_pending != 0) fail("lane 0: the slip of 5 was not seen");
+    drain(edge_index[0] + 200);
+    expect_no_drops();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Back-pressure, drops and erasures (R5, R7)
+
+  // DROP_N moves only when a window finds no whole slot. Window n reaches
+  // the buffer about 107 lane cycles after its first symbol, at edge 32n + 107.
+  task automatic watch_first_drops();
+    logic [31:0] value;
+    int start;
+    int low;
+    int high;
+    while (edge_index[0] < 32 * 23 + 107) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        start = edge_index[lane];
+        csr_read(addr_drop(lane), value);
+        low = 0;
+        high = 0;
+        for (int n = 21; n < 40; n++) begin
+          if (32 * n + 107 + 24 <= start) low++;
+          if (32 * n + 107 - 2 <= edge_index[lane]) high++;
+        end
+        checks++;
+        if (value[15:0] < low || value[15:0] > high)
+          fail($sformatf("lane %0d DROP %0d between edges %0d and %0d, expected %0d to %0d", lane,
+                         value[15:0], start, edge_index[lane], low, high));
+        if (value[31] !== (value[15:0] != 0))
+          fail($sformatf("lane %0d drop flag %0b with count %0d", lane, value[31], value[15:0]));
+      end
+    end
+  endtask
+
+  task automatic test_drops();
+    logic [31:0] value;
+    int gaps_before[4];
+    boot(1);
+    csr_write(ADDR_STREAM_CTRL, 3);
+    for (int lane = 0; lane < 4; lane++) lane_check[lane].cw_beats = 3;
+    u_stream.ready_low = 1;
+    release_lanes();
+
+    // a long stall from the start holds 21 windows, then drops more than 5 CW_BEATS
+    wait_all_lanes(32 * 21 + 40);
+    watch_first_drops();
+    wait_all_lanes(1500);
+
+    // a port a little slower than the lanes drops windows between admitted ones
+    for (int lane = 0; lane < 4; lane++) gaps_before[lane] = lane_check[lane].gaps;
+    u_stream.ready_low = 0;
+    u_stream.ready_percent = 70;
+    wait_all_lanes(3000);
+    for (int lane = 0; lane < 4; lane++) begin
+      checks++;
+      if (lane_check[lane].first_erasure_slot != 21)
+        fail($sformatf("lane %0d: first erasure in window slot %0d, expected 21", lane,
+                       lane_check[lane].first_erasure_slot));
+      if (lane_check[lane].skipped_windows == 0)
+        fail($sformatf("lane %0d: the long stall skipped no codewords", lane));
+    end
+
+    // drain, then the counters against the stream
+    u_stream.ready_percent = 100;
+    wait_all_lanes(8600);
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("lane %0d: %0d dropped, %0d erasure windows, %0d skipped, %0d real windows, %0d gaps", lane,
+               lane_check[lane].dropped, lane_check[lane].erasure_windows, lane_check[lane].skipped_windows,
+               lane_check[lane].real_windows, lane_check[lane].gaps);
+      checks++;
+      if (lane_check[lane].last_window < (edge_index[lane] - 200) / 32)
+        fail($sformatf("lane %0d: stream still behind at window %0d", lane, lane_check[lane].last_window));
+      if (lane_check[lane].gaps - gaps_before[lane] < 3)
+        fail($sformatf("lane %0d: the slow port left only %0d drops between admitted windows", lane,
+                       lane_check[lane].gaps - gaps_before[lane]));
+      csr_read(addr_drop(lane), value);
+      expect_equal($sformatf("lane %0d DROP count", lane), value[15:0], lane_check[lane].dropped);
+      expect_equal($sformatf("lane %0d drop flag", lane), value[31], 1);
+      check_lqm(lane);
+      csr_write(addr_drop(lane), 0);
+      csr_expect(addr_drop(lane), 0, 32'h8000_FFFF);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Lane resets (R6, R9, codeword completion)
+
+  // The reset asserts at edge 32m + offset, so the lanes together cover
+  // every lane cycle of a window, the Gray count's six-cycle update included.
+  task automatic lane_reset_sweep(int lane, int rounds, int shift);
+    int target;
+    for (int round = 0; round < rounds; round++) begin
+      target = 32 * (10 + round % 3) + (4 * round + lane + shift) % 32;
+      wait_lane_edge(lane, target);
+      lane_reset(lane, 8);
+      lane_checked(lane);
+    end
+  endtask
+
+  // A long lane reset with accesses to every group during it and just after
+  task automatic lane_reset_accesses(int lane);
+    logic [31:0] value;
+    logic [1:0] response;
+    int other;
+    other = (lane + 1) % 4;
+    wait_lane_edges(lane, 1);
+    #0.45;
+    lane_rst_n[lane] = 0;
+    lane_check[lane].lane_reset($realtime);
+    wait_reg(8);
+    csr_expect(ADDR_RESET_STATUS, 1 << lane, 32'h1F);
+    csr_expect(addr_lane(lane, LEVEL_STATUS), 0, 32'hFFFF_FFFF, RESP_SLVERR);
+    csr_expect(addr_lane(lane, WINDOW_STATUS), 0, 32'hFFFF_FFFF, RESP_SLVERR);
+    csr_expect(addr_lane(lane, TAP_STATUS), 0, 32'hFFFF_FFFF, RESP_SLVERR);
+    csr_expect(addr_lane(lane, LOOP_STATUS), 0, 32'hFFFF_FFFF, RESP_SLVERR);
+    csr_write(addr_lane(lane, TAP_SEL), 0);
+    csr_expect(addr_lane(lane, TAP_SEL), 0, 32'hF);
+    csr_read(addr_lane(other, WINDOW_STATUS), value);
+    csr_expect(ADDR_STREAM_CTRL, CW_BEATS_DEFAULT, 32'h3FF);
+    csr_expect(ADDR_SCRATCH, 0);
+    wait_lane_edges(lane, 20);
+    #0.45;
+    lane_rst_n[lane] = 1;
+
+    // a stale snapshot in the first cycle after would show the old window count
+    u_csr.read(addr_lane(lane, WINDOW_STATUS), value, response);
+    checks++;
+    if (response === RESP_OKAY && value !== 0)
+      fail($sformatf("lane %0d WINDOW_STATUS %0d just after its reset", lane, value));
+    if (response === RESP_SLVERR && value !== 0) fail("SLVERR with data");
+    if (response !== RESP_OKAY && response !== RESP_SLVERR) fail($sformatf("response %0d", response));
+    wait_reg(40);
+    read_tap_after_select(lane, 0, 0);
+    csr_write(addr_lane(lane, TAP_SEL), 1);
+    lane_checked(lane);
+  endtask
+
+  task automatic read_tap_after_select(int lane, int tap, int want);
+    logic [31:0] value;
+    csr_read(addr_lane(lane, TAP_STATUS), value);
+    expect_equal($sformatf("lane %0d TAP_STATUS of tap %0d", lane, tap), $signed(value), want);
+  endtask
+
+  task automatic test_lane_reset(int shift);
+    boot();
+    u_stream.ready_percent = 90;
+    wait_all_lanes(400);
+    fork
+      lane_reset_sweep(0, 8, shift);
+      lane_reset_sweep(1, 8, shift);
+      lane_reset_sweep(2, 8, shift);
+      lane_reset_sweep(3, 8, shift);
+    join
+    wait_all_lanes(330);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_lane_status(lane);
+      lane_reset_accesses(lane);
+      wait_lane_edge(lane, 200);
+    end
+    wait_all_lanes(700);
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("lane %0d: %0d restarts, %0d completion beats", lane, lane_check[lane].restarts,
+               lane_check[lane].completion_beats);
+      checks++;
+      if (lane_check[lane].restarts < 6) fail($sformatf("lane %0d restarted %0d times after 9 resets", lane,
+                                                        lane_check[lane].restarts));
+      if (lane_check[lane].last_window < 10) fail($sformatf("lane %0d stream stalled after its resets", lane));
+    end
+    checks++;
+    if (lane_check[0].completion_beats + lane_check[1].completion_beats == 0)
+      fail("no lane reset fell inside a codeword");
+    expect_no_drops();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Core resets (R6, R9)
+
+  int assert_edge[4];
+  int release_edge[4];
+
+  task automatic core_reset_checked(int cycles);
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 0;
+    for (int lane = 0; lane < 4; lane++) assert_edge[lane] = edge_index[lane];
+    wait_core(cycles);
+    #0.3;
+    core_rst_n = 1;
+    for (int lane = 0; lane < 4; lane++) release_edge[lane] = edge_index[lane];
+    core_restarted();
+  endtask
+
+  // The first window after the reset is the first one that reached the buffer after it
+  task automatic check_restart_windows();
+    int arrival;
+    for (int lane = 0; lane < 4; lane++) begin
+      while (lane_check[lane].first_window < 0) @(posedge core_clk);
+      arrival = 32 * lane_check[lane].first_window + 107;
+      checks++;
+      if (arrival < assert_edge[lane] - 4 || arrival > release_edge[lane] + 96)
+        fail($sformatf("lane %0d restarted at window %0d (edge %0d) for a core reset at edges %0d to %0d", lane,
+                       lane_check[lane].first_window, arrival, assert_edge[lane], release_edge[lane]));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+    boot();
+    u_stream.ready_percent = 90;
+    wait_all_lanes(500);
+
+    // Lane 0 sees the reset in every cycle of its 32-cycle window, and so in
+    // every cycle of its Gray count update. The other lanes fall where they may.
+    for (int round = 0; round < 32; round++) begin
+      wait_core(200);
+      while ((edge_index[0] % 32) != round) wait_lane_edges(0, 1);
+      core_reset_checked(8);
+      check_restart_windows();
+    end
+
+    // a long core reset with accesses to every group
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 0;
+    for (int lane = 0; lane < 4; lane++) assert_edge[lane] = edge_index[lane];
+    wait_reg(4);
+    csr_expect(ADDR_RESET_STATUS, 32'h10, 32'h1F);
+    csr_expect(ADDR_STREAM_CTRL, 0, 32'hFFFF_FFFF, RESP_SLVERR);
+    csr_write(ADDR_STREAM_CTRL, 5, RESP_SLVERR);
+    csr_write(addr_slip(1), 9, RESP_SLVERR);
+    csr_expect(addr_drop(2), 0, 32'hFFFF_FFFF, RESP_SLVERR);
+    csr_expect(addr_lqm_low(3), 0, 32'hFFFF_FFFF, RESP_SLVERR);
+    csr_expect(addr_lqm_mag(0), 0, 32'hFFFF_FFFF, RESP_SLVERR);
+    csr_expect(ADDR_LQM_CTRL, 0, 32'hFFFF_FFFF, RESP_SLVERR);
+    csr_write(ADDR_SCRATCH, 32'h5A5A_0001);
+    csr_expect(ADDR_SCRATCH, 32'h5A5A_0001);
+    csr_expect(ADDR_ID, ID_VALUE);
+    csr_write(addr_lane(1, TAP_SEL), 1);
+    csr_read(addr_lane(2, WINDOW_STATUS), value);
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1;
+    for (int lane = 0; lane < 4; lane++) release_edge[lane] = edge_index[lane];
+    core_restarted();
+
+    // the first write after the reset is refused or done, never half
+    u_csr.write(ADDR_LQM_CTRL, {11'd0, 5'd6, 16'd999}, 4'hF, response);
+    csr_read(ADDR_LQM_CTRL, value);
+    checks++;
+    if (response === RESP_OKAY) begin
+      if (value[20:0] !== {5'd6, 16'd999}) fail($sformatf("LQM_CTRL %08h after an OKAY write", value));
+    end else if (response === RESP_SLVERR) begin
+      if (value[20:0] !== {5'd4, 16'd1000}) fail($sformatf("LQM_CTRL %08h after a refused write", value));
+    end else fail("no response to the first write after the core reset");
+    csr_expect(ADDR_STREAM_CTRL, CW_BEATS_DEFAULT, 32'h3FF);
+    csr_expect(addr_slip(1), 0, 32'hFFF);
+    csr_expect(ADDR_RESET_STATUS, 0, 32'h1F);
+    check_restart_windows();
+    wait_core(1500);
+    expect_no_drops();
+    for (int lane = 0; lane < 4; lane++) begin
+      checks++;
+      if (lane_check[lane].real_windows < 40) fail($sformatf("lane %0d: %0d windows", lane,
+                                                             lane_check[lane].real_windows));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Register resets (R8, R9)
+
+  task automatic test_reg_reset();
+    logic [31:0] value;
+    logic [31:0] frozen_level;
+    logic [31:0] frozen_loop;
+    logic [1:0] response;
+    int moved;
+
+    boot();
+    u_stream.ready_percent = 95;
+    wait_all_lanes(300);
+
+    // configurations that the registers will no longer show
+    csr_write(addr_lane(0, TAP_SEL), 2);
+    lane_check[1].alternate = 1;
+    csr_write(addr_lane(1, LANE_CTRL), lane_ctrl_value(1, 1, 1, 2, 4, 12, 0, 4));
+    lane_unchecked(2);
+    csr_write(addr_lane(2, LANE_CTRL), lane_ctrl_value(0, 0, 0, 2, 4, 12, 0, 3));
+    lane_unchecked(3);
+    csr_write(addr_lane(3, FIXED_TAPS), fixed_taps_value(5, 100, 10));
+    csr_write(addr_lane(3, TAP_SEL), 0);
+    csr_write(ADDR_SCRATCH, 32'hCAFE_F00D);
+    wait_reg(40);
+    read_tap_after_select(0, 2, 0);
+    read_tap_after_select(3, 0, 5);
+    csr_read(addr_lane(2, LEVEL_STATUS), frozen_level);
+    csr_read(addr_lane(2, LOOP_STATUS), frozen_loop);
+    wait_all_lanes(1500);
+    csr_expect(addr_lane(2, LEVEL_STATUS), frozen_level);
+    csr_expect(addr_lane(2, LOOP_STATUS), frozen_loop);
+    checks++;
+    if (lane_check[1].alternate_symbols == 0) fail("lane 1: LLR_SHIFT = 4 never reached the stream");
+
+    // register reset alone, then no register write at all
+    reg_reset(8);
+    csr_expect(ADDR_ID, ID_VALUE);
+    csr_expect(ADDR_SCRATCH, 0);
+    csr_expect(addr_lane(1, LANE_CTRL), LANE_CTRL_DEFAULT);
+    csr_expect(addr_lane(3, FIXED_TAPS), FIXED_TAPS_DEFAULT);
+    csr_expect(addr_lane(0, TAP_SEL), 1, 32'hF);
+    wait_reg(40);
+    read_tap_after_select(0, 1, 128);
+    read_tap_after_select(3, 1, 128);
+    wait_lane_edges(1, 300);
+    lane_check[1].alternate = 0;
+    wait_lane_edges(2, 1200);
+    moved = 0;
+    csr_read(addr_lane(2, LEVEL_STATUS), value);
+    if (value != frozen_level) moved++;
+    csr_read(addr_lane(2, LOOP_STATUS), value);
+    if (value != frozen_loop) moved++;
+    checks++;
+    if (moved < 2) fail("lane 2: adaptation or the timing loop stayed off after the register reset");
+
+    // lanes 2 and 3 restart on the default configuration and follow the model again
+    fork
+      lane_reset(2, 8);
+      lane_reset(3, 8);
+    join
+    lane_checked(2);
+    lane_checked(3);
+
+    // register resets at every offset of the bridge handshakes
+    for (int round = 0; round < 10; round++) begin
+      csr_write(addr_lane(0, TAP_SEL), 0);
+      csr_write(addr_lane(2, TAP_SEL), 2);
+      csr_write(ADDR_SCRATCH, round + 1);
+      wait_reg(40);
+      read_tap_after_select(0, 0, 0);
+      wait_reg(round);
+      if (round % 2 == 0) begin
+        reg_reset(8, 0.37 * (round % 4));
+        u_csr.read(ADDR_SCRATCH, value, response);
+      end else begin
+        fork
+          reg_reset(8 + round, 0.37 * (round % 4));
+          begin
+            wait_reg(3);
+            u_csr.read(ADDR_SCRATCH, value, response);
+          end
+        join
+      end
+      checks++;
+      if (response !== RESP_OKAY || value !== 0)
+        fail($sformatf("first read after the register reset: response %0d, SCRATCH %08h", response, value));
+      wait_reg(40);
+      read_tap_after_select(0, 1, 128);
+      read_tap_after_select(2, 1, 128);
+    end
+    check_lane_status(0);
+    wait_lane_edges(3, 600);
+    expect_no_drops();
+    for (int lane = 0; lane < 4; lane++) begin
+      checks++;
+      if (lane_check[lane].last_window < 10) fail($sformatf("lane %0d: stream stopped", lane));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // All resets together from a random state
+
+  task automatic random_traffic(int cycles);
+    int lane;
+    for (int i = 0; i < 4; i++) begin
+      lane_unchecked(i);
+      lane_check[i].check_last = 0;
+    end
+    repeat (12) begin
+      lane = $urandom % 4;
+      case ($urandom % 8)
+        0: csr_write(addr_lane(lane, LANE_CTRL), $urandom & 32'h007F_F777);
+        1: csr_write(addr_lane(lane, FIXED_TAPS), fixed_taps_value($urandom % 64 - 32, 90 + $urandom % 60,
+                                                                      $urandom % 64 - 32));
+        2: csr_write(addr_lane(lane, TAP_LOAD), {12'd0, 4'(3 + $urandom % 9), 6'd0, 10'($urandom)});
+        3: csr_write(addr_lane(lane, LEVEL_LOAD), {16'd0, 8'(10 + $urandom % 20), 8'(20 + $urandom % 40)});
+        4: csr_write(ADDR_STREAM_CTRL, 1 + $urandom % 200);
+        5: csr_write(addr_slip(lane), $urandom % 100);
+        6: csr_write(ADDR_LQM_CTRL, $urandom & 32'h001F_FFFF);
+        default: csr_write(addr_lane(lane, TAP_SEL), $urandom % 16);
+      endcase
+      u_stream.ready_percent = 20 + $urandom % 81;
+      wait_core(cycles / 12);
+    end
+  endtask
+
+  task automatic check_defaults();
+    logic [31:0] value;
+    csr_expect(ADDR_ID, ID_VALUE);
+    csr_expect(ADDR_RESET_STATUS, 0, 32'h1F);
+    csr_expect(ADDR_SCRATCH, 0);
+    csr_expect(ADDR_STREAM_CTRL, CW_BEATS_DEFAULT, 32'h3FF);
+    csr_expect(ADDR_LQM_CTRL, {LQM_THRESH_DEFAULT[4:0], 16'(LQM_BEATS_DEFAULT)}, 32'h1F_FFFF);
+    for (int lane = 0; lane < 4; lane++) begin
+      csr_expect(addr_slip(lane), 0, 32'hFFF);
+      csr_expect(addr_drop(lane), 0, 32'h8000_FFFF);
+      csr_expect(addr_lqm_low(lane), 0);
+      csr_expect(addr_lqm_mag(lane), 0);
+      csr_expect(addr_lane(lane, LANE_CTRL), LANE_CTRL_DEFAULT, 32'h007F_F777);
+      csr_expect(addr_lane(lane, FIXED_TAPS), FIXED_TAPS_DEFAULT, 32'h3FFF_FFFF);
+      csr_expect(addr_lane(lane, TAP_SEL), 1, 32'hF);
+      csr_read(addr_lane(lane, TAP_STATUS), value);
+      expect_equal($sformatf("lane %0d TAP_STATUS after the resets", lane), value, 128);
+      check_lane_status(lane);
+    end
+  endtask
+
+  task automatic resets_together(int core_extra, int reg_extra, int lane_extra);
+    lane_rst_n = '0;
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    for (int lane = 0; lane < 4; lane++) lane_check[lane].lane_reset($realtime);
+    fork
+      begin
+        wait_core(8 + core_extra);
+        #0.3;
+        core_rst_n = 1;
+        core_restarted();
+      end
+      begin
+        wait_reg(8 + reg_extra);
+        #0.3;
+        reg_rst_n = 1;
+      end
+      begin
+        wait_lane_edges(0, 8 + lane_extra);
+        #0.45;
+        lane_rst_n[0] = 1;
+      end
+      begin
+        wait_lane_edges(1, 8 + lane_extra);
+        #0.45;
+        lane_rst_n[1] = 1;
+      end
+      begin
+        wait_lane_edges(2, 8);
+        #0.45;
+        lane_rst_n[2] = 1;
+      end
+      begin
+        wait_lane_edges(3, 8 + 2 * lane_extra);
+        #0.45;
+        lane_rst_n[3] = 1;
+      end
+    join
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_checked(lane);
+      lane_check[lane].check_last = 1;
+    end
+    u_stream.ready_percent = 95;
+  endtask
+
+  task automatic test_resets_together();
+    boot();
+    u_stream.ready_percent = 90;
+    wait_all_lanes(300);
+    random_traffic(2400);
+    #(0.001 * ($urandom % 1000));
+    resets_together(0, 0, 0);
+    wait_all_lanes(160);
+    check_defaults();
+    wait_all_lanes(900);
+    for (int lane = 0; lane < 4; lane++) expect_equal($sformatf("lane %0d first window", lane),
+                                                      lane_check[lane].first_window, 0);
+    random_traffic(2400);
+    #(0.001 * ($urandom % 1000));
+    resets_together(1 + $urandom % 40, 1 + $urandom % 20, 1 + $urandom % 30);
+    wait_all_lanes(160);
+    check_defaults();
+    wait_all_lanes(1200);
+    for (int lane = 0; lane < 4; lane++) expect_equal($sformatf("lane %0d first window", lane),
+                                                      lane_check[lane].first_window, 0);
+    expect_no_drops();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Register port with every group, strobes, collisions and unmapped addresses
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [11:0] unmapped[12];
+
+    // The lanes stay in reset while the port alone is exercised
+    boot(1);
+    csr_expect(ADDR_ID, ID_VALUE);
+    csr_expect(ADDR_RESET_STATUS, 32'h0F, 32'h1F);
+
+    // reset values of every group
+    csr_expect(ADDR_SCRATCH, 0);
+    csr_expect(ADDR_STREAM_CTRL, CW_BEATS_DEFAULT, 32'h3FF);
+    csr_expect(ADDR_LQM_CTRL, {LQM_THRESH_DEFAULT[4:0], 16'(LQM_BEATS_DEFAULT)}, 32'h1F_FFFF);
+    for (int lane = 0; lane < 4; lane++) begin
+      csr_expect(addr_slip(lane), 0, 32'hFFF);
+      csr_expect(addr_drop(lane), 0, 32'h8000_FFFF);
+      csr_expect(addr_lane(lane, FIXED_TAPS), FIXED_TAPS_DEFAULT, 32'h3FFF_FFFF);
+      csr_expect(addr_lane(lane, TAP_SEL), 1, 32'hF);
+      if (lane != 3) csr_expect(addr_lane(lane, LANE_CTRL), LANE_CTRL_DEFAULT, 32'h007F_F777);
+    end
+
+    // byte strobes
+    csr_write(ADDR_SCRATCH, 32'hFFFF_FFFF);
+    csr_write(ADDR_SCRATCH, 32'h1234_5678, RESP_OKAY, 4'b0101);
+    csr_expect(ADDR_SCRATCH, 32'hFF34_FF78);
+    csr_write(ADDR_SCRATCH, 32'hA5A5_A5A5, RESP_OKAY, 4'b1000);
+    csr_expect(ADDR_SCRATCH, 32'hA534_FF78);
+    csr_write(ADDR_SCRATCH, 32'h0000_0000, RESP_OKAY, 4'b0000);
+    csr_expect(ADDR_SCRATCH, 32'hA534_FF78);
+    csr_write(ADDR_LQM_CTRL, {11'd0, 5'd21, 16'd37});
+    csr_write(ADDR_LQM_CTRL, {11'd0, 5'd2, 16'hFF22}, RESP_OKAY, 4'b0001);
+    csr_expect(ADDR_LQM_CTRL, {5'd21, 16'h0022}, 32'h1F_FFFF);
+    csr_write(addr_lane(3, TAP_SEL), 32'hFFFF_FF03, RESP_OKAY, 4'b0010);
+    csr_expect(addr_lane(3, TAP_SEL), 1, 32'hF);
+    csr_write(addr_lane(3, TAP_SEL), 32'hFFFF_FF03, RESP_OKAY, 4'b0001);
+    csr_expect(addr_lane(3, TAP_SEL), 3, 32'hF);
+
+    // write data a few cycles after its address
+    u_csr.write(ADDR_SCRATCH, 32'h0BAD_BEEF, 4'hF, write_response, 3);
+    expect_equal("split write response", write_response, RESP_OKAY);
+    csr_expect(ADDR_SCRATCH, 32'h0BAD_BEEF);
+
+    // a read and a write of one address in one cycle, where the read sees the write
+    u_csr.write_and_read(ADDR_SCRATCH, 32'h1357_9BDF, ADDR_SCRATCH, write_response, value, read_response);
+    expect_equal("collision write response", write_response, RESP_OKAY);
+    expect_equal("collision read response", read_response, RESP_OKAY);
+    expect_equal("collision read of SCRATCH", value, 32'h1357_9BDF);
+    u_csr.write_and_read(ADDR_LQM_CTRL, {11'd0, 5'd21, 16'd36}, ADDR_LQM_CTRL, write_response, value,
+                         read_response);
+    expect_equal("collision read of LQM_CTRL", value & 32'h1F_FFFF, {5'd21, 16'd36});
+    csr_write(ADDR_LQM_CTRL, {11'd0, 5'd21, 16'd37});
+    u_csr.write_and_read(addr_lane(3, FIXED_TAPS), fixed_taps_value(3, 110, -4), addr_lane(3, FIXED_TAPS),
+                         write_response, value, read_response);
+    expect_equal("collision read of FIXED_TAPS", value & 32'h3FFF_FFFF, fixed_taps_value(3, 110, -4));
+    u_csr.write_and_read(ADDR_SCRATCH, 32'h2468_ACE0, addr_slip(2), write_response, value, read_response);
+    expect_equal("read beside a write", value & 32'hFFF, 0);
+    csr_expect(ADDR_SCRATCH, 32'h2468_ACE0);
+
+    // responses wait for their ready
+    u_csr.response_hold = 3;
+    csr_write(ADDR_SCRATCH, 32'h3C3C_5A5A);
+    csr_expect(ADDR_SCRATCH, 32'h3C3C_5A5A);
+    csr_write(ADDR_SCRATCH, 32'h2468_ACE0);
+    csr_write(ADDR_LQM_CTRL, {11'd0, 5'd21, 16'd37});
+    csr_expect(ADDR_LQM_CTRL, {5'd21, 16'd37}, 32'h1F_FFFF);
+    u_csr.response_hold = 0;
+
+    // unmapped addresses read zero and ignore writes
+    unmapped = '{12'h00C, 12'h0FC, 12'h108, 12'h10C, 12'h130, 12'h160, 12'h200, 12'h414, 12'h43C,
+                 12'h450, 12'h5FC, 12'hFFC};
+    foreach (unmapped[i]) begin
+      csr_write(unmapped[i], 32'hFFFF_FFFF);
+      csr_expect(unmapped[i], 0);
+    end
+    csr_expect(ADDR_SCRATCH, 32'h2468_ACE0);
+
+    // read-only registers ignore writes
+    csr_write(ADDR_ID, 32'h0);
+    csr_expect(ADDR_ID, ID_VALUE);
+    csr_write(ADDR_RESET_STATUS, 32'h10);
+    csr_expect(ADDR_RESET_STATUS, 32'h0F, 32'h1F);
+
+    // traffic, with lane 3 frozen
+    csr_write(ADDR_LQM_CTRL, {11'd0, 5'd21, 16'd37});
+    u_stream.lqm_beats = 37;
+    u_stream.lqm_thresh = 21;
+    lane_unchecked(3);
+    csr_write(addr_lane(3, LANE_CTRL), lane_ctrl_value(0, 0, 1, 2, 4, 12, 0, 3));
+    release_lanes();
+    u_stream.ready_percent = 85;
+    wait_reg(8);
+    csr_expect(ADDR_RESET_STATUS, 0, 32'h1F);
+
+    // loads back to back on the frozen lane, neither of them lost
+    csr_write(addr_lane(3, TAP_LOAD), {12'd0, 4'd4, 6'd0, 10'h355});
+    csr_write(addr_lane(3, TAP_LOAD), {12'd0, 4'd6, 6'd0, 10'h0AA});
+    csr_write(addr_lane(3, LEVEL_LOAD), {16'd0, 8'd7, 8'd44});
+    csr_expect(addr_lane(3, TAP_LOAD), {12'd0, 4'd6, 6'd0, 10'h0AA}, 32'h000F_03FF);
+    csr_expect(addr_lane(3, LEVEL_LOAD), {16'd0, 8'd7, 8'd44}, 32'hFFFF);
+    wait_reg(20);
+    read_tap(3, 4, value);
+    expect_equal("lane 3 tap 4", value, 32'hFFFF_FF55);
+    read_tap(3, 6, value);
+    expect_equal("lane 3 tap 6", value, 32'h0000_00AA);
+
+    csr_expect(addr_lane(3, LEVEL_STATUS), {16'd0, 8'd7, 8'd44});
+
+    // status of the model lanes, link quality and slip read-back
+    wait_all_lanes(2400);
+    for (int lane = 0; lane < 3; lane++) check_lane_status(lane);
+    csr_write(addr_slip(3), 12'hABC);
+    csr_expect(addr_slip(3), 12'hABC, 32'hFFF);
+    for (int lane = 0; lane < 3; lane++) check_lqm(lane);
+    expect_no_drops();
+
+    // every tap index of every lane shows its own value
+    for (int lane = 0; lane < 4; lane++) tap_index_sweep(lane);
+  endtask
+
+  // Programmed and loaded taps that differ from each other, read through
+  // every index, and indices past the taps show zero
+  task automatic tap_index_sweep(int lane);
+    logic [31:0] value;
+    int want;
+    lane_unchecked(lane);
+    csr_write(addr_lane(lane, LANE_CTRL), lane_ctrl_value(0, 0, 1, 2, 4, 12, 0, 3));
+    csr_write(addr_lane(lane, FIXED_TAPS), fixed_taps_value(5 + lane, 100 + lane, -9 - lane));
+    for (int tap = 3; tap < taps_used; tap++)
+      csr_write(addr_lane(lane, TAP_LOAD), {12'd0, 4'(tap), 6'd0, 10'(37 * tap - 200 + lane)});
+    wait_reg(20);
+    for (int tap = 0; tap < 16; tap++) begin
+      read_tap(lane, tap, value);
+      case (tap)
+        0: want = 5 + lane;
+        1: want = 100 + lane;
+        2: want = -9 - lane;
+        default: want = tap < taps_used ? 37 * tap - 200 + lane : 0;
+      endcase
+      expect_equal($sformatf("lane %0d tap %0d", lane, tap), $signed(value), want);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run selection, watchdog and verdict
+
+  initial begin
+    lane_rst_n = '0;
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+
+    case (test_name)
+      "workload": test_workload();
+      "adapt": test_adapt();
+      "timing": test_timing();
+      "latency": test_latency();
+      "slip": test_slip();
+      "drops": test_drops();
+      "lane_reset": test_lane_reset(seed % 4);
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "resets_together": test_resets_together();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    verdict();
+  end
+
+  // A hang in the design must still end the run with a verdict
+  initial begin
+    #(40us);
+    fail($sformatf("watchdog: test %s still running", test_name));
+    verdict();
+  end
+
+  task automatic verdict();
+    finish_streams();
+    for (int lane = 0; lane < 4; lane++)
+      $display("lane %0d: %0d beats, %0d codewords, %0d windows, the last %0d to %0d, %0d erasure windows", lane,
+               lane_check[lane].beats_total, lane_check[lane].tlast_total, lane_check[lane].real_windows,
+               lane_check[lane].first_window, lane_check[lane].last_window, lane_check[lane].erasure_windows);
+    $display("test %s: %0d checks, %0d errors", test_name, checks, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endmodule
