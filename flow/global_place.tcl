@@ -4,8 +4,7 @@ read_sdc $::env(TIMING_SDC)
 set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
 
-# Synthesis buffers out, port buffers in
-remove_buffers
+# Port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # A port buffer joins the guide of the register behind it, so that it stays by its pin.
@@ -47,6 +46,11 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# Legal placement, so that scan stitching and the floorplan check see the cells
+# on their rows. Global placement lets a few cells spill into the macros' halos.
+detailed_placement
+check_placement -verbose
 
 estimate_parasitics -placement
 report_worst_slack -max

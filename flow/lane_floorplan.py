@@ -6,18 +6,28 @@ import plan
 
 design, block = plan.open_design()
 width = float(os.environ["FLOORPLAN_WIDTH"])
-height = float(os.environ["FLOORPLAN_HEIGHT"])
 margin = float(os.environ["FLOORPLAN_MARGIN"])
+utilization = float(os.environ["FLOORPLAN_UTILIZATION"])
 site_width = 0.054
 row_pair = 0.54
 
+# Synthesis buffers
+# ABC's buffers go before the area is counted, as repair sizes the nets again.
+design.evalTclString("remove_buffers")
+
 # Outline
 # The core keeps whole sites across and whole row pairs up, so that rails and
-# straps repeat the same way in every copy of the partition.
+# straps repeat the same way in every copy of the partition. Without a set
+# height, the core is as high as the starting utilization asks.
 core_right = margin + int((width - 2 * margin) / site_width) * site_width
-core_top = margin + int((height - 2 * margin) / row_pair) * row_pair
+if os.environ["FLOORPLAN_HEIGHT"]:
+    core_top = margin + int((float(os.environ["FLOORPLAN_HEIGHT"]) - 2 * margin) / row_pair) * row_pair
+else:
+    area = plan.microns(block, plan.microns(block, plan.cell_area(block.getInsts())))
+    core_top = margin + -(-area / utilization / (core_right - margin) // row_pair) * row_pair
+height = core_top + margin
 design.evalTclString(
-    f"initialize_floorplan -die_area {{0 0 {width} {height}}} "
+    f"initialize_floorplan -die_area {{0 0 {width} {height:.3f}}} "
     f"-core_area {{{margin} {margin} {core_right:.3f} {core_top:.3f}}} "
     f"-site {os.environ['FLOORPLAN_SITE']}")
 design.evalTclString(f"source {os.environ['KIT_TRACKS_TCL']}")
@@ -91,5 +101,5 @@ for group in groups:
     position = plan.snap(position + gap, track, 0.012)
 
 plan.check_all_pins_placed(block)
-plan.report_utilization(block, float(os.environ["FLOORPLAN_UTILIZATION"]))
+plan.report_utilization(block, utilization)
 plan.save(design)

@@ -2,11 +2,10 @@
 source flow/load.tcl
 
 # Taps
-# Rows stop 2 um short of the window SRAM. It sits on the east core edge, so no
-# short row is left beside it without a tap.
+# The floorplan has already cut the rows around each macro with its own halo.
 tapcell -distance $::env(GRID_TAP_DISTANCE) \
     -tapcell_master $::env(GRID_TAP_CELL) -endcap_master $::env(GRID_TAP_CELL) \
-    -halo_width_x 2 -halo_width_y 2
+    -halo_width_x 0 -halo_width_y 0
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -62,15 +62,37 @@ def place_macro(block, inst, x, y, orient):
     inst.setPlacementStatus("FIRM")
 
 
-def keep_out(block, inst, x_halo, y_halo):
-    """A placement blockage over a macro and its halo (um), which global placement honours.
+def keep_out(block, inst, x_halo, y_halo, shortest_row=14.0):
+    """Clears a macro's halo (um) of rows and of global placement.
 
-    The halo matches the one that taps and the power grid leave, so that no cell
-    is first placed where the rows are cut and then dragged away by legalization.
+    Rows are cut here, macro by macro, because tapcell takes one halo for all.
+    A row piece shorter than shortest_row would get no tap, so it goes too. The
+    blockage keeps global placement out of the halo, since it does not look at
+    rows.
     """
     box = inst.getBBox()
-    odb.dbBlockage_create(block, box.xMin() - um(block, x_halo), box.yMin() - um(block, y_halo),
-                          box.xMax() + um(block, x_halo), box.yMax() + um(block, y_halo))
+    left = box.xMin() - um(block, x_halo)
+    right = box.xMax() + um(block, x_halo)
+    bottom = box.yMin() - um(block, y_halo)
+    top = box.yMax() + um(block, y_halo)
+    odb.dbBlockage_create(block, left, bottom, right, top)
+    for row in list(block.getRows()):
+        area = row.getBBox()
+        if area.yMax() <= bottom or area.yMin() >= top or area.xMax() <= left or area.xMin() >= right:
+            continue
+        site = row.getSite()
+        step = site.getWidth()
+        name = row.getName()
+        origin_x, origin_y = row.getOrigin()
+        orient = row.getOrient()
+        pieces = [(area.xMin(), min(left, area.xMax())), (max(right, area.xMin()), area.xMax())]
+        odb.dbRow_destroy(row)
+        for index, (start, end) in enumerate(pieces):
+            first = origin_x + -(-(start - origin_x) // step) * step
+            sites = (end - first) // step
+            if sites * step >= um(block, shortest_row):
+                odb.dbRow_create(block, f"{name}_{index}", site, first, origin_y, orient,
+                                 "HORIZONTAL", sites, step)
 
 
 def place_pins(design, terms, edge, start, pitch):

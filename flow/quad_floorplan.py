@@ -24,6 +24,9 @@ if len(lanes) != 4:
 lane_width = plan.microns(block, lanes[0].getMaster().getWidth())
 lane_height = plan.microns(block, lanes[0].getMaster().getHeight())
 
+# Synthesis buffers
+design.evalTclString("remove_buffers")
+
 # Outline
 # The partitions stand on a band about 3 um high, which holds only the top's
 # port buffers and lane-clock root buffers. The strip above them is set by the
@@ -61,7 +64,7 @@ for index, (lane, orient) in enumerate(zip(lanes, orients)):
     lane_x = row_start + index * pitch
     x = lane_x + lane_width - sram_width if orient == "R0" else lane_x
     plan.place_macro(block, sram, x, core_top - sram_height, orient)
-    plan.keep_out(block, sram, 4.0, 2.0)
+    plan.keep_out(block, sram, 2.0, 2.0)
 
 # South pins
 # Each lane's clock, ADC samples and phase code lie right below the partition's

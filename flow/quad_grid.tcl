@@ -2,11 +2,10 @@
 source flow/load.tcl
 
 # Taps
-# A 4 um halo takes the rows out of the 8 um channels, which carry only routing
-# and supply, and a one-row halo keeps the band under the partitions.
+# The floorplan has already cut the rows around each macro with its own halo.
 tapcell -distance $::env(GRID_TAP_DISTANCE) \
     -tapcell_master $::env(GRID_TAP_CELL) -endcap_master $::env(GRID_TAP_CELL) \
-    -halo_width_x 4 -halo_width_y 0.27
+    -halo_width_x 0 -halo_width_y 0
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -121,9 +121,14 @@ for clock, chains in domains.items():
         east = sorted([i for i in column if centre(i)[0] >= split], key=lambda i: centre(i)[1])
         order = west + east
 
-        # No chain may end on a synchronizer's first stage.
+        # No chain may end on a synchronizer's first stage, so the last flop
+        # that is none moves to the end.
         if not_last.search(order[-1].getName()):
-            order[-1], order[-2] = order[-2], order[-1]
+            plain = [inst for inst in order if not not_last.search(inst.getName())]
+            if not plain:
+                raise SystemExit(f"chain {chain} holds only synchronizer first stages")
+            order.remove(plain[-1])
+            order.append(plain[-1])
 
         # Scan in
         scan_in = block.findBTerm(f"scan_in[{chain}]")
@@ -154,5 +159,7 @@ with open(os.environ["OUTPUT"].replace(".odb", ".chains"), "w") as file:
 for line in report:
     if line.startswith("chain"):
         print(line)
+# The port buffers stand at their pins, which may lie over an SRAM.
+design.evalTclString("detailed_placement")
 design.evalTclString("global_connect")
 plan.save(design)

@@ -8,11 +8,12 @@ sod_lane_SYNTH_BLACKBOXES =
 sod_lane_SYNTH_RTL = $(filter-out $(patsubst %,rtl/%.sv,$(QUAD_MODULES)),$(wildcard rtl/*.sv))
 
 # Floorplan
-# The width is fixed by the lane pitch. The height gives 54% utilization at the first
-# synthesis, in whole row pairs.
+# The width is fixed by the lane pitch. While the RTL still moves, an empty height
+# is derived from the netlist at the starting utilization, in whole row pairs.
+# The figure is written in here at RTL freeze.
 sod_lane_FLOORPLAN_SCRIPT = flow/lane_floorplan.py
 sod_lane_FLOORPLAN_WIDTH = 64.0
-sod_lane_FLOORPLAN_HEIGHT = 153.36
+sod_lane_FLOORPLAN_HEIGHT =
 sod_lane_FLOORPLAN_MARGIN = 1.08
 sod_lane_FLOORPLAN_SRAM_SOUTH = 0.40
 sod_lane_FLOORPLAN_UTILIZATION = 0.54

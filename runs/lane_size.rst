@@ -29,8 +29,9 @@ map, ABC's speed script):
 The very first synthesis, on an earlier RTL, gave 38,563 cells at 12. Global
 placement removes the ABC
 buffers and repair adds about 700 back. The placed counts were 32,551 at
-``TAPS`` = 8 and 35,206 at 12, so every value in the accepted range is at least
-10,000 over the estimate, and 8 comes nearest.
+``TAPS`` = 8 and 35,206 at 12 on that RTL, and 29,400 at 12 on the last one.
+Each tap costs about 600 instances, so every value in the accepted range stays
+well over the estimate, and 8 comes nearest.
 
 A hierarchical synthesis of the same RTL shows where the cells go. The three
 branch-metric units take 4,468 cells each (13,400 together, 272 flops each),
@@ -51,6 +52,7 @@ the planned 110 um. After the scan swap the floorplan reported::
 
     utilization 75.5% of a 61.83 x 108.00 um core; 54% needs a core 150.92 um high
 
-so ``sod_lane_FLOORPLAN_HEIGHT`` is 153.36 um (a 151.20 um core, 280 row pairs,
-and 1.08 um margins). With the later RTL at ``TAPS`` = 12 the same report reads
-55.9%, and the placed design 55.4%. The quad grows with it to 290 x 197.64 um.
+so the lane was set to 153.36 um (a 151.20 um core, 280 row pairs, and
+1.08 um margins) and the quad grew to 290 x 197.64 um. The RTL then shrank, and
+the height now follows the netlist until RTL freeze (``keepouts.rst``): 131.76 um
+at the last run, with the quad at 290 x 176.04 um.

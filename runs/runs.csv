@@ -1,0 +1,10 @@
+run,level,stage reached,TAPS,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,placed instances,cell area (um2),utilization (%),die (um),record
+lane-1,sod_lane,synthesis,12,,,,,,38563 (synthesized),5057,,,lane_size.rst
+lane-2,sod_lane,placement,8,-13.2,-132.8,-14.9,0,not routed,32209,4473,51.4,64 x 153.36,lane_southern_band.rst
+lane-3,sod_lane,detailed placement (DPL-0036),8,,,,,,,,,64 x 153.36,lane_southern_band.rst
+lane-4,sod_lane,placement,8,-13.1,-71.1,-13.4,0,not routed,32551,4543,52.1,64 x 153.36,lane_southern_band.rst
+lane-5,sod_lane,placement,12,0.2,0.0,-14.2,0,not routed,35206,4871,55.6,64 x 153.36,lane_size.rst
+quad-1,sod_quad,placement,12,0.8,0.0,-13.1,223,not routed,26311,4150,79.2,290 x 197.64,quad_strip_m6.rst
+quad-2,sod_quad,placement,12,0.8,0.0,-13.1,10,not routed,26311,4150,79.2,290 x 197.64,quad_strip_m6.rst
+lane-6,sod_lane,placement,12,-5.8,-31.4,-14.7,0,not routed,29400,4159,55.9,64 x 131.76,keepouts.rst
+quad-3,sod_quad,placement,12,-2.1,-8.4,-13.4,4,not routed,26255,4144,78.0,290 x 176.04,keepouts.rst
