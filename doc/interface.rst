@@ -457,3 +457,37 @@ in reset its ports accept no transfer: ``adc_sample`` is ignored, the AXI4-Lite
 readies stay low during the register reset, and the stream port holds
 ``llr_tvalid`` low during the core reset. The first access after any reset
 ends is served normally.
+
+Further rules
+-------------
+
+These settle the cases that the tables above leave open.
+
+- ``RESET_STATUS[N]``, and SLVERR on lane N's status, stay set after a lane
+  reset until the first status snapshot taken after that reset has arrived.
+  For the register port a lane reset ends when its bit clears.
+- An access in the first ``reg_clk`` cycle after a core or lane reset input
+  rises may still see the domain in reset. It then gets SLVERR with no effect;
+  the next access gets OKAY.
+- A load written during a lane reset is held and delivered once after it. A
+  second load of the same kind during that reset replaces the first without a
+  stall, so a lane held in reset cannot hang the bus. A load in flight when
+  the lane reset hits is delivered again after the reset. A register reset
+  drops a pending load, and its resend of the defaults carries no load.
+- Between a lane reset and the bridge's resend (at most 16 ``reg_clk``
+  cycles) the lane runs on the default configuration.
+- A write with ``csr_wstrb`` = 0 changes nothing: no slip, no ``DROP_N``
+  clear and no load. Any other write to ``DROP_N`` clears it, whatever the
+  data. A clear in the same core cycle as a drop leaves the count at 1 with
+  the flag set.
+- Writes to read-only registers are ignored. The domain's reset state still
+  decides the response. Address bits 1:0 are ignored, and bits outside the
+  listed fields read as zero. Only ``TAP_STATUS_N`` is sign-extended.
+- A slip counts erasure symbols like any other symbol. Only a core reset
+  cancels a slip that is still running; a slip written while a lane's buffer
+  clears is kept.
+- Windows that arrive while either side of a buffer clears are dropped with
+  no drop event and no erasure.
+- The monitor counts an LLR of -32 as magnitude 32 (the lanes never send
+  it), counts nothing when ``LQM_THRESH`` is 0, and ends a period with the
+  next beat when ``LQM_BEATS`` is written below the running count.
