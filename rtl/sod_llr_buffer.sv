@@ -3,7 +3,8 @@
 // of 21 SRAM slots with masked writes, which restores window order, and counts the
 // finished words over to the read side in Gray code. The read side fetches the words
 // in order, sends erasure windows for the windows dropped ahead of each slot, cuts
-// the 64-bit words into 60-bit beats and marks the last beat of each codeword.
+// the 64-bit words into 60-bit beats. After a lane reset it completes the open
+// codeword, whose beats the arbiter counts, with erasure beats.
 // A reset of either side clears both sides through a request and answer handshake.
 module sod_llr_buffer (
   input  logic        lane_clk,
@@ -19,8 +20,8 @@ module sod_llr_buffer (
   input  logic        slip_start,
   output logic        beat_valid,
   output logic [59:0] beat_data,
-  output logic        beat_last,
   input  logic        beat_ready,
+  input  logic        codeword_open,
   output logic        drop_event
 );
 
@@ -550,10 +551,8 @@ module sod_llr_buffer (
   logic [2:0]   slip_symbols;
   logic         slip_step;
   logic         beat_form;
-  logic         beat_taken;
   logic         finish;
   logic         finish_beat;
-  logic [9:0]   beat_count;
   logic [3:0]   offset_advance;
   logic [4:0]   offset_sum;
 
@@ -563,9 +562,8 @@ module sod_llr_buffer (
 
   assign slip_symbols = (slip_left > 12'd5) ? 3'd5 : slip_left[2:0];
   assign slip_step = read_active & (slip_left != 12'd0) & gearbox_ready;
-  assign finish_beat = finish & (beat_count != 10'd0);
+  assign finish_beat = finish & codeword_open;
   assign beat_form = read_active & (slip_left == 12'd0) & !finish & gearbox_ready;
-  assign beat_taken = beat_valid & beat_ready;
 
   assign offset_advance = slip_step ? {slip_symbols, 1'b0} + {1'b0, slip_symbols} : 4'd15;
   assign offset_sum = {1'b0, nibble_offset} + {1'b0, offset_advance};
@@ -614,31 +612,20 @@ module sod_llr_buffer (
   end
 
   // Codeword completion after a lane reset
-  // The beat count survives a clear that the lane side asked for, so we fill the
-  // open codeword with erasure beats before the new stream starts.
+  // The arbiter's beat count survives a clear that the lane side asked for, so we
+  // fill the open codeword with erasure beats before the new stream starts.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       finish <= 1'b0;
     end else if (read_answer) begin
       finish <= 1'b1;
-    end else if (beat_count == 10'd0) begin
+    end else if (!codeword_open) begin
       finish <= 1'b0;
     end
   end
 
   // Beat output
-  // Beats are counted as they are taken. CW_BEATS of zero acts as one, and a value
-  // at or below the running count ends the codeword with the next beat.
   assign beat_valid = finish_beat | beat_form;
   assign beat_data = gearbox_beat & {60{!finish}};
-  assign beat_last = ({1'b0, beat_count} + 11'd1) >= {1'b0, cw_beats};
-
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      beat_count <= 10'd0;
-    end else if (beat_taken) begin
-      beat_count <= beat_last ? 10'd0 : beat_count + 10'd1;
-    end
-  end
 
 endmodule

@@ -304,7 +304,7 @@ module sod_quad (
   logic [3:0]   slip_start;
   logic [3:0]   beat_valid;
   logic [239:0] beat_data;
-  logic [3:0]   beat_last;
+  logic [3:0]   codeword_open;
   logic [3:0]   beat_ready;
   logic [3:0]   drop_event;
 
@@ -322,8 +322,8 @@ module sod_quad (
     .slip_start(slip_start[0]),
     .beat_valid(beat_valid[0]),
     .beat_data (beat_data[59:0]),
-    .beat_last (beat_last[0]),
     .beat_ready(beat_ready[0]),
+    .codeword_open(codeword_open[0]),
     .drop_event(drop_event[0])
   );
 
@@ -341,8 +341,8 @@ module sod_quad (
     .slip_start(slip_start[1]),
     .beat_valid(beat_valid[1]),
     .beat_data (beat_data[119:60]),
-    .beat_last (beat_last[1]),
     .beat_ready(beat_ready[1]),
+    .codeword_open(codeword_open[1]),
     .drop_event(drop_event[1])
   );
 
@@ -360,8 +360,8 @@ module sod_quad (
     .slip_start(slip_start[2]),
     .beat_valid(beat_valid[2]),
     .beat_data (beat_data[179:120]),
-    .beat_last (beat_last[2]),
     .beat_ready(beat_ready[2]),
+    .codeword_open(codeword_open[2]),
     .drop_event(drop_event[2])
   );
 
@@ -379,8 +379,8 @@ module sod_quad (
     .slip_start(slip_start[3]),
     .beat_valid(beat_valid[3]),
     .beat_data (beat_data[239:180]),
-    .beat_last (beat_last[3]),
     .beat_ready(beat_ready[3]),
+    .codeword_open(codeword_open[3]),
     .drop_event(drop_event[3])
   );
 
@@ -393,10 +393,11 @@ module sod_quad (
   sod_stream_arb u_stream_arb (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
+    .cw_beats  (cw_beats),
     .beat_valid(beat_valid),
     .beat_data (beat_data),
-    .beat_last (beat_last),
     .beat_ready(beat_ready),
+    .codeword_open(codeword_open),
     .llr_tvalid(llr_tvalid),
     .llr_tready(llr_tready),
     .llr_tdata (llr_tdata),
