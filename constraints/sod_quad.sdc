@@ -168,9 +168,9 @@ set_max_delay -ignore_clock_latency $core_period -from $lane_clocks -to $lane_to
 set_false_path -hold -from $lane_clocks -to $lane_to_core
 # Each slot's drop count is written two lane cycles before the slot's first word is counted over,
 # and the read side loads it only after the Gray count has shown that word.
-set_max_delay -ignore_clock_latency $core_period -from [get_cells *slot_drops*] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells *g_slot*drops*] -to [get_clocks core_clk]
 # The drop counts hold still while they are read, so no hold check is needed.
-set_false_path -hold -from [get_cells *slot_drops*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells *g_slot*drops*] -to [get_clocks core_clk]
 
 # Core to lane, into the LLR buffers' write sides
 set core_to_lane [get_cells {*u_read_free_sync.meta* *u_read_state_sync.meta*
@@ -202,7 +202,7 @@ set_false_path -hold -from $config_held -to $lane_clocks
 
 # Lane to register, into the lane bridges' register sides
 set lane_to_reg [get_cells {*u_config_answer_sync.meta* *u_status_request_sync.meta*
-    *u_bridge*u_lane_reset_sync.meta*}]
+    *u_bridge*u_lane_state_sync.meta*}]
 # The configuration answer, the status request and the lane's synchronized reset state, which
 # decides SLVERR, are synchronized into reg_clk.
 set_max_delay -ignore_clock_latency $reg_period -from $lane_clocks -to $lane_to_reg

@@ -417,7 +417,8 @@ free. A coefficient load while ``FFE_ADAPT`` is 0 opens the clock gate for the
 one loading cycle and leaves every other tap unchanged. Writing ``CW_BEATS``
 below a lane's running beat count ends that lane's current codeword with its
 next beat. A beat already valid on the port stays as it is, so it may carry
-either length. ``CW_BEATS`` reaches the lanes' write sides by handshake and is to
+either length; every other beat takes its ``llr_tlast`` from the length in
+force when it becomes valid on the port. ``CW_BEATS`` reaches the lanes' write sides by handshake and is to
 be changed only while the stream is idle; until it arrives the write side
 counts dropped windows with the old value.
 

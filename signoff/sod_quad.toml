@@ -84,7 +84,7 @@ reason = "the lane's synchronized reset state into reg_clk, which decides SLVERR
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_llr_buffer*.slot_drops[*][*]_reg"]
+from = ["u_llr_buffer*.g_slot[*].drops[*]_reg"]
 reason = "a slot's drop count is written before its first word is counted over, and read only once the Gray count shows that word"
 
 [[crossing]]
