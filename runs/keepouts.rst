@@ -31,8 +31,8 @@ the same synchronizer. It now moves the last flop that is no first stage to the
 end.
 
 The lane's height now follows the netlist at 54% (after ABC's buffers are
-removed) until RTL freeze, because the RTL shrank by a sixth during these runs
-and the fixed 153.36 um left the lane at 50%.
+removed) until RTL freeze, because the RTL's default went to eight taps during
+these runs and the fixed 153.36 um left the lane at 50%.
 
 .. list-table::
    :header-rows: 1

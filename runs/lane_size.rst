@@ -29,7 +29,8 @@ map, ABC's speed script):
 The very first synthesis, on an earlier RTL, gave 38,563 cells at 12. Global
 placement removes the ABC
 buffers and repair adds about 700 back. The placed counts were 32,551 at
-``TAPS`` = 8 and 35,206 at 12 on that RTL, and 29,400 at 12 on the last one.
+``TAPS`` = 8 and 35,206 at 12 on that RTL, and 29,400 at 8 once the RTL's
+default became 8.
 Each tap costs about 600 instances, so every value in the accepted range stays
 well over the estimate, and 8 comes nearest.
 
@@ -42,7 +43,7 @@ obvious place to save.
 Note that the quad instantiates ``sod_lane`` with no override, so the tap
 count that is hardened must be the RTL's default. The flow therefore leaves
 ``sod_lane_SYNTH_TAPS`` empty and builds whatever ``rtl/sod_lane.sv`` declares
-(12 at this run). The value nearest the estimate is 8.
+(12 at these runs, 8 since). The value nearest the estimate is 8.
 
 Height
 ------

@@ -6,5 +6,6 @@ lane-4,sod_lane,placement,8,-13.1,-71.1,-13.4,0,not routed,32551,4543,52.1,64 x 
 lane-5,sod_lane,placement,12,0.2,0.0,-14.2,0,not routed,35206,4871,55.6,64 x 153.36,lane_size.rst
 quad-1,sod_quad,placement,12,0.8,0.0,-13.1,223,not routed,26311,4150,79.2,290 x 197.64,quad_strip_m6.rst
 quad-2,sod_quad,placement,12,0.8,0.0,-13.1,10,not routed,26311,4150,79.2,290 x 197.64,quad_strip_m6.rst
-lane-6,sod_lane,placement,12,-5.8,-31.4,-14.7,0,not routed,29400,4159,55.9,64 x 131.76,keepouts.rst
-quad-3,sod_quad,placement,12,-2.1,-8.4,-13.4,4,not routed,26255,4144,78.0,290 x 176.04,keepouts.rst
+lane-6,sod_lane,placement,8,-5.8,-31.4,-14.7,0,not routed,29400,4159,55.9,64 x 131.76,keepouts.rst
+quad-3,sod_quad,placement,8,3.1,0.0,-13.5,11,not routed,26423,4165,78.1,290 x 176.04,keepouts.rst
+quad-4,sod_quad,placement,8,-3.2,-7.7,-14.5,15,not routed,26546,4178,78.1,290 x 176.04,runs.rst

@@ -14,8 +14,11 @@ the core (at the quad, the partitions are macros).
    :file: runs.csv
    :header-rows: 1
 
-The RTL changed under most of these runs. Rows lane-6 and quad-3 are the last
-placed state of both levels:
+The RTL changed under most of these runs. Rows lane-6 and quad-4 are the last
+placed state of both levels, on the RTL and constraints of commit 661f387. Row
+quad-4 differs from quad-3 by the arbiter that decides llr_tlast at the
+port: it adds 123 instances and moves the worst setup path to -3.2 ps, inside
+the buffers' read sides.
 
 .. image:: sod_lane_place.png
    :width: 200
