@@ -551,7 +551,72 @@ sit behind a wrapper module. The SRAM wrapper instantiates
 ``fakeregfile_128x64`` (pins ``wclk``, ``rclk``, ``waddr_in[6:0]``,
 ``raddr_in[6:0]``, ``wdata_in[63:0]``, ``wmask_in[63:0]``, ``wen_in``,
 ``ren_in``, ``rdata_out[63:0]``; read data follows the ``rclk`` edge that
-samples the address, 227 ps in the typical-only view).
+samples the address, 218 ps in the typical-only view).
+
+Floorplan
+---------
+
+The data flow runs from the partition's south edge, where the ADC samples
+arrive and the phase code leaves, to its north edge, where the LLRs leave.
+The partition is 64 um wide, so that the lane pitch is 72 um with an 8 um
+channel, and its height follows from a 54% starting utilization in whole row
+pairs. With 8 taps the placed partition holds about 4,160 um2 of standard
+cells beside the 275 um2 SRAM, and the die is 64 x 131.76 um (the first estimate of 110 um was
+set before synthesis, and 12 taps would need about 153 um). The window SRAM
+sits in R0 against the east edge, its pins facing west into the logic, its
+south end at 40% of the height, so that the forward unit below and the
+combiner above both reach it. The FFE, the forward unit, the TED and the loop
+filter are kept in a band along the south edge by a placement region that is
+removed after global placement, because the configuration pins on the north
+edge otherwise pull them north (see the run record on the southern band).
+``lane_clk`` is at the middle of the south edge, the ADC pins to its west and
+the phase code to its east. Partition signals route on M1 to M5; the grid has
+M1 and M2 rails and M5 and M6 straps, and the M6 straps are its supply pins.
+
+The quad is 290 x 176.04 um. The four partitions sit in a row 3.24 um above
+the south edge at the 72 um pitch, lanes 0 and 1 in R0 and lanes 2 and 3 in MY
+so that their configuration and status pins face the centre. A 40 um strip
+above them holds the top logic, and each lane's LLR SRAM sits in it flush with
+the north core edge above its own partition, so that its write side stays in
+that lane's column. ``core_clk``, ``reg_clk``, the register port and the LLR
+stream are at the north centre. Top signals route on M1 to M7; an M7 strap
+layer and an M8 and M9 mesh at 25 um drop to the partitions' M6 pins, and the
+top's own M6 straps run at 10.8 um, twice the partition's pitch, to leave
+horizontal tracks in the strip.
+
+Clock plan
+----------
+
+Each partition's tree starts at ``lane_clk`` in the middle of its south edge
+and aims at about 220 ps of insertion and under 40 ps of skew before scheduled
+offsets, against the specification's 350 ps and 80 ps. The SRAM clock pins
+are taken off the tree builder's macro tree and hung on the register tree,
+and the gated coefficient branch is balanced by hand against the free ones.
+At the quad, each lane clock goes from its south pin through a root buffer to
+the partition's clock pin and, over the partition on M7, to that lane's sinks
+in the strip, which are balanced within 15 ps at every corner to the
+partition's mean register arrival from its routed sign-off run (review R10).
+``core_clk`` and ``reg_clk`` enter at the north centre and are balanced to
+each other. Scheduled offsets are planned from the placed design's per-pair
+setup and hold windows and applied as delay buffers on leaf nets, each counted
+against the insertion limit. None of this is built yet.
+
+Budgets
+-------
+
+At SS (0.63 V, 100 C) with LVT cells a stage has about 800 ps of logic:
+the 1000 ps period less 30 ps of uncertainty, about 5% of derate, the flop's
+clock-to-output and setup, and 40 ps of skew. The forward recursion is one
+12-bit add, six parallel comparisons and a one-hot select, and placed with
+43 ps of slack. The window SRAM's read is 218 ps in its typical-only view,
+240 ps with the 10% derate that sign-off puts on such a view, and the read
+path placed with 693 ps to spare (an estimate, since it rests on that view).
+The partition's south port budgets are 415 ps in and 465 ps out: the quad's
+350 and 400 ps plus 50 ps for the top's port buffer and wire and 15 ps for
+the strip's clock alignment; its north budgets are 600 ps each way. Static IR
+drop is split 1% inside the partition and 2% at the quad, since the drops add,
+with 3 mW for each SRAM (an estimate). Hold buffers are held under 8% of the
+standard-cell area at each level, and SLVT to 28% of the instances.
 
 Scan
 ----
