@@ -101,6 +101,14 @@ the model and the RTL.
      - medium
      - Tap 2 is programmed and held as well; taps 3 to TAPS-1 adapt.
      - bench ``adapt`` (tap 2 never moves)
+   * - R14 (own)
+     - With the port stalled, a lane's beat already in the stream port's skid
+       register kept the old codeword length after ``CW_BEATS`` was written
+       below the running count, so ``llr_tlast`` came one beat late.
+     - medium
+     - The arbiter holds the beat counters and decides ``llr_tlast`` as a
+       beat enters the port register.
+     - bench ``slip``
    * - S1
      - Two drop toggles carry no position, so an erasure can land ahead of the
        window before it.
