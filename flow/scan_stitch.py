@@ -75,6 +75,10 @@ def free_port(term):
     """Takes a scan_out port off its tie-off and sweeps the cells that only served it."""
     net = term.getNet()
     term.disconnect()
+    # A tie net that still feeds other pins keeps the port's name, and the netlist
+    # writer would then drive the port from it as well.
+    if net is not None and net.getName() == term.getName():
+        net.rename(f"{term.getName()}_tie")
     sweep(net)
     net = odb.dbNet_create(block, f"{term.getName()}_port")
     term.connect(net)
