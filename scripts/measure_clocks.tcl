@@ -1,0 +1,358 @@
+#!/bin/sh
+# Insertion delay and skew of every clock of a level, each corner in a session of its own
+# The shell runs the next line, and Tcl reads it as part of this comment \
+exec tclsh "$0" "$@"
+
+source [file join [file dirname [file normalize [info script]]] measure_common.tcl]
+
+set corners {slow typical fast}
+
+# Limits (ps)
+set insertion_limit 350
+set lane_insertion_limit 595
+set partition_skew_limit 80
+set hierarchy_skew_limit 100
+set balance_limit 15
+
+# Scheduled offsets are delay buffers with this name prefix, and the hardened
+# partition is placed as instances of this master.
+set offset_prefix skew_offset
+set partition_master sod_lane
+
+proc say {text} {
+    puts "measure_clocks: $text"
+}
+
+proc ps {value} {
+    format %.1f $value
+}
+
+# Arguments and inputs
+if {![info exists ::env(MEASURE_CORNER)]} {
+    set usage "usage: measure_clocks.tcl \[-lane LANE_FIGURES\] \[-figures FILE\] LEVEL ODB SDC \[SPEF | SLOW.spef TYPICAL.spef FAST.spef\]"
+    set options [dict create -lane "" -figures ""]
+    set positional {}
+    for {set i 0} {$i < [llength $argv]} {incr i} {
+        set word [lindex $argv $i]
+        if {[dict exists $options $word] && $i + 1 < [llength $argv]} {
+            dict set options $word [lindex $argv [incr i]]
+        } elseif {[string match -* $word]} {
+            puts stderr $usage
+            exit 2
+        } else {
+            lappend positional $word
+        }
+    }
+    if {[llength $positional] ni {3 4 6}} {
+        puts stderr $usage
+        exit 2
+    }
+    lassign $positional level odb sdc
+    set spefs [lrange $positional 3 end]
+    set lane [dict get $options -lane]
+    set figures_path [dict get $options -figures]
+    if {$figures_path eq ""} {
+        set figures_path $measure_root/build/measure/$level/clocks.txt
+    }
+    if {[catch {measure_require $odb $sdc {*}$spefs {*}$lane} message]} {
+        say "FAIL can't measure: $message"
+        exit 2
+    }
+    # One SPEF file serves every corner, as the kit has one set of RC rules.
+    if {[llength $spefs] < 2} {
+        set spefs [lrepeat [llength $corners] [lindex $spefs 0]]
+    }
+
+    # One session a corner, on one thread each, so the three together keep within four
+    set jobs {}
+    foreach corner $corners spef $spefs {
+        set job [dict create corner $corner level $level odb [file normalize $odb] sdc [file normalize $sdc] \
+            spef [expr {$spef eq "" ? "" : [file normalize $spef]}] \
+            lane [expr {$lane eq "" ? "" : [file normalize $lane]}] fragment $figures_path.$corner]
+        lappend jobs $corner $job [file rootname $figures_path]_$corner.log $figures_path.$corner
+    }
+    set command [list openroad -no_init -no_splash -exit -threads 1 [file normalize [info script]]]
+    lassign [measure_sessions measure_clocks $command MEASURE_CORNER $jobs] status figures
+    # When a session could not measure we write no figures at all, so that nobody
+    # takes a part of them for the whole.
+    file delete -force $figures_path
+    if {$status >= 2} {
+        exit $status
+    }
+    measure_write_figures $figures_path $figures
+    say "figures in $figures_path"
+    if {$status == 0} {
+        say "PASS $level $odb"
+    }
+    exit $status
+}
+
+# One corner's session
+set inputs $::env(MEASURE_CORNER)
+set corner [dict get $inputs corner]
+set level [dict get $inputs level]
+set figures [dict create]
+set failures {}
+
+proc check {value limit text} {
+    upvar failures failures
+    if {$value > $limit} {
+        lappend failures "$text [ps $value] ps, limit $limit"
+    }
+}
+
+# Clock arrival of the source's rising edge at a pin, and the part of it spent in scheduled offsets, in ps
+proc arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $transition max]
+        if {$path eq "NULL"} {
+            continue
+        }
+        set root [$path start_path]
+        if {[$root edge] ne "^"} {
+            continue
+        }
+        set latency [sta::time_sta_ui [expr {[$path arrival] - [$root arrival]}]]
+
+        # The path runs from the sink back to the clock port. We follow the
+        # transition through every cell and take each offset buffer's own delay.
+        set offset 0.0
+        set pins [$path pins]
+        set edge $transition
+        for {set i 1} {$i + 1 < [llength $pins]} {incr i 2} {
+            set output [lindex $pins $i]
+            set input [lindex $pins [expr {$i + 1}]]
+            set cell [$output instance]
+            set before $edge
+            if {[[$cell liberty_cell] is_inverter]} {
+                set before [expr {$edge eq "rise" ? "fall" : "rise"}]
+            }
+            if {[regexp "(^|/)$::offset_prefix" [get_full_name $cell]]} {
+                set offset [expr {$offset + [get_property $output arrival_max_$edge] \
+                    - [get_property $input arrival_max_$before]}]
+            }
+            set edge $before
+        }
+        return [list [get_full_name [$root pin]] $latency $offset]
+    }
+    error "no clock reaches [get_full_name $pin]"
+}
+
+if {[catch {
+    measure_settings $level CTS
+    set ::env(KIT_THREADS) 1
+    set corners [list $corner]
+    set ::env(INPUT) [dict get $inputs odb]
+    source $measure_root/flow/load.tcl
+
+    # Parasitics
+    if {[dict get $inputs spef] ne ""} {
+        read_spef [dict get $inputs spef]
+        dict set figures parasitics_$corner spef
+    } else {
+        if {[info exists ::env(CTS_WIRE_LAYER)] && $::env(CTS_WIRE_LAYER) ne ""} {
+            set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+        }
+        estimate_parasitics -placement
+        dict set figures parasitics_$corner placement_estimate
+    }
+
+    # Functional constraints with the tree built
+    set ::env(SIGNOFF_MODE) func
+    set ::clock_tree_built 1
+    read_sdc [dict get $inputs sdc]
+    sta::find_timing 1
+
+    # Clock ports
+    set clock_of_port [dict create]
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set clock_of_port [get_full_name $source] [get_name $clock]
+        }
+    }
+    if {![dict size $clock_of_port]} {
+        error "the constraints define no clock with a source"
+    }
+
+    # Sinks: register clock pins, and the clock pins of macros and partitions
+    set block [ord::get_db_block]
+    set kinds [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            dict set kinds [$master getName] [expr {[$master getName] eq $partition_master ? "partition" : "macro"}]
+        }
+    }
+    set sinks [all_registers -clock_pins]
+    dict for {master kind} $kinds {
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *]] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+                lappend sinks $pin
+            }
+        }
+    }
+
+    # Arrival at each sink, by clock
+    set measured [dict create]
+    set seen [dict create]
+    foreach pin $sinks {
+        set name [get_full_name $pin]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        if {[llength [get_property $pin clocks]] > 1} {
+            error "$name is reached by more than one clock"
+        }
+        set master [get_property [$pin instance] ref_name]
+        set kind [expr {[dict exists $kinds $master] ? [dict get $kinds $master] : "register"}]
+        lassign [arrival $pin] port latency offset
+        if {![dict exists $clock_of_port $port]} {
+            error "$name is clocked from $port, which is no clock source"
+        }
+        dict lappend measured [dict get $clock_of_port $port] [list $name $kind $latency $offset]
+    }
+    if {![dict size $measured]} {
+        error "no clock reaches a sink"
+    }
+
+    # Each clock on its own, offsets included and taken out
+    set partition_clocks {}
+    set other_clocks {}
+    foreach clock [lsort [dict keys $measured]] {
+        set entries [dict get $measured $clock]
+        set local [lsearch -all -inline -not -index 1 $entries partition]
+        set partitions [lsearch -all -inline -index 1 $entries partition]
+        if {![llength $local]} {
+            error "$clock reaches no sink but partition clock pins"
+        }
+        set with [lsort -real -index 2 $local]
+        set without [lsort -real -index end [lmap entry $local {
+            list {*}$entry [expr {[lindex $entry 2] - [lindex $entry 3]}]
+        }]]
+        set registers {}
+        set offsets 0
+        foreach entry $local {
+            lassign $entry name kind latency offset
+            if {$kind eq "register"} {
+                lappend registers $latency
+            }
+            if {$offset != 0.0} {
+                incr offsets
+            }
+        }
+        set stats [dict create \
+            sinks [llength $local] \
+            insertion_max [lindex $with end 2] insertion_min [lindex $with 0 2] \
+            unscheduled_max [lindex $without end end] unscheduled_min [lindex $without 0 end]]
+        if {[llength $registers]} {
+            dict set stats register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+        }
+        dict set stats skew [expr {[dict get $stats unscheduled_max] - [dict get $stats unscheduled_min]}]
+        dict set stats scheduled_skew [expr {[dict get $stats insertion_max] - [dict get $stats insertion_min]}]
+        foreach key {insertion_max insertion_min unscheduled_max unscheduled_min register_mean skew scheduled_skew} {
+            if {[dict exists $stats $key]} {
+                dict set figures ${clock}_${key}_ps_$corner [ps [dict get $stats $key]]
+            }
+        }
+        dict set figures ${clock}_sinks_$corner [dict get $stats sinks]
+        dict set figures ${clock}_offset_sinks_$corner $offsets
+
+        say [format "%-7s %-10s %5d sinks, insertion %s to %s ps (%s), %s to %s ps outside offsets, skew %s ps, %d sinks offset" \
+            $corner $clock [dict get $stats sinks] [ps [dict get $stats insertion_min]] \
+            [ps [dict get $stats insertion_max]] [lindex $with end 0] \
+            [ps [dict get $stats unscheduled_min]] [ps [dict get $stats unscheduled_max]] \
+            [ps [dict get $stats skew]] $offsets]
+
+        if {[llength $partitions]} {
+            lappend partition_clocks $clock $stats $partitions $without
+        } else {
+            lappend other_clocks $clock $stats
+        }
+    }
+
+    # A level that places partitions is the top, and the rest is a partition.
+    set top [expr {$partition_master in [dict keys $kinds]}]
+    if {$top && ![llength $partition_clocks]} {
+        error "no clock reaches a partition's clock pin"
+    }
+    set skew_limit [expr {$top ? $hierarchy_skew_limit : $partition_skew_limit}]
+    foreach {clock stats} $other_clocks {
+        check [dict get $stats insertion_max] $insertion_limit "$corner $clock insertion"
+        check [dict get $stats skew] $skew_limit "$corner $clock skew outside offsets"
+    }
+
+    # The top's clocks that reach no partition are balanced to each other.
+    if {$top && [dict size $other_clocks] > 1} {
+        set low [tcl::mathfunc::min {*}[lmap {clock stats} $other_clocks {dict get $stats unscheduled_min}]]
+        set high [tcl::mathfunc::max {*}[lmap {clock stats} $other_clocks {dict get $stats unscheduled_max}]]
+        set together [join [dict keys $other_clocks] " and "]
+        dict set figures [join [dict keys $other_clocks] _]_skew_ps_$corner [ps [expr {$high - $low}]]
+        say [format "%-7s %s together: skew %s ps outside offsets" $corner $together [ps [expr {$high - $low}]]]
+        check [expr {$high - $low}] $hierarchy_skew_limit "$corner $together skew outside offsets"
+    }
+
+    # Lane clocks at the top: the strip against the partition behind each clock pin
+    if {$top} {
+        if {[dict get $inputs lane] eq ""} {
+            error "the quad's lane clocks need the partition's own clock figures (-lane)"
+        }
+        set lane [measure_read_figures [dict get $inputs lane]]
+    }
+    foreach {clock stats partitions without} $partition_clocks {
+        foreach partition $partitions {
+            lassign $partition pin_name kind pin_latency pin_offset
+            set inner [lindex [split $pin_name /] end]
+            foreach key {register_mean unscheduled_min unscheduled_max insertion_max} {
+                set lane_key ${inner}_${key}_ps_$corner
+                if {![dict exists $lane $lane_key]} {
+                    error "[dict get $inputs lane] has no $lane_key"
+                }
+                set own($key) [dict get $lane $lane_key]
+            }
+
+            # Every strip sink within 15 ps of the partition's mean register arrival. Strip
+            # sinks count without their offsets, which move them apart on purpose.
+            set reference [expr {$pin_latency + $own(register_mean)}]
+            set balance 0.0
+            set worst ""
+            foreach entry $without {
+                set off [expr {abs([lindex $entry end] - $reference)}]
+                if {$off >= $balance} {
+                    set balance $off
+                    set worst [lindex $entry 0]
+                }
+            }
+
+            # The whole hierarchy: strip sinks and the partition's registers behind its pin
+            set insertion [expr {max([dict get $stats insertion_max], $pin_latency + $own(insertion_max))}]
+            set pin_unscheduled [expr {$pin_latency - $pin_offset}]
+            set low [expr {min([dict get $stats unscheduled_min], $pin_unscheduled + $own(unscheduled_min))}]
+            set high [expr {max([dict get $stats unscheduled_max], $pin_unscheduled + $own(unscheduled_max))}]
+            set skew [expr {$high - $low}]
+
+            dict set figures ${clock}_partition_pin_ps_$corner [ps $pin_latency]
+            dict set figures ${clock}_partition_mean_ps_$corner [ps $reference]
+            dict set figures ${clock}_strip_balance_ps_$corner [ps $balance]
+            dict set figures ${clock}_hierarchy_insertion_max_ps_$corner [ps $insertion]
+            dict set figures ${clock}_hierarchy_skew_ps_$corner [ps $skew]
+            say [format "%-7s %-10s %s at %s ps, partition mean %s ps, strip within %s ps of it (%s),\
+                hierarchy insertion %s ps, skew %s ps outside offsets" $corner $clock $pin_name [ps $pin_latency] \
+                [ps $reference] [ps $balance] $worst [ps $insertion] [ps $skew]]
+
+            check $insertion $lane_insertion_limit "$corner $clock insertion across the hierarchy"
+            check $balance $balance_limit "$corner $clock strip sink $worst off the partition mean by"
+            check $skew $hierarchy_skew_limit "$corner $clock skew across the hierarchy outside offsets"
+        }
+    }
+} message]} {
+    say "FAIL $corner: can't measure: $message"
+    exit 2
+}
+
+measure_write_figures [dict get $inputs fragment] $figures
+foreach failure $failures {
+    say "FAIL $failure"
+}
+exit [expr {[llength $failures] ? 1 : 0}]
