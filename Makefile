@@ -30,7 +30,7 @@ stage_env = $(foreach name,$(call setting_names,$(2)),$(name)='$(strip $($(name)
 block_views = $($(1)_KIT_BLOCK_LEFS) $($(1)_KIT_BLOCK_SLOW_LIBS) $($(1)_KIT_BLOCK_TYPICAL_LIBS) $($(1)_KIT_BLOCK_FAST_LIBS)
 
 # Tool by script: KLayout for pictures, OpenROAD's Python for OpenDB scripts, else OpenROAD
-KLAYOUT_SCRIPTS := flow/image.py
+KLAYOUT_SCRIPTS := flow/image.py flow/gds.py flow/image_routed.py
 tool = $(if $(filter $(KLAYOUT_SCRIPTS),$(1)),$(KLAYOUT) -r $(1),$(if $(filter %.py,$(1)),$(OPENROAD_PYTHON) $(1),$(OPENROAD) $(1)))
 
 # One stage: $(1) level, $(2) output, $(3) input, $(4) stage prefixes, $(5) script, $(6) other inputs
@@ -58,9 +58,24 @@ $(call stage,$(1),2_floorplan.odb,$(BUILD)/$(1)/2_2_floorplan.odb,GRID,$($(1)_GR
 $(call stage,$(1),3_1_global.odb,$(BUILD)/$(1)/2_floorplan.odb,PLACE TIMING,flow/global_place.tcl,$($(1)_TIMING_SDC))
 $(call stage,$(1),3_2_chains.odb,$(BUILD)/$(1)/3_1_global.odb,SCAN,flow/scan_stitch.py,flow/plan.py)
 $(call stage,$(1),3_place.odb,$(BUILD)/$(1)/3_2_chains.odb,PLACE REPAIR TIMING,flow/place.tcl,$($(1)_TIMING_SDC))
-$(call stage,$(1),3_place.rpt,$(BUILD)/$(1)/3_place.odb,REPORT TIMING,flow/report.tcl,$($(1)_TIMING_SDC))
+$(call stage,$(1),3_place.rpt,$(BUILD)/$(1)/3_place.odb,REPORT TIMING CTS,flow/report.tcl,$($(1)_TIMING_SDC))
 $(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/3_place.rpt
 $(call stage,$(1),3_place.png,$(BUILD)/$(1)/3_place.def,IMAGE,flow/image.py,)
+$(call stage,$(1),4_1_tree.odb,$(BUILD)/$(1)/3_place.odb,CTS PLACE TIMING,flow/cts.tcl,$($(1)_TIMING_SDC))
+$(call stage,$(1),4_2_skew.odb,$(BUILD)/$(1)/4_1_tree.odb,CTS SKEW TIMING,flow/skew.tcl,$($(1)_TIMING_SDC) $($(1)_SKEW_BLOCK_ARRIVAL))
+$(BUILD)/$(1)/4_2_skew.offsets: $(BUILD)/$(1)/4_2_skew.odb
+$(call stage,$(1),4_cts.odb,$(BUILD)/$(1)/4_2_skew.odb,CTS PLACE REPAIR HOLD TIMING,flow/cts_repair.tcl,$($(1)_TIMING_SDC))
+$(call stage,$(1),4_2_skew.rpt,$(BUILD)/$(1)/4_2_skew.odb,REPORT TIMING CTS,flow/report.tcl,$($(1)_TIMING_SDC))
+$(call stage,$(1),4_cts.rpt,$(BUILD)/$(1)/4_cts.odb,REPORT TIMING CTS,flow/report.tcl,$($(1)_TIMING_SDC))
+$(call stage,$(1),5_1_grt.odb,$(BUILD)/$(1)/4_cts.odb,ROUTE PLACE REPAIR HOLD TIMING,flow/global_route.tcl,$($(1)_TIMING_SDC))
+$(call stage,$(1),5_1_grt.rpt,$(BUILD)/$(1)/5_1_grt.odb,REPORT TIMING CTS,flow/report.tcl,$($(1)_TIMING_SDC))
+$(call stage,$(1),5_route.odb,$(BUILD)/$(1)/5_1_grt.odb,ROUTE DETAIL TIMING,flow/detail_route.tcl,$($(1)_TIMING_SDC))
+$(call stage,$(1),final.odb,$(BUILD)/$(1)/5_route.odb,FINAL TIMING,flow/final.tcl,$($(1)_TIMING_SDC))
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
+$(call stage,$(1),final.rpt,$(BUILD)/$(1)/final.odb,REPORT TIMING CTS,flow/report.tcl,$($(1)_TIMING_SDC))
+$(call stage,$(1),final.gds,$(BUILD)/$(1)/final.def,GDS,flow/gds.py,$($(1)_GDS_BLOCKS))
+$(call stage,$(1),final.png,$(BUILD)/$(1)/final.gds,IMAGE,flow/image_routed.py,)
+$(call stage,$(1),skew_schedule.tsv,$(BUILD)/$(1)/final.odb,REPORT TIMING,flow/skew_schedule.tcl,$($(1)_TIMING_SDC) $(BUILD)/$(1)/4_2_skew.offsets)
 $(call stage,$(1),ci_check.rpt,$(BUILD)/$(1)/3_2_chains.odb,CHECK TIMING,flow/ci_check.tcl,$($(1)_TIMING_SDC))
 $(BUILD)/$(1):
 	mkdir -p $$@
@@ -70,22 +85,31 @@ $(eval $(call level,sod_lane))
 $(eval $(call level,sod_quad))
 
 # Lane abstract for the quad, one corner a session
-$(eval $(call stage,sod_lane,sod_lane.lef,$(BUILD)/sod_lane/3_place.odb,ABSTRACT,flow/abstract_lef.tcl,))
-$(eval $(call stage,sod_lane,sod_lane_slow.lib,$(BUILD)/sod_lane/3_place.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC)))
-$(eval $(call stage,sod_lane,sod_lane_typical.lib,$(BUILD)/sod_lane/3_place.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC)))
-$(eval $(call stage,sod_lane,sod_lane_fast.lib,$(BUILD)/sod_lane/3_place.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC)))
+$(eval $(call stage,sod_lane,sod_lane.lef,$(BUILD)/sod_lane/final.odb,ABSTRACT,flow/abstract_lef.tcl,))
+$(eval $(call stage,sod_lane,sod_lane_slow.lib,$(BUILD)/sod_lane/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC)))
+$(eval $(call stage,sod_lane,sod_lane_typical.lib,$(BUILD)/sod_lane/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC)))
+$(eval $(call stage,sod_lane,sod_lane_fast.lib,$(BUILD)/sod_lane/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC)))
+$(foreach corner,slow typical fast,$(eval $(BUILD)/sod_lane/sod_lane_$(corner).arrival: $(BUILD)/sod_lane/sod_lane_$(corner).lib))
 
 # Targets
-.PHONY: lane-abstract lane quad lane-synth quad-synth lane-place quad-place ci-lane-place clean-lane clean-quad FORCE
+.PHONY: lane-abstract lane quad lane-synth quad-synth lane-place quad-place lane-skew quad-skew lane-cts quad-cts lane-grt quad-grt lane-route quad-route ci-lane-place clean-lane clean-quad FORCE
 FORCE:
 
 lane-synth: $(BUILD)/sod_lane/1_synth.v
 quad-synth: $(BUILD)/sod_quad/1_synth.v
 lane-place: $(BUILD)/sod_lane/3_place.rpt
 quad-place: $(BUILD)/sod_quad/3_place.rpt
-lane: lane-place $(BUILD)/sod_lane/3_place.png lane-abstract
+lane-skew: $(BUILD)/sod_lane/4_2_skew.rpt
+lane-cts: $(BUILD)/sod_lane/4_cts.rpt
+quad-skew: $(BUILD)/sod_quad/4_2_skew.rpt
+quad-cts: $(BUILD)/sod_quad/4_cts.rpt
+lane-grt: $(BUILD)/sod_lane/5_1_grt.rpt
+quad-grt: $(BUILD)/sod_quad/5_1_grt.rpt
+lane-route: $(BUILD)/sod_lane/final.rpt $(BUILD)/sod_lane/final.gds $(BUILD)/sod_lane/final.png
+quad-route: $(BUILD)/sod_quad/final.rpt $(BUILD)/sod_quad/final.gds $(BUILD)/sod_quad/final.png
+lane: lane-place $(BUILD)/sod_lane/3_place.png lane-route lane-abstract
 lane-abstract: $(foreach view,sod_lane.lef sod_lane_slow.lib sod_lane_typical.lib sod_lane_fast.lib,$(BUILD)/sod_lane/$(view))
-quad: quad-place $(BUILD)/sod_quad/3_place.png
+quad: quad-place $(BUILD)/sod_quad/3_place.png quad-route
 
 # CI: the partition through global placement and scan stitching, with the constraint,
 # macro and supply checks
@@ -96,6 +120,11 @@ clean-lane:
 clean-quad:
 	rm -rf $(BUILD)/sod_quad
 
+# Skew schedule of both routed levels
+.PHONY: skew-schedule
+skew-schedule: $(BUILD)/sod_lane/skew_schedule.tsv $(BUILD)/sod_quad/skew_schedule.tsv
+	python3 scripts/skew_schedule.py doc/skew_schedule.rst "$$(git rev-parse --short HEAD)" sod_lane sod_quad
+
 # Placed figures of both levels, one CSV row each, for the runs table
 .PHONY: figures
 figures: $(BUILD)/sod_lane/3_place.rpt $(BUILD)/sod_quad/3_place.rpt
@@ -103,6 +132,11 @@ figures: $(BUILD)/sod_lane/3_place.rpt $(BUILD)/sod_quad/3_place.rpt
 	    awk -v level=$$level 'BEGIN { printf "%s", level } { printf ",%s=%s", $$1, $$2 } END { print "" }' \
 	        $(BUILD)/$$level/3_place.metrics; \
 	done
+
+# Both levels to GDS, signoff at each level and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 
 # Continuous integration, as .ci/run calls it
 .PHONY: ci

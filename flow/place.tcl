@@ -5,7 +5,12 @@ set_dont_use $::env(PLACE_DONT_USE)
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout
+# Both modes hold the scan enable and test mode by case analysis, so the timer
+# sees no load on them. We lift that for this repair, so that the scan enable's
+# 3,300 loads get a buffer tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_sdc $::env(TIMING_SDC)
 repair_tie_fanout -separation 5 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 5 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 

@@ -57,8 +57,24 @@ def instances_of(block, master_pattern):
 
 
 def place_macro(block, inst, x, y, orient):
+    """Places a macro at (x, y) um, then moves it down and left by less than a track
+    pitch, so that the centre of each signal pin lies on a routing track of the
+    pin's layer in both directions. The kit's SRAM pins are 24 nm squares, which
+    the detailed router cannot reach reliably off the grid."""
     inst.setOrient(orient)
     inst.setLocation(um(block, x), um(block, y))
+    term = next(term for term in inst.getITerms()
+                if term.getSigType() == "SIGNAL" and term.getMTerm().getMPins())
+    layer = term.getMTerm().getMPins()[0].getGeometry()[0].getTechLayer()
+    grid = block.findTrackGrid(layer)
+    if grid is None:
+        raise SystemExit(f"no routing tracks on {layer.getName()} for {inst.getName()}")
+    box = term.getBBox()
+    x_origin, _, x_step = grid.getGridPatternX(0)
+    y_origin, _, y_step = grid.getGridPatternY(0)
+    shift_x = (box.xCenter() - x_origin) % x_step
+    shift_y = (box.yCenter() - y_origin) % y_step
+    inst.setLocation(um(block, x) - shift_x, um(block, y) - shift_y)
     inst.setPlacementStatus("FIRM")
 
 

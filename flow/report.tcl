@@ -1,7 +1,23 @@
-# Placed timing, size and utilization
+# Timing, size and utilization of a placed, clocked or routed database
 source flow/load.tcl
+
+# Clocks are ideal before the tree. Parasitics come from placement, from global
+# routes, or from extraction once the design is routed.
+set stage [file tail [file rootname $::env(INPUT)]]
+if {![string match 3_* $stage]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(TIMING_SDC)
-estimate_parasitics -placement
+if {[info exists ::clock_tree_built]} {
+    set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+}
+if {[string match 5_1_* $stage]} {
+    estimate_parasitics -global_routing
+} elseif {[file exists [file rootname $::env(INPUT)].spef]} {
+    read_spef [file rootname $::env(INPUT)].spef
+} else {
+    estimate_parasitics -placement
+}
 
 set report [open $::env(OUTPUT) w]
 set metrics [dict create]
@@ -91,7 +107,7 @@ dict set metrics placement_legal [expr {[catch {check_placement}] ? "no" : "yes"
 
 # Early routing estimate
 # A few rounds against congestion are enough for a figure at placement.
-if {$::env(REPORT_GLOBAL_ROUTE)} {
+if {$::env(REPORT_GLOBAL_ROUTE) && [string match 3_* $stage]} {
     set_routing_layers -signal $::env(REPORT_ROUTING_LAYERS)
     set_global_routing_layer_adjustment $::env(REPORT_ROUTING_LAYERS) 0.25
     sta::redirect_string_begin

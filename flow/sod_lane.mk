@@ -37,3 +37,13 @@ sod_lane_REPORT_WATCH = forward_acs:alpha[*]_reg:-:alpha[*]_reg \
 # Abstract for the quad
 sod_lane_ABSTRACT_TOP = sod_lane
 sod_lane_ABSTRACT_BLOCKED_LAYERS = M1 M2 M3 M4 M5
+
+# Routing
+# The partition routes M1 to M5, and its tree stays on M4 and M5.
+sod_lane_ROUTE_SIGNAL_LAYERS = M2-M5
+sod_lane_ROUTE_CLOCK_LAYERS = M4-M5
+sod_lane_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.25 M5 0.25
+
+# Stream-out
+sod_lane_GDS_TOP = sod_lane
+sod_lane_GDS_BLOCKS =

@@ -44,3 +44,19 @@ sod_quad_REPORT_WATCH = llr_sram_read:-:u_llr_buffer*.u_sram.u_ram/rdata_out[*]:
 sod_quad_IMAGE_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(sod_quad_KIT_BLOCK_LEFS)
 sod_quad_IMAGE_WIDTH = 600
 sod_quad_IMAGE_TEXT_SIZE = 4
+
+# Routing
+sod_quad_ROUTE_SIGNAL_LAYERS = M2-M7
+sod_quad_ROUTE_CLOCK_LAYERS = M4-M7
+sod_quad_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+
+# Stream-out
+sod_quad_GDS_TOP = sod_quad
+sod_quad_GDS_BLOCKS = $(BUILD)/sod_lane/final.gds
+
+# Clock tree
+# The partitions' clock pins get their own root buffers, and the strip's lane-clock
+# sinks are balanced to the partitions' mean register arrival from their routed run.
+sod_quad_CTS_BLOCK_CLOCK_PINS = lane_clk
+sod_quad_SKEW_BLOCK_ARRIVAL = $(BUILD)/sod_lane/sod_lane_slow.arrival
+sod_quad_SKEW_BALANCE_CLOCKS = core_clk reg_clk

@@ -40,6 +40,15 @@ step lane_early signoff run signoff/sod_lane.toml --early build/sod_lane/3_2_cha
 step lane_floorplan openroad -python -no_splash -exit scripts/check_floorplan.py --level sod_lane --odb build/sod_lane/3_2_chains.odb
 step floorplan_check_fails tests/floorplan/check_floorplan_test.sh build/sod_lane/3_2_chains.odb
 
+# Scan chains of the placed lane, the four-state reset simulation of both
+# levels, and each of these checks failing on a bad input
+step lane_scan python3 scripts/scan_shift.py --level sod_lane --odb build/sod_lane/3_2_chains.odb
+step scan_check_fails tests/scan/scan_shift_test.sh build/sod_lane/3_2_chains.odb build/sod_lane/3_2_chains.chains
+step lane_four_state python3 scripts/four_state.py --level sod_lane
+step quad_four_state python3 scripts/four_state.py --level sod_quad
+step four_state_check_fails tests/four_state/four_state_test.sh
+step cells_check_fails tests/measure/measure_cells_test.sh sod_lane build/sod_lane/3_2_chains.odb
+
 # Quad constraints on its synthesized netlist
 step quad_synth make quad-synth
 step quad_early signoff run signoff/sod_quad.toml --early build/sod_quad/1_synth.v --out "$out/sod_quad.early"

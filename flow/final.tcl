@@ -1,0 +1,18 @@
+# Final database, DEF, netlist and extracted parasitics
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+
+set base [file rootname $::env(OUTPUT)]
+write_def $base.def
+write_verilog $base.v
+write_verilog -include_pwr_gnd ${base}_power.v
+
+# The kit has one set of extraction rules for every corner.
+extract_parasitics -ext_model_file $::env(FINAL_RCX_RULES)
+write_spef $base.spef
+
+report_worst_slack -max -corner slow
+report_worst_slack -min -corner fast
+report_tns -corner slow
+write_db $::env(OUTPUT)

@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Both levels from a clean checkout to GDS, signoff at each level, then the
+# project's own checks; the last line counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff_checks
+mkdir -p "$out"
+passed=0
+failed=0
+missed=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@" >"$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "-- $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+    echo "-- $name FAILED ($((SECONDS - start)) s)"
+  fi
+  tail -n 3 "$out/$name.log"
+}
+
+# signoff exits 0 on OPEN, while misses stand in signoff/pending, so its last
+# line decides here: only SIGNOFF PASS passes.
+verdict() {
+  tail -n 1 "$out/$1.log" | grep -q "^SIGNOFF PASS"
+}
+
+# Layout of both levels, the partition first
+step lane_layout make lane
+step quad_layout make quad
+step skew_schedule make skew-schedule
+
+# Signoff, the partition before the quad, whose levels check reads its run
+step lane_signoff signoff run signoff/sod_lane.toml
+step lane_verdict verdict lane_signoff
+step quad_signoff signoff run signoff/sod_quad.toml
+step quad_verdict verdict quad_signoff
+
+# Scan shift through every chain, and the four-state reset simulation
+step lane_scan python3 scripts/scan_shift.py --level sod_lane --odb build/sod_lane/final.odb
+step quad_scan python3 scripts/scan_shift.py --level sod_quad --odb build/sod_quad/final.odb \
+  --lane-odb build/sod_lane/final.odb
+step lane_four_state python3 scripts/four_state.py --level sod_lane
+step quad_four_state python3 scripts/four_state.py --level sod_quad
+
+# Cell mix, hold buffers, utilization and channels
+step lane_cells openroad -python -no_splash -exit scripts/measure_cells.py sod_lane build/sod_lane/final.odb
+step quad_cells openroad -python -no_splash -exit scripts/measure_cells.py sod_quad build/sod_quad/final.odb
+
+# Insertion delay, skew and the partition balance, on the extracted layout
+step lane_clocks scripts/measure_clocks.tcl sod_lane build/sod_lane/final.odb constraints/sod_lane.sdc \
+  build/sod_lane/final.spef
+step quad_clocks scripts/measure_clocks.tcl -lane build/measure/sod_lane/clocks.txt \
+  sod_quad build/sod_quad/final.odb constraints/sod_quad.sdc build/sod_quad/final.spef
+
+# Flat timing across the hierarchy, on signoff's netlists and parasitics
+step flat_timing scripts/flat_timing.tcl build/signoff/sod_quad/layout/final.v build/signoff/sod_quad/parasitics \
+  build/signoff/sod_lane/layout/final.v build/signoff/sod_lane/parasitics
+
+for level in lane quad; do
+  echo "$level: $(tail -n 1 "$out/${level}_signoff.log")"
+done
+if [ ${#missed[@]} -gt 0 ]; then
+  echo "signoff: failed steps: ${missed[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
