@@ -597,9 +597,33 @@ the partition's clock pin and, over the partition on M7, to that lane's sinks
 in the strip, which are balanced within 15 ps at every corner to the
 partition's mean register arrival from its routed sign-off run (review R10).
 ``core_clk`` and ``reg_clk`` enter at the north centre and are balanced to
-each other. Scheduled offsets are planned from the placed design's per-pair
-setup and hold windows and applied as delay buffers on leaf nets, each counted
-against the insertion limit. None of this is built yet.
+each other.
+
+The trees are built by ``flow/cts.tcl`` on M5 wire estimates (about 19 ohm/um,
+where the kit's default assumes 51), with BUFx12f at the root and BUFx4 to
+BUFx12f below, in leaf clusters of 20 sinks within 40 um. Each SRAM clock pin
+is taken off the net before the tree is built and afterwards joins the leaf net
+whose buffer stands nearest to it. A partition's clock pin gets a root buffer
+of its own beside the pin, fed straight from the port. We then delay whichever
+side is early, the strip's tree or the partition's pin, in steps of one
+BUFx2 at its root, until the strip's mean register arrival lies within 5 ps of
+the pin's arrival plus the partition's mean register arrival. That figure is
+written by the lane's flow from its final database, at the slow corner, from
+a view session with no port driver. ``core_clk`` and ``reg_clk`` are balanced
+the same way at their ports.
+
+Scheduled offsets come next (``flow/skew.tcl``), on the built tree with
+placement parasitics. The SRAM clock pins move to a tree net that arrives
+about 50 ps before the registers' mean, found among the buffers of their own
+free tree within 30 um, which adds the same to the hold margin of every SRAM
+input and to the read path. A register whose incoming setup slack is under
+15 ps is clocked later by a BUFx2 on its leaf net, when the paths out of it
+leave twice that room and its own inputs keep 20 ps of hold slack. Registers
+with the same need on one leaf share a buffer, and up to three rounds stack.
+Registers that face a port are left alone, so that the port budgets count
+from the tree's mean. Every offset buffer is marked so that repair keeps it,
+and the list, with each offset's endpoints and its routed setup and hold
+slack, is ``doc/skew_schedule.rst``, written by ``make skew-schedule``.
 
 Budgets
 -------

@@ -1,4 +1,4 @@
-# Detailed routing and filler
+# Detailed routing
 source flow/load.tcl
 
 # The router is most of the flow's time, so it gets more threads than the other
@@ -14,11 +14,6 @@ if {![grt::have_routes]} {
 
 detailed_route -output_drc [file rootname $::env(OUTPUT)].drc.rpt \
     -droute_end_iter $::env(ROUTE_DETAIL_ITERATIONS) -or_seed 1 -verbose 1
-
-# Filler in every gap left in the rows
-filler_placement $::env(ROUTE_FILL_CELLS)
-check_placement -verbose
-global_connect
 
 check_antennas
 write_db $::env(OUTPUT)

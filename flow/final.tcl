@@ -3,6 +3,11 @@ source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 
+# Filler in every gap left in the rows, of the Vt of its neighbours
+filler_placement $::env(FINAL_FILL_CELLS)
+check_placement -verbose
+global_connect
+
 set base [file rootname $::env(OUTPUT)]
 write_def $base.def
 write_verilog $base.v
@@ -12,7 +17,7 @@ write_verilog -include_pwr_gnd ${base}_power.v
 extract_parasitics -ext_model_file $::env(FINAL_RCX_RULES)
 write_spef $base.spef
 
-report_worst_slack -max -corner slow
-report_worst_slack -min -corner fast
-report_tns -corner slow
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 write_db $::env(OUTPUT)

@@ -121,10 +121,10 @@ def place_pins(design, terms, edge, start, pitch):
     die = block.getDieArea()
     if edge in ("north", "south"):
         layer = os.environ["FLOORPLAN_PIN_LAYER_VERTICAL"]
-        size = "0.048 0.192"
+        size = "0.024 0.192"
     else:
         layer = os.environ["FLOORPLAN_PIN_LAYER_HORIZONTAL"]
-        size = "0.192 0.048"
+        size = "0.192 0.024"
     design.evalTclString("suppress_message PPL 70")
     for index, term in enumerate(terms):
         along = start + index * pitch

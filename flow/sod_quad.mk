@@ -60,3 +60,6 @@ sod_quad_GDS_BLOCKS = $(BUILD)/sod_lane/final.gds
 sod_quad_CTS_BLOCK_CLOCK_PINS = lane_clk
 sod_quad_SKEW_BLOCK_ARRIVAL = $(BUILD)/sod_lane/sod_lane_slow.arrival
 sod_quad_SKEW_BALANCE_CLOCKS = core_clk reg_clk
+
+# Routed picture, with the top's M7
+sod_quad_IMAGE_ROUTED_LAYERS = 20/0 30/0 40/0 50/0 70/0
