@@ -27,8 +27,8 @@ step() {
 
 # Sign-off of the sources, both levels
 step lock signoff lock
-step quad_function signoff run signoff/sod_quad.toml --only lock,design,bench,mutants --out "$out/sod_quad.function"
-step lane_function signoff run signoff/sod_lane.toml --only lock,design,bench,mutants --out "$out/sod_lane.function"
+step quad_function signoff run signoff/sod_quad.toml --only lock,design,bench,mutants,coverage --out "$out/sod_quad.function"
+step lane_function signoff run signoff/sod_lane.toml --only lock,design,bench,mutants,coverage --out "$out/sod_lane.function"
 
 # Own checks of the model and the lane against it
 step model_selftest python3 -m model.selftest

@@ -114,3 +114,9 @@ scheme = "reset"
 from = ["lane*_rst_n", "core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each into the two-flop reset synchronizers of its own domain"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "sod_csr"
+text = ["default: begin"]
+reason = "the register port's state holds one of its seven named codes from reset on, so the eighth code that the default arm serves never occurs"

@@ -283,10 +283,15 @@ module sod_quad_tb;
   //--------------------------------------------------------------------------
   // Register access
 
+  // The directed lanes of one run share the port, so each access holds it alone
+  semaphore csr_port = new(1);
+
   task automatic csr_write(logic [11:0] address, logic [31:0] data, logic [1:0] want = RESP_OKAY,
                            logic [3:0] strobe = 4'hF);
     logic [1:0] response;
+    csr_port.get();
     u_csr.write(address, data, strobe, response);
+    csr_port.put();
     checks++;
     if (response !== want)
       fail($sformatf("write %08h to %03h: response %0d, expected %0d", data, address, response, want));
@@ -294,7 +299,9 @@ module sod_quad_tb;
 
   task automatic csr_read(logic [11:0] address, output logic [31:0] data, input logic [1:0] want = RESP_OKAY);
     logic [1:0] response;
+    csr_port.get();
     u_csr.read(address, data, response);
+    csr_port.put();
     checks++;
     if (response !== want)
       fail($sformatf("read of %03h: response %0d, expected %0d", address, response, want));
@@ -736,21 +743,315 @@ module sod_quad_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Directed lanes checked edge by edge against the lane reference
+
+  bit [3:0] reference_on = '0;
+  int change_first[4][$];
+  int change_last[4][$];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_reference
+    always @(posedge lane_clk[lane]) begin
+      #0.3;
+      if (reference_on[lane]) lane_reference[lane].advance(edge_index[lane]);
+    end
+  end
+
+  function automatic void set_direct(int lane, int symbol, int value);
+    case (lane)
+      0: u_lane0.direct_value[symbol] = 6'(value);
+      1: u_lane1.direct_value[symbol] = 6'(value);
+      2: u_lane2.direct_value[symbol] = 6'(value);
+      default: u_lane3.direct_value[symbol] = 6'(value);
+    endcase
+    lane_reference[lane].plan[symbol] = value;
+  endfunction
+
+  function automatic int lane_code(int lane, int index);
+    case (lane)
+      0: return {u_lane0.strobe_history[index], u_lane0.code_history[index]};
+      1: return {u_lane1.strobe_history[index], u_lane1.code_history[index]};
+      2: return {u_lane2.strobe_history[index], u_lane2.code_history[index]};
+      default: return {u_lane3.strobe_history[index], u_lane3.code_history[index]};
+    endcase
+  endfunction
+
+  // The lane takes samples from the bench alone and follows no case file
+  task automatic reference_start(int lane);
+    lane_reference[lane] = new(taps_used);
+    case (lane)
+      0: u_lane0.direct = 1;
+      1: u_lane1.direct = 1;
+      2: u_lane2.direct = 1;
+      default: u_lane3.direct = 1;
+    endcase
+    lane_unchecked(lane);
+    lane_check[lane].record = 1;
+    reference_on[lane] = 1;
+  endtask
+
+  // Returns once the lane has passed the edge and the reference has stepped it
+  task automatic reference_wait(int lane, int index);
+    wait_lane_edge(lane, index);
+    #0.4;
+  endtask
+
+  function automatic void front_run(int lane, sod_lane_front front, int last);
+    while (front.last_edge < last) front.step(lane_reference[lane].plan[front.last_edge + 1]);
+  endfunction
+
+  function automatic void front_write(sod_lane_front front, logic [11:0] offset, logic [31:0] value);
+    case (offset)
+      LANE_CTRL: begin
+        front.ffe_adapt = value[0];
+        front.level_adapt = value[1];
+        front.loop_en = value[2];
+        front.ffe_mu = value[6:4];
+        front.level_mu = value[10:8];
+        front.kp = value[15:12];
+        front.ki = value[19:16];
+        front.llr_shift = value[22:20];
+      end
+      LEVEL_LOAD: begin
+        front.level_load = 1;
+        front.h0_value = $signed(value[7:0]);
+        front.h1_value = $signed(value[15:8]);
+      end
+      TAP_LOAD: begin
+        front.tap_load = 1;
+        front.tap_index = value[19:16];
+        front.tap_value = $signed(value[9:0]);
+      end
+      default: fail($sformatf("the lane reference takes no write to offset %03h", offset));
+    endcase
+  endfunction
+
+  // The reference takes a write at its next edge, while the lane takes it
+  // somewhere between there and one handshake after the write's response.
+  // A load must give the same registers wherever it lands in that span, and
+  // any other change must meet a lane that neither adapts nor moves its
+  // timing error, so that its true edge can't matter. A change that reaches
+  // the LLRs leaves the windows around it unjudged.
+  task automatic reference_write(int lane, logic [11:0] offset, logic [31:0] value, bit reaches_llr);
+    sod_lane_front early;
+    sod_lane_front late;
+    int first;
+    int last;
+    first = lane_reference[lane].front.last_edge + 1;
+    early = new lane_reference[lane].front;
+    front_write(lane_reference[lane].front, offset, value);
+    csr_write(addr_lane(lane, offset), value);
+    last = edge_index[lane] + 48;
+    if (offset == LEVEL_LOAD || offset == TAP_LOAD) begin
+      late = new early;
+      front_write(early, offset, value);
+      front_run(lane, late, last - 1);
+      front_write(late, offset, value);
+      front_run(lane, early, last + 160);
+      front_run(lane, late, last + 160);
+      checks++;
+      if (!early.same_state(late))
+        fail($sformatf("lane %0d: a load between edges %0d and %0d leaves different registers", lane, first, last));
+    end else begin
+      change_first[lane].push_back(first);
+      change_last[lane].push_back(last);
+    end
+    if (reaches_llr || offset == LEVEL_LOAD || offset == TAP_LOAD) begin
+      lane_reference[lane].uncertain_first.push_back(first);
+      lane_reference[lane].uncertain_last.push_back(last);
+    end
+  endtask
+
+  task automatic reference_status(int lane);
+    logic [31:0] value;
+    string names[3] = '{"LEVEL_STATUS", "LOOP_STATUS", "WINDOW_STATUS"};
+    logic [11:0] offsets[3] = '{LEVEL_STATUS, LOOP_STATUS, WINDOW_STATUS};
+    for (int field = 0; field < 3; field++) begin
+      csr_read(addr_lane(lane, offsets[field]), value);
+      checks++;
+      if (!lane_reference[lane].status_seen(field, value, edge_index[lane], 96))
+        fail($sformatf("lane %0d %s %08h not seen in the reference near edge %0d", lane, names[field], value,
+                       edge_index[lane]));
+    end
+  endtask
+
+  // Single pulses on a quiet input, one every settle edges from start, until
+  // the integrator settles on target. Each pulse is the one that comes
+  // nearest, found by running copies of the reference.
+  function automatic int reach_integrator(int lane, int target, int start, int settle);
+    sod_lane_front base;
+    sod_lane_front trial;
+    int pulse_edge;
+    int best_value;
+    longint best_error;
+    longint error;
+    pulse_edge = start;
+    for (int pulse = 0; pulse < 40; pulse++) begin
+      base = new lane_reference[lane].front;
+      front_run(lane, base, pulse_edge - 1);
+      trial = new base;
+      front_run(lane, trial, pulse_edge + settle - 1);
+      if (trial.loop_i == target) return pulse_edge;
+      best_error = longint'(target) - trial.loop_i;
+      if (best_error < 0) best_error = -best_error;
+      best_value = 0;
+      for (int value = -32; value < 32; value++) begin
+        trial = new base;
+        lane_reference[lane].plan[pulse_edge] = value;
+        front_run(lane, trial, pulse_edge + settle - 1);
+        error = longint'(target) - trial.loop_i;
+        if (error < 0) error = -error;
+        if (error < best_error) begin
+          best_error = error;
+          best_value = value;
+        end
+      end
+      if (best_value == 0) break;
+      set_direct(lane, pulse_edge, best_value);
+      pulse_edge += settle;
+    end
+    lane_reference[lane].plan[pulse_edge] = 0;
+    fail($sformatf("lane %0d: no pulse brings the integrator to %0d", lane, target));
+    return pulse_edge;
+  endfunction
+
+  // Phase code at every edge, every judged LLR window, and quiet lanes at
+  // the changes
+  task automatic reference_check(int lane);
+    int last;
+    int code_errors;
+    int llr_errors;
+    int judged;
+    bit [11:0] got;
+    bit [11:0] want;
+    last = lane_reference[lane].front.last_edge;
+    code_errors = 0;
+    for (int t = 0; t <= last; t++) begin
+      checks++;
+      if (lane_code(lane, t) != lane_reference[lane].code_at[t]) begin
+        code_errors++;
+        if (code_errors <= 3)
+          fail($sformatf("lane %0d edge %0d: pi_strobe, pi_code = %03h, reference %03h", lane, t, lane_code(lane, t),
+                         lane_reference[lane].code_at[t]));
+      end
+    end
+    llr_errors = 0;
+    judged = 0;
+    for (int n = 0; 32 * n + 138 <= last; n++) begin
+      if (lane_check[lane].recorded.size() < 32 * n + 32) break;
+      if (!lane_reference[lane].window_certain(n)) continue;
+      judged++;
+      for (int offset = 0; offset < 32; offset++) begin
+        checks++;
+        got = lane_check[lane].recorded[32 * n + offset];
+        want = lane_reference[lane].llr_at[32 * n + offset];
+        if (got != want) begin
+          llr_errors++;
+          if (llr_errors <= 3)
+            fail($sformatf("lane %0d window %0d offset %0d: LLRs %03h, reference %03h", lane, n, offset, got, want));
+        end
+      end
+    end
+    foreach (change_first[lane][i]) begin
+      checks++;
+      if (!lane_reference[lane].quiet(change_first[lane][i] - 1, change_last[lane][i] + 2))
+        fail($sformatf("lane %0d: the change at edge %0d met a lane that was adapting or moving its timing error",
+                       lane, change_first[lane][i]));
+    end
+    checks++;
+    if (judged < 20) fail($sformatf("lane %0d: only %0d LLR windows judged", lane, judged));
+    $display("lane %0d: reference over %0d edges, %0d code errors, %0d LLR windows judged, %0d LLR errors", lane,
+             last + 1, code_errors, judged, llr_errors);
+  endtask
+
+  // Level estimator driven into both limits of h1. Loads and changes come
+  // while the lane rests, that is with the slicer error at zero. The first
+  // push holds h1 at its floor with a step of 1/256 and then lets it rise
+  // until the levels rest again; where they come to rest depends on every
+  // fraction bit of H1. The second push holds h1 at its ceiling, and a
+  // burst of full-scale samples then gives timing errors large enough to
+  // take the integrator past either limit in one step.
+  task automatic directed_levels(int lane);
+    for (int k = 700; k < 1205; k++) set_direct(lane, k, 3);
+    for (int k = 2980; k < 3980; k++) set_direct(lane, k, 1);
+    for (int k = 4100; k < 4400; k++) set_direct(lane, k, int'($urandom % 64) - 32);
+    reference_wait(lane, 320);
+    reference_write(lane, LANE_CTRL, lane_ctrl_value(0, 0, 1, 2, 0, 12, 15, 3), 0);
+    reference_wait(lane, 420);
+    reference_write(lane, LEVEL_LOAD, {16'd0, -8'sd127, 8'sd127}, 1);
+    reference_wait(lane, 560);
+    reference_write(lane, LANE_CTRL, lane_ctrl_value(0, 1, 1, 2, 0, 12, 15, 3), 0);
+    reference_wait(lane, 1000);
+    reference_status(lane);
+    reference_wait(lane, 1800);
+    reference_status(lane);
+    reference_wait(lane, 2300);
+    reference_status(lane);
+    reference_wait(lane, 2600);
+    reference_write(lane, LANE_CTRL, lane_ctrl_value(0, 0, 1, 2, 0, 12, 15, 3), 0);
+    reference_wait(lane, 2700);
+    reference_write(lane, LEVEL_LOAD, {16'd0, 8'sd127, -8'sd127}, 1);
+    reference_wait(lane, 2840);
+    reference_write(lane, LANE_CTRL, lane_ctrl_value(0, 1, 1, 2, 4, 12, 15, 3), 0);
+    reference_wait(lane, 3300);
+    reference_status(lane);
+    reference_wait(lane, 3700);
+    reference_status(lane);
+    reference_wait(lane, 4600);
+    reference_status(lane);
+  endtask
+
+  // Loop filter held just inside its lower clamp. The integrator is brought
+  // to 60 above -2^20 and the input then stays quiet, so the phase
+  // accumulator steps down once a cycle and skips a step only when its
+  // fraction has climbed back to zero, which a clamp that closed early would
+  // not do.
+  task automatic directed_loop(int lane);
+    int target;
+    int next;
+    int hold;
+    int skip;
+    reference_wait(lane, 330);
+    reference_write(lane, LANE_CTRL, lane_ctrl_value(0, 0, 1, 2, 4, 0, 15, 3), 0);
+    reference_wait(lane, 440);
+    target = lane_reference[lane].front.loop_i - LOOP_ONE;
+    next = reach_integrator(lane, target, 480, 60);
+    reference_wait(lane, next + 40);
+    reference_write(lane, LANE_CTRL, lane_ctrl_value(0, 0, 1, 2, 4, 0, 0, 3), 0);
+    reference_wait(lane, next + 180);
+    target += 8 * ((64 - LOOP_ONE - target) / 8);
+    hold = reach_integrator(lane, target, next + 220, 60);
+    skip = -1;
+    for (int t = hold + 3; t < hold + 17800 && skip < 0; t++) begin
+      reference_wait(lane, t);
+      if (lane_reference[lane].code_at[t][8] == 0) skip = t;
+    end
+    checks++;
+    if (skip < 0) fail($sformatf("lane %0d: the phase code never skipped a step in the hold", lane));
+    else $display("lane %0d: integrator %0d from edge %0d, first skipped step at edge %0d", lane, target, hold, skip);
+    reference_wait(lane, skip + 100);
+  endtask
+
+  // LLRs at LLR_SHIFT = 0 on an input that leaves every symbol in doubt, so
+  // that the combiner's differences show unscaled
+  task automatic directed_combiner(int lane);
+    for (int k = 450; k < 2450; k++) set_direct(lane, k, int'($urandom % 13) - 6);
+    reference_wait(lane, 340);
+    reference_write(lane, LANE_CTRL, lane_ctrl_value(1, 1, 1, 2, 4, 12, 0, 0), 1);
+    reference_wait(lane, 1500);
+    reference_status(lane);
+    reference_wait(lane, 2700);
+  endtask
+
+  //--------------------------------------------------------------------------
   // ADC pin to phase-code pin latency (R3)
 
-  task automatic test_latency();
+  task automatic latency_lane0();
     int k0;
     int k2;
     int ramp_step;
     int changed;
     logic [31:0] value;
     logic [7:0] code_before;
-
-    boot(1);
-    u_lane0.direct = 1;
-    lane_unchecked(0);
-    csr_write(addr_lane(0, LANE_CTRL), lane_ctrl_value(0, 0, 1, 2, 4, 15, 0, 3));
-    release_lanes();
 
     // a quiet input with h1 = 0, the FFE taps zero and nothing adapting
     wait_lane_edge(0, 200);
@@ -803,8 +1104,32 @@ module sod_quad_tb;
           fail("lane 0: the test sample did not step the code down with a strobe");
       end
     end
+  endtask
 
-    drain(u_lane1.edge_index + 300);
+  // Lane 0 measures the loop latency while the other lanes run their
+  // directed cases against the reference
+  task automatic test_latency();
+    int last;
+    boot(1);
+    u_lane0.direct = 1;
+    lane_unchecked(0);
+    csr_write(addr_lane(0, LANE_CTRL), lane_ctrl_value(0, 0, 1, 2, 4, 15, 0, 3));
+    for (int lane = 1; lane < 4; lane++) reference_start(lane);
+    release_lanes();
+    fork
+      latency_lane0();
+      directed_levels(1);
+      directed_loop(2);
+      directed_combiner(3);
+    join
+    last = 0;
+    for (int lane = 1; lane < 4; lane++) if (edge_index[lane] > last) last = edge_index[lane];
+    for (int lane = 0; lane < 4; lane++) wait_lane_edge(lane, last + 300);
+    wait_core(200);
+    for (int lane = 1; lane < 4; lane++) begin
+      reference_on[lane] = 0;
+      reference_check(lane);
+    end
     expect_no_drops();
   endtask
 

@@ -1,4 +1,4 @@
-// Register map, error count and the LLR stream checker of the quad testbench
+// Register map, error count, LLR stream checker and lane reference of the quad testbench
 package sod_tb_pkg;
 
   // Reg-domain registers
@@ -609,5 +609,511 @@ package sod_tb_pkg;
   endclass
 
   sod_stream_check lane_check[4];
+
+  // Lane reference
+  // A bit-exact copy of the lane's registers, stepped one lane edge at a
+  // time from the reset edge, for the directed runs that drive adc_sample
+  // directly. The front holds what feeds back; the reference around it
+  // records every edge and forms the LLR windows from those records.
+  localparam int LANE_EDGES = 24000;
+  localparam int SYMBOL_BASE = 64;
+  localparam int LOOP_ONE = 1 << 20;
+
+  function automatic int saturate(longint value, int bits);
+    longint high;
+    high = (longint'(1) <<< (bits - 1)) - 1;
+    if (value > high) return int'(high);
+    if (value < -high - 1) return int'(-high - 1);
+    return int'(value);
+  endfunction
+
+  function automatic int clamp_value(int value, int low, int high);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  function automatic int level_value(int index);
+    return 2 * index - 3;
+  endfunction
+
+  function automatic int sign_of(int value);
+    return value > 0 ? 1 : value < 0 ? -1 : 0;
+  endfunction
+
+  function automatic bit modulo_less(int u, int v);
+    return ((u - v) & 12'hFFF) >= 2048;
+  endfunction
+
+  function automatic int branch_value(int y, int h0, int h1, int a, int b);
+    int distance;
+    distance = y - (h0 * level_value(a) + h1 * level_value(b));
+    distance = (distance * distance) >>> 4;
+    return distance > 511 ? 511 : distance;
+  endfunction
+
+  class sod_lane_front;
+    int taps;
+    int last_edge;
+
+    // Configuration as the lane's registers hold it, and the one-edge loads
+    int c0;
+    int c1;
+    int c2;
+    int ffe_adapt;
+    int ffe_mu;
+    int level_adapt;
+    int level_mu;
+    int loop_en;
+    int kp;
+    int ki;
+    int llr_shift;
+    int tap_load;
+    int tap_index;
+    int tap_value;
+    int level_load;
+    int h0_value;
+    int h1_value;
+
+    // Registers
+    int delay[16];
+    int products[16];
+    int product_sum;
+    int y;
+    int coefficient_register[16];
+    int h0_register;
+    int h1_register;
+    int table_h0;
+    int table_h1;
+    int bmu_y;
+    int bmu_h0;
+    int bmu_h1;
+    int branch[16];
+    int alpha[4];
+    int decision;
+    int timing_error;
+    int slicer_sign;
+    int loop_p;
+    int loop_i;
+    int loop_f;
+    int pi_code;
+    int pi_strobe;
+
+    // Short histories by symbol
+    int x_ring[64];
+    int y_ring[64];
+    int decision_ring[64];
+
+    function new(int tap_count);
+      taps = tap_count;
+      last_edge = -1;
+      c0 = 0;
+      c1 = 128;
+      c2 = 0;
+      ffe_adapt = 1;
+      ffe_mu = 2;
+      level_adapt = 1;
+      level_mu = 4;
+      loop_en = 1;
+      kp = 12;
+      ki = 0;
+      llr_shift = 3;
+      tap_load = 0;
+      tap_index = 0;
+      tap_value = 0;
+      level_load = 0;
+      h0_value = 0;
+      h1_value = 0;
+      foreach (delay[i]) begin
+        delay[i] = 0;
+        products[i] = 0;
+        coefficient_register[i] = 0;
+        branch[i] = 0;
+      end
+      product_sum = 0;
+      y = 0;
+      h0_register = 32 << 8;
+      h1_register = 0;
+      table_h0 = 0;
+      table_h1 = 0;
+      bmu_y = 0;
+      bmu_h0 = 0;
+      bmu_h1 = 0;
+      foreach (alpha[i]) alpha[i] = 0;
+      decision = 0;
+      timing_error = 0;
+      slicer_sign = 0;
+      loop_p = 0;
+      loop_i = 0;
+      loop_f = 0;
+      pi_code = 0;
+      pi_strobe = 0;
+      foreach (x_ring[i]) begin
+        x_ring[i] = 0;
+        y_ring[i] = 0;
+        decision_ring[i] = 0;
+      end
+    endfunction
+
+    function int h0();
+      return h0_register >>> 8;
+    endfunction
+
+    function int h1();
+      return h1_register >>> 8;
+    endfunction
+
+    function int coefficient(int index);
+      if (index == 0) return c0;
+      if (index == 1) return c1;
+      if (index == 2) return c2;
+      if (index < taps) return coefficient_register[index] >>> 8;
+      return 0;
+    endfunction
+
+    function int x_of(int symbol);
+      return symbol < 0 ? 0 : x_ring[symbol & 63];
+    endfunction
+
+    function int y_of(int symbol);
+      return symbol < -4 ? 0 : y_ring[symbol & 63];
+    endfunction
+
+    function int decision_of(int symbol);
+      return symbol < -8 ? 0 : decision_ring[symbol & 63];
+    endfunction
+
+    // One rising edge; sample is the ADC sample that S1 captures at it
+    function void step(int sample);
+      int t;
+      int k;
+      int new_delay[16];
+      int new_products[16];
+      int new_sum;
+      int new_y;
+      int new_branch[16];
+      int new_alpha[4];
+      int new_decision;
+      int new_error;
+      int new_sign;
+      int new_p;
+      int new_i;
+      int new_f;
+      int new_code;
+      int new_strobe;
+      int new_coefficient[16];
+      int new_h0;
+      int new_h1;
+      int best;
+      int candidate;
+      int a_now;
+      int a_previous;
+      int a_older;
+      int phase;
+      int update;
+
+      t = last_edge + 1;
+
+      // FFE
+      new_delay[0] = sample;
+      for (int i = 1; i < 16; i++) new_delay[i] = delay[i-1];
+      new_sum = 0;
+      for (int i = 0; i < 16; i++) begin
+        new_products[i] = i < taps ? coefficient(i) * delay[i] : 0;
+        new_sum += products[i];
+      end
+      new_y = saturate((product_sum + 16) >>> 5, 8);
+
+      // BMU and forward ACS
+      for (int a = 0; a < 4; a++) begin
+        for (int b = 0; b < 4; b++) new_branch[4*a+b] = branch_value(bmu_y, bmu_h0, bmu_h1, a, b);
+      end
+      for (int a = 0; a < 4; a++) begin
+        best = (alpha[0] + branch[4*a]) & 12'hFFF;
+        for (int b = 1; b < 4; b++) begin
+          candidate = (alpha[b] + branch[4*a+b]) & 12'hFFF;
+          if (modulo_less(candidate, best)) best = candidate;
+        end
+        new_alpha[a] = best;
+      end
+
+      // S8 decision and timing error of symbol t-8
+      k = t - 8;
+      new_decision = 0;
+      for (int a = 1; a < 4; a++) if (modulo_less(alpha[a], alpha[new_decision])) new_decision = a;
+      a_now = level_value(new_decision);
+      a_previous = level_value(decision_of(k - 1));
+      a_older = level_value(decision_of(k - 2));
+      new_error = y_of(k) * a_previous - y_of(k - 1) * a_now - h1() * (a_previous * a_previous - a_now * a_older);
+
+      // S9 slicer sign and loop filter of symbol t-9
+      k = t - 9;
+      new_sign = sign_of(y_of(k) - (table_h0 * level_value(decision_of(k)) + table_h1 * level_value(decision_of(k - 1))));
+      if (loop_en) begin
+        new_p = saturate(longint'(timing_error) <<< kp, 22);
+        new_i = saturate(longint'(loop_i) + (longint'(timing_error) <<< ki), 24);
+      end else begin
+        new_p = 0;
+        new_i = loop_i;
+      end
+
+      // S10 phase accumulator and code
+      new_f = loop_f;
+      new_code = pi_code;
+      new_strobe = 0;
+      if (loop_en) begin
+        phase = loop_f + clamp_value(loop_p + loop_i, -(LOOP_ONE - 1), LOOP_ONE - 1);
+        if (phase >= LOOP_ONE) begin
+          new_f = phase - LOOP_ONE;
+          new_code = (pi_code + 1) & 255;
+          new_strobe = 1;
+        end else if (phase <= -LOOP_ONE) begin
+          new_f = phase + LOOP_ONE;
+          new_code = (pi_code - 1) & 255;
+          new_strobe = 1;
+        end else begin
+          new_f = phase;
+        end
+      end
+
+      // S10 FFE adaptation and level estimator from symbol t-10
+      k = t - 10;
+      new_coefficient = coefficient_register;
+      for (int i = 3; i < taps; i++) begin
+        if (tap_load && tap_index == i) begin
+          new_coefficient[i] = tap_value <<< 8;
+        end else if (ffe_adapt) begin
+          update = (slicer_sign * (x_of(k + 1 - i) >= 0 ? 1 : -1)) <<< ffe_mu;
+          new_coefficient[i] = saturate(coefficient_register[i] - update, 18);
+        end
+      end
+      new_h0 = h0_register;
+      new_h1 = h1_register;
+      if (level_load) begin
+        new_h0 = h0_value <<< 8;
+        new_h1 = h1_value <<< 8;
+      end else if (level_adapt) begin
+        new_h0 = saturate(h0_register + slicer_sign * sign_of(level_value(decision_of(k))) * (1 << level_mu), 16);
+        new_h1 = saturate(h1_register + slicer_sign * sign_of(level_value(decision_of(k - 1))) * (1 << level_mu), 16);
+      end
+
+      // The edge
+      x_ring[t & 63] = sample;
+      y_ring[(t - 4) & 63] = new_y;
+      decision_ring[(t - 8) & 63] = new_decision;
+      bmu_y = y;
+      bmu_h0 = table_h0;
+      bmu_h1 = table_h1;
+      table_h0 = h0();
+      table_h1 = h1();
+      delay = new_delay;
+      products = new_products;
+      product_sum = new_sum;
+      y = new_y;
+      branch = new_branch;
+      alpha = new_alpha;
+      decision = new_decision;
+      timing_error = new_error;
+      slicer_sign = new_sign;
+      loop_p = new_p;
+      loop_i = new_i;
+      loop_f = new_f;
+      pi_code = new_code;
+      pi_strobe = new_strobe;
+      coefficient_register = new_coefficient;
+      h0_register = new_h0;
+      h1_register = new_h1;
+      tap_load = 0;
+      level_load = 0;
+      last_edge = t;
+    endfunction
+
+    // Registers that a later change of configuration could meet, with the
+    // forward metrics taken relative to their least
+    function bit same_state(sod_lane_front other);
+      int low;
+      int other_low;
+      if (h0_register != other.h0_register || h1_register != other.h1_register) return 0;
+      if (coefficient_register != other.coefficient_register || decision != other.decision) return 0;
+      if (timing_error != other.timing_error || slicer_sign != other.slicer_sign) return 0;
+      if (loop_p != other.loop_p || loop_i != other.loop_i || loop_f != other.loop_f) return 0;
+      if (pi_code != other.pi_code || y != other.y || branch != other.branch) return 0;
+      low = alpha[0];
+      other_low = other.alpha[0];
+      for (int a = 0; a < 4; a++) begin
+        if (((alpha[a] - low) & 12'hFFF) != ((other.alpha[a] - other_low) & 12'hFFF)) return 0;
+      end
+      return 1;
+    endfunction
+
+  endclass
+
+  class sod_lane_reference;
+    sod_lane_front front;
+    int plan[];
+
+    // Records by edge
+    int code_at[];
+    int h0_at[];
+    int h1_at[];
+    int pi_at[];
+    int integ_at[];
+    int error_at[];
+    int sign_at[];
+    int table_h0_at[];
+    int table_h1_at[];
+    int shift_at[];
+
+    // Records by symbol, from SYMBOL_BASE on
+    int y_at[];
+    int alpha_at[][4];
+    int llr_at[];
+
+    // Edges at which a change reached the lane at a time we only bound
+    int uncertain_first[$];
+    int uncertain_last[$];
+
+    function new(int tap_count);
+      front = new(tap_count);
+      plan = new[LANE_EDGES];
+      code_at = new[LANE_EDGES];
+      h0_at = new[LANE_EDGES];
+      h1_at = new[LANE_EDGES];
+      pi_at = new[LANE_EDGES];
+      integ_at = new[LANE_EDGES];
+      error_at = new[LANE_EDGES];
+      sign_at = new[LANE_EDGES];
+      table_h0_at = new[LANE_EDGES];
+      table_h1_at = new[LANE_EDGES];
+      shift_at = new[LANE_EDGES];
+      y_at = new[LANE_EDGES + SYMBOL_BASE];
+      alpha_at = new[LANE_EDGES + SYMBOL_BASE];
+      llr_at = new[LANE_EDGES];
+      foreach (plan[i]) begin
+        plan[i] = 0;
+        llr_at[i] = -1;
+      end
+    endfunction
+
+    // Windows counted by the combiner before edge t
+    function int windows_before(int t);
+      return t - 1 < 138 ? 0 : (t - 1 - 138) / 32 + 1;
+    endfunction
+
+    function void advance(int last);
+      int t;
+      while (front.last_edge < last && front.last_edge + 1 < LANE_EDGES) begin
+        t = front.last_edge + 1;
+        h0_at[t] = front.h0();
+        h1_at[t] = front.h1();
+        pi_at[t] = front.pi_code;
+        integ_at[t] = (front.loop_i >>> 8) & 16'hFFFF;
+        table_h0_at[t] = front.table_h0;
+        table_h1_at[t] = front.table_h1;
+        shift_at[t] = front.llr_shift;
+        alpha_at[t - 7 + SYMBOL_BASE] = front.alpha;
+        front.step(plan[t]);
+        y_at[t - 4 + SYMBOL_BASE] = front.y;
+        code_at[t] = (front.pi_strobe << 8) | front.pi_code;
+        error_at[t] = front.timing_error;
+        sign_at[t] = front.slicer_sign;
+        if (t >= 138 && (t - 138) % 32 == 0) llr_window((t - 138) / 32);
+      end
+    endfunction
+
+    // Backward run of window n and the combiner, with the level table and
+    // LLR_SHIFT as each stage saw them
+    function void llr_window(int n);
+      int anchor;
+      int symbol;
+      int gamma[16];
+      int beta[4];
+      int next_beta[4];
+      int sums[16];
+      int minimum[2][2];
+      int difference[2];
+      int value[2];
+      int best;
+      int candidate;
+      bit first;
+      anchor = 32 * n + 63;
+      foreach (beta[i]) beta[i] = 0;
+      for (int j = 0; j < 64; j++) begin
+        symbol = anchor - j;
+        for (int a = 0; a < 4; a++) begin
+          for (int b = 0; b < 4; b++) begin
+            gamma[4*a+b] = branch_value(y_at[symbol + SYMBOL_BASE], table_h0_at[anchor + 7 + j],
+                                        table_h1_at[anchor + 7 + j], a, b);
+          end
+        end
+        if (j >= 32) begin
+          for (int a = 0; a < 4; a++) begin
+            for (int b = 0; b < 4; b++) sums[4*a+b] = (alpha_at[symbol + SYMBOL_BASE][b] + gamma[4*a+b] + beta[a]) & 12'hFFF;
+          end
+          // Gray bits: b1 is 1 for indices 2 and 3, b0 for indices 1 and 2
+          for (int bit_index = 0; bit_index < 2; bit_index++) begin
+            for (int bit_value = 0; bit_value < 2; bit_value++) begin
+              first = 1;
+              for (int a = 0; a < 4; a++) begin
+                if ((bit_index == 1 ? a >= 2 : (a == 1 || a == 2)) != bit_value) continue;
+                for (int b = 0; b < 4; b++) begin
+                  if (first || modulo_less(sums[4*a+b], best)) best = sums[4*a+b];
+                  first = 0;
+                end
+              end
+              minimum[bit_index][bit_value] = best;
+            end
+            difference[bit_index] = (minimum[bit_index][1] - minimum[bit_index][0]) & 12'hFFF;
+            if (difference[bit_index] >= 2048) difference[bit_index] -= 4096;
+            value[bit_index] = clamp_value(difference[bit_index] >>> shift_at[anchor + 12 + j], -31, 31);
+          end
+          llr_at[symbol] = ((value[1] & 63) << 6) | (value[0] & 63);
+        end
+        for (int b = 0; b < 4; b++) begin
+          best = (gamma[b] + beta[0]) & 12'hFFF;
+          for (int a = 1; a < 4; a++) begin
+            candidate = (gamma[4*a+b] + beta[a]) & 12'hFFF;
+            if (modulo_less(candidate, best)) best = candidate;
+          end
+          next_beta[b] = best;
+        end
+        beta = next_beta;
+      end
+    endfunction
+
+    // A window is judged only when no change of uncertain timing reached
+    // anything that its LLRs are formed from.
+    function bit window_certain(int n);
+      foreach (uncertain_first[i]) begin
+        if (uncertain_first[i] <= 32 * n + 138 && uncertain_last[i] >= 32 * n) return 0;
+      end
+      return 1;
+    endfunction
+
+    function bit quiet(int first, int last);
+      for (int t = first; t <= last; t++) begin
+        if (error_at[t] != 0 || sign_at[t] != 0) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Status as the lane's sts_* outputs showed it after some edge of the span
+    function bit status_seen(int field, logic [31:0] value, int now, int span);
+      logic [31:0] want;
+      for (int t = now; t >= 0 && t > now - span; t--) begin
+        if (t >= LANE_EDGES || t > front.last_edge) continue;
+        case (field)
+          0: want = {16'd0, 8'(h1_at[t]), 8'(h0_at[t])};
+          1: want = {16'(integ_at[t]), 8'd0, 8'(pi_at[t])};
+          default: want = {16'd0, 16'(windows_before(t))};
+        endcase
+        if (value == want) return 1;
+      end
+      return 0;
+    endfunction
+
+  endclass
+
+  sod_lane_reference lane_reference[4];
 
 endpackage
