@@ -3,11 +3,6 @@ source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 
-# Filler in every gap left in the rows, of the Vt of its neighbours
-filler_placement $::env(FINAL_FILL_CELLS)
-check_placement -verbose
-global_connect
-
 set base [file rootname $::env(OUTPUT)]
 write_def $base.def
 write_verilog $base.v

@@ -32,6 +32,12 @@ global_route -end_incremental -congestion_report_file [file rootname $::env(OUTP
 # repair_antennas to act on. We still run the check for the record.
 check_antennas
 
+# Filler in every gap left in the rows, of the Vt of its neighbours. It goes in
+# before detailed routing, which then sees the decaps' M1 and routes around it.
+# Put in after routing, it left thousands of shorts and spacing faults at the
+# cells' pins.
+filler_placement $::env(ROUTE_FILL_CELLS)
+
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

@@ -66,6 +66,10 @@ if {$::env(SKEW_BLOCK_ARRIVAL) ne ""} {
         set clock [get_name [lindex [get_property $pin clocks] 0]]
         set port_net [get_name [get_nets -of_objects [get_pins $root_name/A]]]
         set port_location [location_of $root]
+
+        # Delays go in at the port net, in front of the partition's branch or
+        # in front of everything else on the net, the strip's tree.
+        set partition_entry [get_pins $root_name/A]
         for {set step 0} {$step < $::env(SKEW_BALANCE_STEPS)} {incr step} {
             set target [expr {[arrival $pin] + $internal}]
             set strip [mean_arrival $clock]
@@ -75,13 +79,12 @@ if {$::env(SKEW_BLOCK_ARRIVAL) ne ""} {
                 break
             }
             if {$gap < 0} {
-                set net [get_name [get_nets -of_objects [get_pins $root_name/A]]]
-                set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-                set loads [lsearch -all -inline -not -exact $loads [get_pins $root_name/A]]
-                delay_loads $net $loads $port_location
+                set loads [get_pins -of_objects [get_nets $port_net] -filter "direction == input"]
+                set loads [lsearch -all -inline -not -exact $loads $partition_entry]
+                delay_loads $port_net $loads $port_location
             } else {
-                delay_loads [get_name [get_nets -of_objects [get_pins $root_name/A]]] \
-                    [get_pins $root_name/A] $port_location
+                set buffer [delay_loads $port_net $partition_entry $port_location]
+                set partition_entry [get_pins $buffer/A]
             }
         }
     }
