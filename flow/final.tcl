@@ -3,7 +3,10 @@ source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 
+# Extraction drops the router's patches from the wires, so the database and the
+# DEF are written before it.
 set base [file rootname $::env(OUTPUT)]
+write_db $::env(OUTPUT)
 write_def $base.def
 write_verilog $base.v
 write_verilog -include_pwr_gnd ${base}_power.v
@@ -15,4 +18,3 @@ write_spef $base.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-write_db $::env(OUTPUT)

@@ -74,15 +74,17 @@ puts $report ""
 set db_block [ord::get_db_block]
 set core [$db_block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set counts [dict create cells 0 taps 0 macros 0 flops 0 buffers 0 slvt 0]
-set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+set counts [dict create cells 0 taps 0 fill 0 macros 0 flops 0 buffers 0 slvt 0]
+set areas [dict create cells 0.0 taps 0.0 fill 0.0 macros 0.0]
 foreach inst [$db_block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set kind macros
-    } elseif {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+    } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
+        set kind fill
+    } elseif {[string match TAPCELL* $name]} {
         set kind taps
     } else {
         set kind cells

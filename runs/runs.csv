@@ -9,3 +9,10 @@ quad-2,sod_quad,placement,12,0.8,0.0,-13.1,10,not routed,26311,4150,79.2,290 x 1
 lane-6,sod_lane,placement,8,-5.8,-31.4,-14.7,0,not routed,29400,4159,55.9,64 x 131.76,keepouts.rst
 quad-3,sod_quad,placement,8,3.1,0.0,-13.5,11,not routed,26423,4165,78.1,290 x 176.04,keepouts.rst
 quad-4,sod_quad,placement,8,-3.2,-7.7,-14.5,15,not routed,26546,4178,78.1,290 x 176.04,runs.rst
+lane-7,sod_lane,detailed route (DRT-0206),8,-6.4,-55.0,10.0,0,not finished,,,,64 x 131.76,lane_sram_pins.rst
+lane-8,sod_lane,detailed route (DRT-0206),8,-2.2,-8.1,10.0,0,not finished,,,,64 x 131.76,lane_sram_pins.rst
+lane-9,sod_lane,detailed route (DRT-0206),8,-2.2,-8.1,10.0,0,not finished,,,,64 x 131.76,lane_sram_pins.rst
+lane-10,sod_lane,filler (DPL-0050),8,1.2,0.0,10.1,0,72 (router),,,,64 x 131.76,lane_sram_pins.rst
+lane-11,sod_lane,GDS,8,8.8,0.0,2.4,0,0 (router),30462,4312,57.3,64 x 131.76,lane_route.rst
+lane-12,sod_lane,signoff,8,8.7,0.0,6.1,0,"0 (router), 9,810 (signoff router check), 11,218 (deck)",30462,4312,57.3,64 x 131.76,lane_route.rst
+lane-13,sod_lane,signoff,8,8.7,0.0,6.1,0,"0 (router, signoff router check and deck)",30462,4312,57.3,64 x 131.76,lane_route.rst
