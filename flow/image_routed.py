@@ -15,7 +15,7 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.clear_layers()
 
-for index, source in enumerate(os.environ["IMAGE_ROUTED_LAYERS"].split()):
+for index, source in enumerate(os.environ["IMAGE_ROUTED_GDS"].split()):
     layer = pya.LayerPropertiesNode()
     layer.source = source
     layer.fill_color = int(COLOURS[index % len(COLOURS)][1:], 16)

@@ -62,4 +62,4 @@ sod_quad_SKEW_BLOCK_ARRIVAL = $(BUILD)/sod_lane/sod_lane_slow.arrival
 sod_quad_SKEW_BALANCE_CLOCKS = core_clk reg_clk
 
 # Routed picture, with the top's M7
-sod_quad_IMAGE_ROUTED_LAYERS = 20/0 30/0 40/0 50/0 70/0
+sod_quad_IMAGE_ROUTED_GDS = 20/0 30/0 40/0 50/0 70/0
