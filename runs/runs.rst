@@ -2,13 +2,16 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Setup is at SS with
-LVT cells, 5% derates and 30 ps of uncertainty, hold at FF with 8 ps, both with
-ideal clocks, so the hold figures are before any repair. Overflow is from a
-global route of the placed design (M2 to M5 in the lane, M2 to M7 at the quad).
-The figures of the quad rest on the lane's abstract, written from the placed
-lane, and every SRAM path rests on the SRAM's typical-only view with a 10%
-derate, so these are estimates. Utilization counts cells, taps and macros over
-the core (at the quad, the partitions are macros).
+5% derates and 30 ps of uncertainty, hold at FF with 8 ps. Rows up to lane-6
+and quad-4 are placed runs with ideal clocks, so their hold figures are before
+any repair and their overflow comes from a global route of the placed design.
+Rows lane-7 to lane-10 give the flow's figures at global route (propagated
+clocks, global-route parasitics), rows lane-11 and later the extracted routed
+layout, and lane-12 and lane-13 signoff's own figures. Row quad-5 gives the
+figures after the tree and at its unconverged global route. The quad's
+figures rest on the lane's views, and every SRAM path rests on the SRAM's
+typical-only view with a 10% derate, so these are estimates. Utilization
+counts cells, taps and macros over the core, without fill.
 
 .. csv-table::
    :file: runs.csv
@@ -26,4 +29,9 @@ the buffers' read sides.
 .. image:: sod_quad_place.png
    :width: 450
 
-Nothing was routed, so no run has a DRC count yet.
+Row lane-13 is the lane's first routed state that passes signoff's router
+check and the deck (``lane_route.rst``); the quad's first tree and global
+route are in ``quad_clock.rst``.
+
+.. image:: sod_lane_route.png
+   :width: 200
