@@ -12,20 +12,28 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(ABSTRACT_TOP)_$corner -cell_name $::env(ABSTRACT_TOP) $::env(OUTPUT)
 
 # The level above balances its own sinks of this clock to the mean arrival at our
-# registers, counted from the clock pin.
-set sum 0.0
-set count 0
-foreach pin [get_pins -hierarchical */CLK] {
-    if {[llength [get_property $pin clocks]] == 0} {
-        continue
+# registers, counted from the clock pin. That depends on the transition at the
+# pin, so we give it for several, and the level above reads it at its own.
+set clock_ports [get_ports [lmap source [get_property [all_clocks] sources] { get_full_name $source }]]
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        lappend registers $pin
     }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
 }
-if {$count == 0} {
+if {![llength $registers]} {
     error "abstract_lib.tcl: no clocked register"
 }
 set file [open [file rootname $::env(OUTPUT)].arrival w]
-puts $file [format %.1f [expr {$sum / $count}]]
+puts $file "# transition at the clock pin, mean arrival at [llength $registers] registers (ps), $corner corner"
+foreach transition $::env(ABSTRACT_PIN_TRANSITIONS) {
+    set_input_transition $transition $clock_ports
+    set sum 0.0
+    foreach pin $registers {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$sum / [llength $registers]}]
+    puts $file [format "%g %.1f" $transition $mean]
+    puts [format "mean register arrival at %s with a %g ps transition at the pin: %.1f ps" $corner $transition $mean]
+}
 close $file
-puts "mean register arrival at $corner: [format %.1f [expr {$sum / $count}]] ps over $count registers"

@@ -99,6 +99,11 @@ fill_cells = FILLERxp5_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) DECAPx1_ASAP7_75t_$(
     DECAPx2_ASAP7_75t_$(1) DECAPx4_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx10_ASAP7_75t_$(1)
 ROUTE_FILL_CELLS = $(call fill_cells,L) $(call fill_cells,SL)
 
+# Slew repair on the routed database
+# A driver that leaves a pin within 2% of its slew limit takes its SLVT twin.
+ECO_SLEW_MARGIN = 2
+ECO_MAX_PINS = 500
+
 # Final views
 FINAL_RCX_RULES = $(KIT_DIR)/rcx_patterns.rules
 
@@ -119,6 +124,11 @@ SKEW_BUFFER = BUFx2_ASAP7_75t_L
 SKEW_BLOCK_ARRIVAL =
 SKEW_BALANCE_CLOCKS =
 SKEW_BALANCE_TOLERANCE = 10
+# Sizes tried for the last balance buffer, for a finer step than BUFx2 alone
+SKEW_TRIM_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+# Insertion limits by clock (ps), and the room that one offset buffer takes
+SKEW_INSERTION_LIMITS = *=350
+SKEW_OFFSET_HEADROOM = 30
 SKEW_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 SKEW_BALANCE_STEPS = 20
 # Signal layers M2 to M5, by GDS layer and datatype

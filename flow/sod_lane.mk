@@ -37,6 +37,8 @@ sod_lane_REPORT_WATCH = forward_acs:alpha[*]_reg:-:alpha[*]_reg \
 # Abstract for the quad
 sod_lane_ABSTRACT_TOP = sod_lane
 sod_lane_ABSTRACT_BLOCKED_LAYERS = M1 M2 M3 M4 M5
+# Transitions at the clock pin for which the mean register arrival is written (ps)
+sod_lane_ABSTRACT_PIN_TRANSITIONS = 0 10 20 30 40 60 80
 
 # Routing
 # The partition routes M1 to M5, and its tree stays on M4 and M5.

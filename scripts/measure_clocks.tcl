@@ -29,8 +29,8 @@ proc ps {value} {
 
 # Arguments and inputs
 if {![info exists ::env(MEASURE_CORNER)]} {
-    set usage "usage: measure_clocks.tcl \[-lane LANE_FIGURES\] \[-figures FILE\] LEVEL ODB SDC \[SPEF | SLOW.spef TYPICAL.spef FAST.spef\]"
-    set options [dict create -lane "" -figures ""]
+    set usage "usage: measure_clocks.tcl \[-lane LANE_FIGURES -lane-arrival LANE_VIEW\] \[-figures FILE\] LEVEL ODB SDC \[SPEF | SLOW.spef TYPICAL.spef FAST.spef\]"
+    set options [dict create -lane "" -lane-arrival "" -figures ""]
     set positional {}
     for {set i 0} {$i < [llength $argv]} {incr i} {
         set word [lindex $argv $i]
@@ -50,11 +50,19 @@ if {![info exists ::env(MEASURE_CORNER)]} {
     lassign $positional level odb sdc
     set spefs [lrange $positional 3 end]
     set lane [dict get $options -lane]
+    set lane_arrival [dict get $options -lane-arrival]
+    if {($lane eq "") != ($lane_arrival eq "")} {
+        puts stderr $usage
+        exit 2
+    }
+    set arrival_tables [lmap corner $corners {
+        expr {$lane_arrival eq "" ? "" : "${lane_arrival}_$corner.arrival"}
+    }]
     set figures_path [dict get $options -figures]
     if {$figures_path eq ""} {
         set figures_path $measure_root/build/measure/$level/clocks.txt
     }
-    if {[catch {measure_require $odb $sdc {*}$spefs {*}$lane} message]} {
+    if {[catch {measure_require $odb $sdc {*}$spefs {*}$lane {*}$arrival_tables} message]} {
         say "FAIL can't measure: $message"
         exit 2
     }
@@ -65,10 +73,11 @@ if {![info exists ::env(MEASURE_CORNER)]} {
 
     # One session a corner, on one thread each, so the three together keep within four
     set jobs {}
-    foreach corner $corners spef $spefs {
+    foreach corner $corners spef $spefs table $arrival_tables {
         set job [dict create corner $corner level $level odb [file normalize $odb] sdc [file normalize $sdc] \
             spef [expr {$spef eq "" ? "" : [file normalize $spef]}] \
-            lane [expr {$lane eq "" ? "" : [file normalize $lane]}] fragment $figures_path.$corner]
+            lane [expr {$lane eq "" ? "" : [file normalize $lane]}] \
+            arrival_table [expr {$table eq "" ? "" : [file normalize $table]}] fragment $figures_path.$corner]
         lappend jobs $corner $job [file rootname $figures_path]_$corner.log $figures_path.$corner
     }
     set command [list openroad -no_init -no_splash -exit -threads 1 [file normalize [info script]]]
@@ -99,6 +108,36 @@ proc check {value limit text} {
     if {$value > $limit} {
         lappend failures "$text [ps $value] ps, limit $limit"
     }
+}
+
+# Mean register arrival of the partition by the transition at its clock pin, from its view
+proc read_arrival_table {path} {
+    set table {}
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^([0-9.]+) ([0-9.]+)$} $line -> transition mean]} {
+            close $channel
+            error "unparsed line in $path: $line"
+        }
+        lappend table $transition $mean
+    }
+    close $channel
+    if {[llength $table] < 4} {
+        error "$path holds fewer than two transitions"
+    }
+    return $table
+}
+
+proc arrival_at {table slew} {
+    foreach {low low_mean} [lrange $table 0 end-2] {high high_mean} [lrange $table 2 end] {
+        if {$slew >= $low && $slew <= $high} {
+            return [expr {$low_mean + ($slew - $low) / ($high - $low) * ($high_mean - $low_mean)}]
+        }
+    }
+    error "a transition of [ps $slew] ps at the partition pin is outside its view's table"
 }
 
 # Clock arrival of the source's rising edge at a pin, and the part of it spent in scheduled offsets, in ps
@@ -299,6 +338,7 @@ if {[catch {
             error "the quad's lane clocks need the partition's own clock figures (-lane)"
         }
         set lane [measure_read_figures [dict get $inputs lane]]
+        set table [read_arrival_table [dict get $inputs arrival_table]]
     }
     foreach {clock stats partitions without} $partition_clocks {
         foreach partition $partitions {
@@ -312,12 +352,24 @@ if {[catch {
                 set own($key) [dict get $lane $lane_key]
             }
 
-            # Every strip sink within 15 ps of the partition's mean register arrival. Strip
-            # sinks count without their offsets, which move them apart on purpose.
+            # The partition's own figures count from its clock port with the port's
+            # driver. Its view gives the mean register arrival from the pin for the
+            # transition there, which we read at ours, and the other figures keep
+            # their distance to that mean.
+            set pin_slew [get_property [get_pins $pin_name] slew_max]
+            set inner_mean [arrival_at $table $pin_slew]
+            foreach key {unscheduled_min unscheduled_max insertion_max} {
+                set own($key) [expr {$own($key) - $own(register_mean) + $inner_mean}]
+            }
+            set own(register_mean) $inner_mean
+
+            # Every strip register within 15 ps of the partition's mean register arrival.
+            # Registers count without their offsets, which move them apart on purpose, and
+            # the SRAM clock pins, which the schedule sets early, stand outside the balance.
             set reference [expr {$pin_latency + $own(register_mean)}]
             set balance 0.0
             set worst ""
-            foreach entry $without {
+            foreach entry [lsearch -all -inline -index 1 $without register] {
                 set off [expr {abs([lindex $entry end] - $reference)}]
                 if {$off >= $balance} {
                     set balance $off
@@ -333,6 +385,7 @@ if {[catch {
             set skew [expr {$high - $low}]
 
             dict set figures ${clock}_partition_pin_ps_$corner [ps $pin_latency]
+            dict set figures ${clock}_partition_pin_slew_ps_$corner [ps $pin_slew]
             dict set figures ${clock}_partition_mean_ps_$corner [ps $reference]
             dict set figures ${clock}_strip_balance_ps_$corner [ps $balance]
             dict set figures ${clock}_hierarchy_insertion_max_ps_$corner [ps $insertion]

@@ -57,7 +57,7 @@ step quad_cells openroad -python -no_splash -exit scripts/measure_cells.py sod_q
 # Insertion delay, skew and the partition balance, on the extracted layout
 step lane_clocks scripts/measure_clocks.tcl sod_lane build/sod_lane/final.odb constraints/sod_lane.sdc \
   build/sod_lane/final.spef
-step quad_clocks scripts/measure_clocks.tcl -lane build/measure/sod_lane/clocks.txt \
+step quad_clocks scripts/measure_clocks.tcl -lane build/measure/sod_lane/clocks.txt -lane-arrival build/sod_lane/sod_lane \
   sod_quad build/sod_quad/final.odb constraints/sod_quad.sdc build/sod_quad/final.spef
 
 # Flat timing across the hierarchy, on signoff's netlists and parasitics
