@@ -578,7 +578,12 @@ the south edge at the 72 um pitch, lanes 0 and 1 in R0 and lanes 2 and 3 in MY
 so that their configuration and status pins face the centre. A 40 um strip
 above them holds the top logic, and each lane's LLR SRAM sits in it flush with
 the north core edge above its own partition, so that its write side stays in
-that lane's column. ``core_clk``, ``reg_clk``, the register port and the LLR
+that lane's column. The SRAM stands over the end of the column where the
+lane's LLR pins are (the west end of lanes 0 and 1, the east end of the
+mirrored lanes 2 and 3) with its pins facing the centre, MY in the west half
+and R0 in the east half. Both ports' logic then lies between the SRAM and the
+centre, and the middle 120 um of the strip is free for the read sides, the
+arbiter, the monitor and the register file. ``core_clk``, ``reg_clk``, the register port and the LLR
 stream are at the north centre. Top signals route on M1 to M7; an M7 strap
 layer and an M8 and M9 mesh at 25 um drop to the partitions' M6 pins, and the
 top's own M6 straps run at 10.8 um, twice the partition's pitch, to leave
@@ -604,13 +609,24 @@ where the kit's default assumes 51), with BUFx12f at the root and BUFx4 to
 BUFx12f below, in leaf clusters of 20 sinks within 40 um. Each SRAM clock pin
 is taken off the net before the tree is built and afterwards joins the leaf net
 whose buffer stands nearest to it. A partition's clock pin gets a root buffer
-of its own beside the pin, fed straight from the port. We then delay whichever
-side is early, the strip's tree or the partition's pin, in steps of one
-BUFx2 at its root, until the strip's mean register arrival lies within 5 ps of
-the pin's arrival plus the partition's mean register arrival. That figure is
-written by the lane's flow from its final database, at the slow corner, from
-a view session with no port driver. ``core_clk`` and ``reg_clk`` are balanced
-the same way at their ports.
+of its own beside the pin, fed straight from the port.
+
+The strip's sinks of a lane clock hang on a trunk that the floorplan lays
+down: a BUFx12f beside the port drives one wire over the partition to a
+BUFx12f root in the middle of the lane's column of the strip, and the tree
+builder starts from that root. Without the trunk the port's net pulled
+registers into the band under the partitions during placement, the tree put
+branch points there, and the strip's registers spread over 143 ps. We then delay
+whichever side is early, the strip's trunk or the partition's pin, in steps
+of one BUFx2 at the port, until the middle of the strip's register arrivals
+lies within 10 ps of the pin's arrival plus the partition's mean register
+arrival, and the last buffer then takes whichever of five sizes leaves the
+smallest gap. The partition's mean register
+arrival comes from the lane's view sessions, which write it from the final
+database for several transitions at the clock pin (for example 160.8 ps with
+a sharp edge and 165.7 ps with 20 ps at SS), and the quad reads it at the
+transition that its root buffer delivers. ``core_clk`` and ``reg_clk`` are
+balanced the same way at their ports.
 
 Scheduled offsets come next (``flow/skew.tcl``), on the built tree with
 placement parasitics. The SRAM clock pins move to a tree net that arrives

@@ -4,6 +4,8 @@ the top logic in a strip along the north, pins by interface."""
 import os
 import re
 
+import odb
+
 import plan
 
 design, block = plan.open_design()
@@ -51,8 +53,13 @@ for index, (lane, orient) in enumerate(zip(lanes, orients)):
 
 # LLR buffer SRAMs
 # Each sits flush with the north core edge above its own lane, so the lane-clock
-# write side stays in that lane's column. Its pins face the lane's LLR pins,
-# which a mirrored lane has on its east side.
+# write side stays in that lane's column. It stands over the end of the column
+# where the lane's LLR pins are (the west end, or the east end for a mirrored
+# lane) and its pins face the centre. Both ports' logic then lies between the
+# SRAM and the centre, and the middle of the strip is left to the read sides,
+# the arbiter, the monitor and the register file. With the two middle SRAMs
+# beside the centre, everything crossing the strip squeezed through the 8 um
+# gap between them and the clock nets there detoured through the channels.
 for index, (lane, orient) in enumerate(zip(lanes, orients)):
     srams = plan.instances_of(block, "fakeregfile_128x64")
     srams = [inst for inst in srams if inst.getName().startswith(f"u_llr_buffer{index}.")]
@@ -62,8 +69,11 @@ for index, (lane, orient) in enumerate(zip(lanes, orients)):
     sram_width = plan.microns(block, sram.getMaster().getWidth())
     sram_height = plan.microns(block, sram.getMaster().getHeight())
     lane_x = row_start + index * pitch
-    x = lane_x + lane_width - sram_width if orient == "R0" else lane_x
-    plan.place_macro(block, sram, x, core_top - sram_height, orient)
+    if orient == "R0":
+        x, sram_orient = lane_x, "MY"
+    else:
+        x, sram_orient = lane_x + lane_width - sram_width, "R0"
+    plan.place_macro(block, sram, x, core_top - sram_height, sram_orient)
     plan.keep_out(block, sram, 2.0, 2.0)
 
 # South pins
@@ -113,6 +123,55 @@ for group in east:
                          track, 0.012)
 if position > width - margin:
     raise SystemExit("north pins east of the centre do not fit")
+
+# Lane clock trunks
+# Each lane clock reaches its partition's pin on the south edge and some 330
+# sinks in the strip, 130 um further north. A buffer beside the port drives one
+# wire over the partition to a root buffer in the middle of the lane's column of
+# the strip, and every strip sink hangs on that root. Global placement then
+# keeps those sinks in the strip, and the tree grows from the root. Hung on the
+# port, the sinks were pulled into the band under the partitions, and their tree
+# spread over 180 ps. Both buffers are fixed where they are placed here.
+trunk_master = block.getDb().findMaster(os.environ["FLOORPLAN_TRUNK_BUFFER"])
+rows = {row.getOrigin()[1]: row for row in block.getRows()}
+
+
+def place_fixed(inst, x, y):
+    """Puts a cell on the row nearest y and the site nearest x, and fixes it."""
+    origin_y = min(rows, key=lambda row_y: abs(row_y - plan.um(block, y)))
+    row = rows[origin_y]
+    site = row.getSite().getWidth()
+    origin_x = row.getOrigin()[0]
+    inst.setOrient(row.getOrient())
+    inst.setLocation(origin_x + round((plan.um(block, x) - origin_x) / site) * site, origin_y)
+    inst.setPlacementStatus("FIRM")
+
+
+strip_middle = lane_y + lane_height + strip / 2
+for index, lane in enumerate(lanes):
+    clock = f"lane{index}_clk"
+    port_net = block.findNet(clock)
+    partition_pin = lane.findITerm("lane_clk")
+    loads = [term for term in port_net.getITerms() if term.getInst().getName() != lane.getName()]
+
+    root = odb.dbInst_create(block, trunk_master, f"strip_root_{clock}")
+    place_fixed(root, row_start + index * pitch + lane_width / 2, strip_middle)
+    strip_net = odb.dbNet_create(block, f"strip_{clock}")
+    strip_net.setSigType("CLOCK")
+    for term in loads:
+        term.disconnect()
+        term.connect(strip_net)
+    root.findITerm("Y").connect(strip_net)
+
+    trunk = odb.dbInst_create(block, trunk_master, f"strip_trunk_{clock}")
+    port_box = block.findBTerm(clock).getBPins()[0].getBBox()
+    place_fixed(trunk, plan.microns(block, port_box.xCenter()), margin + row_pair)
+    trunk_net = odb.dbNet_create(block, f"trunk_{clock}")
+    trunk_net.setSigType("CLOCK")
+    trunk.findITerm("A").connect(port_net)
+    trunk.findITerm("Y").connect(trunk_net)
+    root.findITerm("A").connect(trunk_net)
+    print(f"{clock}: {len(loads)} strip sinks behind strip_root_{clock}")
 
 plan.check_all_pins_placed(block)
 plan.report_utilization(block, 1.0)

@@ -35,6 +35,30 @@ proc mean_arrival {clock} {
     return [expr {$sum / $count}]
 }
 
+# Middle of the strip's register arrivals less the partition's mean register arrival
+proc strip_gap {clock pin table} {
+    set arrivals [lmap sink [strip_registers $clock] { arrival $sink }]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set target [expr {[arrival $pin] + [block_arrival $table $pin]}]
+    puts [format "%s: strip registers %.1f to %.1f ps, partition registers %.1f ps" $clock $low $high $target]
+    return [expr {($low + $high) / 2.0 - $target}]
+}
+
+# Clock pins of a clock's flip-flops, without clock gates and macros
+proc strip_registers {clock} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[[[db_inst [$pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        if {$clock in [lmap found [get_property $pin clocks] { get_name $found }]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 # Delay buffers in front of some loads of a net, placed at the given point
 proc delay_loads {net pins location} {
     set buffer [get_full_name [insert_buffer -buffer_cell $::env(SKEW_DELAY_BUFFER) -net $net \
@@ -56,10 +80,34 @@ proc location_of {cell} {
 # The strip's sinks of a lane clock should meet the partition's registers, whose
 # mean arrival is the arrival at the partition pin plus the partition's own
 # insertion from its routed run. We delay whichever side is early at its root.
+# The partition's mean register arrival depends on the transition at its clock
+# pin, so its view gives it for several, and we read it at ours.
+proc block_arrival {table pin} {
+    set slew [get_property $pin slew_max]
+    foreach {low low_mean} [lrange $table 0 end-2] {high high_mean} [lrange $table 2 end] {
+        if {$slew >= $low && $slew <= $high} {
+            return [expr {$low_mean + ($slew - $low) / ($high - $low) * ($high_mean - $low_mean)}]
+        }
+    }
+    error "skew.tcl: the transition at [get_full_name $pin] ([format %.1f $slew] ps) is outside the partition's table"
+}
+
 if {$::env(SKEW_BLOCK_ARRIVAL) ne ""} {
+    set table {}
     set file [open $::env(SKEW_BLOCK_ARRIVAL)]
-    set internal [string trim [read $file]]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^([0-9.]+) ([0-9.]+)$} $line -> transition mean]} {
+            error "skew.tcl: unparsed line in $::env(SKEW_BLOCK_ARRIVAL): $line"
+        }
+        lappend table $transition $mean
+    }
     close $file
+    if {[llength $table] < 4} {
+        error "skew.tcl: $::env(SKEW_BLOCK_ARRIVAL) holds fewer than two transitions"
+    }
     foreach root [get_cells partition_clock_*] {
         set root_name [get_full_name $root]
         set pin [get_pins -of_objects [get_nets -of_objects [get_pins $root_name/Y]] -filter "direction == input"]
@@ -68,25 +116,44 @@ if {$::env(SKEW_BLOCK_ARRIVAL) ne ""} {
         set port_location [location_of $root]
 
         # Delays go in at the port net, in front of the partition's branch or
-        # in front of everything else on the net, the strip's tree.
+        # in front of everything else on the net, the strip's trunk. We aim the
+        # middle of the strip's registers at the partition's, so that the
+        # farthest strip register is as near as the strip's own spread allows.
         set partition_entry [get_pins $root_name/A]
+        set last ""
         for {set step 0} {$step < $::env(SKEW_BALANCE_STEPS)} {incr step} {
-            set target [expr {[arrival $pin] + $internal}]
-            set strip [mean_arrival $clock]
-            set gap [expr {$strip - $target}]
-            puts [format "%s: strip %.1f ps, partition registers %.1f ps" $clock $strip $target]
+            set gap [strip_gap $clock $pin $table]
             if {abs($gap) <= $::env(SKEW_BALANCE_TOLERANCE)} {
                 break
             }
             if {$gap < 0} {
                 set loads [get_pins -of_objects [get_nets $port_net] -filter "direction == input"]
                 set loads [lsearch -all -inline -not -exact $loads $partition_entry]
-                delay_loads $port_net $loads $port_location
+                set last [delay_loads $port_net $loads $port_location]
             } else {
-                set buffer [delay_loads $port_net $partition_entry $port_location]
-                set partition_entry [get_pins $buffer/A]
+                set last [delay_loads $port_net $partition_entry $port_location]
+                set partition_entry [get_pins $last/A]
             }
         }
+
+        # The last delay buffer takes the size that leaves the smallest gap.
+        if {$last ne ""} {
+            set inst [db_inst [get_cells $last]]
+            set best [[$inst getMaster] getName]
+            set best_gap [expr {abs([strip_gap $clock $pin $table])}]
+            foreach master $::env(SKEW_TRIM_BUFFERS) {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                estimate_parasitics -placement
+                set gap [expr {abs([strip_gap $clock $pin $table])}]
+                if {$gap < $best_gap} {
+                    set best $master
+                    set best_gap $gap
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster $best]
+            estimate_parasitics -placement
+        }
+        strip_gap $clock $pin $table
     }
 }
 
@@ -176,6 +243,16 @@ foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -
 puts "[dict size $port_registers] port registers keep their clock"
 
 
+# Insertion limit of a clock's sinks
+proc insertion_limit {clock} {
+    foreach {pattern limit} [string map {= " "} $::env(SKEW_INSERTION_LIMITS)] {
+        if {[string match $pattern $clock]} {
+            return $limit
+        }
+    }
+    error "skew.tcl: no insertion limit for $clock"
+}
+
 # Late registers, one shared delay buffer per leaf net and round
 set count 0
 for {set round 1} {$round <= $::env(SKEW_ROUNDS)} {incr round} {
@@ -206,6 +283,11 @@ for {set round 1} {$round <= $::env(SKEW_ROUNDS)} {incr round} {
         set wanted [expr {min($::env(SKEW_SETUP_TARGET) - $setup_in, ($setup_out - $setup_in) / 2.0, \
             $hold_in - $::env(SKEW_HOLD_KEEP))}]
         if {$wanted < $::env(SKEW_MIN_OFFSET)} {
+            continue
+        }
+        # Each offset counts against the insertion limit.
+        set clock [get_name [lindex [get_property $clock_pin clocks] 0]]
+        if {[arrival $clock_pin] + $::env(SKEW_OFFSET_HEADROOM) > [insertion_limit $clock]} {
             continue
         }
         set leaf [get_name [get_nets -of_objects $clock_pin]]

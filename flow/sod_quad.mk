@@ -24,6 +24,7 @@ sod_quad_FLOORPLAN_LANE_PITCH = 72.0
 sod_quad_FLOORPLAN_LANE_Y = 3.24
 sod_quad_FLOORPLAN_STRIP = 40.0
 sod_quad_FLOORPLAN_LANE_ORIENTS = R0 R0 MY MY
+sod_quad_FLOORPLAN_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Taps and power grid
 sod_quad_GRID_SCRIPT = flow/quad_grid.tcl
@@ -32,6 +33,12 @@ sod_quad_GRID_SCRIPT = flow/quad_grid.tcl
 # Partition chains pass straight through on bits 0 to 31. The strip's flops get
 # two chains a lane clock, six on core_clk and two on reg_clk.
 sod_quad_SCAN_DOMAINS = lane0_clk=32:2 lane1_clk=34:2 lane2_clk=36:2 lane3_clk=38:2 core_clk=40:6 reg_clk=46:2
+
+# Placement
+# The top's logic fills about 48% of the strip's free rows. At a target density
+# of 0.5 the placer pushed some 700 cells out of the strip, through the
+# partitions, into the band under them. At 0.65 only the port buffers stay there.
+sod_quad_PLACE_DENSITY = 0.65
 
 # Timing
 sod_quad_TIMING_SDC = constraints/sod_quad.sdc
@@ -60,6 +67,10 @@ sod_quad_GDS_BLOCKS = $(BUILD)/sod_lane/final.gds
 sod_quad_CTS_BLOCK_CLOCK_PINS = lane_clk
 sod_quad_SKEW_BLOCK_ARRIVAL = $(BUILD)/sod_lane/sod_lane_slow.arrival
 sod_quad_SKEW_BALANCE_CLOCKS = core_clk reg_clk
+sod_quad_SKEW_INSERTION_LIMITS = lane*_clk=595 *=350
+# The SRAMs stand at the ends of the strip, and the nearest core_clk leaf of the
+# west one can be 40 um away.
+sod_quad_SKEW_SRAM_REACH = 60
 
 # Routed picture, with the top's M7
 sod_quad_IMAGE_ROUTED_GDS = 20/0 30/0 40/0 50/0 70/0
