@@ -55,7 +55,10 @@ sod_quad_IMAGE_TEXT_SIZE = 4
 # Routing
 sod_quad_ROUTE_SIGNAL_LAYERS = M2-M7
 sod_quad_ROUTE_CLOCK_LAYERS = M4-M7
-sod_quad_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# The SRAMs' pin edges and the top's traffic past the two middle SRAMs overflowed
+# M4 and M6 by 73 after 20 rounds at 0.25. At 0.15 and 0.1 the route is clean
+# after 8 extra rounds, in 25 s.
+sod_quad_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.25 M6 0.1 M7 0.25
 
 # Stream-out
 sod_quad_GDS_TOP = sod_quad

@@ -89,3 +89,39 @@ on the routed database (extraction, ``repair_design`` with a 10% margin,
 hold repair, incremental global and detailed routing) was tried and stopped in
 the incremental global route with ``GRT-0116`` (congestion), so it is not part
 of the flow. The next fix is a slew margin in the repair before routing.
+
+A 10% slew margin in the repair after global routing (run lane-14) took the
+worst setup slack from +8.7 to -16.7 ps at global route and was stopped. The
+fix that stayed needs no wire at all. ``flow/eco_find.tcl`` extracts the
+routed database, lists every pin within 2% of its slew limit, and gives each
+such pin's LVT driver its SLVT twin, which has the same outline and pins;
+``flow/eco_apply.tcl`` then makes the swaps on the routed database, which the
+finding session must not write, since extraction drops the router's patches.
+On the lane it found one pin and swapped its driver, a scan flop of the loop
+filter::
+
+    eco_find.tcl: 1 pins within 2% of their slew limit
+    eco_find.tcl: 1 drivers swapped, 0 pins still over their limit
+    {integral_high\[12\]_reg} SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL _34440_/B 322.24
+
+Setup and hold stayed at +8.7 and +6.1 ps, and signoff's run lane-15 passes
+every check (``runs/sod_lane_signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst slew at SS
+     - setup (func, SS)
+     - hold (FF)
+     - signoff
+   * - lane-13
+     - 322.2 ps (limit 320)
+     - +8.7 ps
+     - +6.1 ps
+     - OPEN, electrical
+   * - lane-15
+     - 312.0 ps
+     - +8.7 ps
+     - +6.1 ps
+     - PASS

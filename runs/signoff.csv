@@ -9,7 +9,7 @@ sod_lane,exceptions,6
 sod_lane,hold_slack_ns,0.006117
 sod_lane,max_delays_ns,6
 sod_lane,period_ns,1
-sod_lane,power_mw,25.1902
+sod_lane,power_mw,25.1904
 sod_lane,setup_slack_ns,0.008704
 sod_lane,synth_cells,31276
 sod_lane,timed_endpoints,13550
