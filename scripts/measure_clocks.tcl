@@ -55,9 +55,10 @@ if {![info exists ::env(MEASURE_CORNER)]} {
         puts stderr $usage
         exit 2
     }
-    set arrival_tables [lmap corner $corners {
-        expr {$lane_arrival eq "" ? "" : "${lane_arrival}_$corner.arrival"}
-    }]
+    set arrival_tables {}
+    if {$lane_arrival ne ""} {
+        set arrival_tables [lmap corner $corners { string cat ${lane_arrival}_$corner.arrival }]
+    }
     set figures_path [dict get $options -figures]
     if {$figures_path eq ""} {
         set figures_path $measure_root/build/measure/$level/clocks.txt
@@ -73,7 +74,8 @@ if {![info exists ::env(MEASURE_CORNER)]} {
 
     # One session a corner, on one thread each, so the three together keep within four
     set jobs {}
-    foreach corner $corners spef $spefs table $arrival_tables {
+    foreach corner $corners spef $spefs {
+        set table [expr {$lane_arrival eq "" ? "" : "${lane_arrival}_$corner.arrival"}]
         set job [dict create corner $corner level $level odb [file normalize $odb] sdc [file normalize $sdc] \
             spef [expr {$spef eq "" ? "" : [file normalize $spef]}] \
             lane [expr {$lane eq "" ? "" : [file normalize $lane]}] \
