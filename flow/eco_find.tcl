@@ -41,9 +41,13 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set swaps {}
 foreach {pin limit slew} $pins {
-    set driver [[[$block findITerm $pin] getNet] getFirstOutput]
+    set driver NULL
+    set found [get_pins -quiet $pin]
+    if {[llength $found] == 1} {
+        set driver [[[sta::sta_to_db_pin $found] getNet] getFirstOutput]
+    }
     if {$driver eq "NULL"} {
-        puts "eco_find.tcl: $pin ($slew ps) is driven by a port, left as it is"
+        puts "eco_find.tcl: $pin ($slew ps) is a port or driven by one, left as it is"
         continue
     }
     set inst [$driver getInst]

@@ -8,9 +8,12 @@ import pya
 tech = pya.Technology()
 tech.load(os.environ["GDS_LYT"])
 options = tech.load_layout_options
-options.lefdef_config.lef_files = os.environ["KIT_TECH_LEF"].split() + \
-    os.environ["KIT_CELL_LEFS"].split() + os.environ["KIT_SRAM_LEF"].split() + \
-    os.environ["KIT_BLOCK_LEFS"].split()
+# The reader takes a relative LEF path from the DEF's folder, and a block it
+# cannot find becomes an empty dummy macro, which puts a mirrored block a whole
+# width off its place. So every path is made absolute.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in
+    os.environ["KIT_TECH_LEF"].split() + os.environ["KIT_CELL_LEFS"].split() +
+    os.environ["KIT_SRAM_LEF"].split() + os.environ["KIT_BLOCK_LEFS"].split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
