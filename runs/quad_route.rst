@@ -51,3 +51,81 @@ Changes for run quad-6
   partition's mean register arrival, read from the lane's view at the
   transition that the quad's root buffer delivers, and the last BUFx2 takes
   whichever of five sizes leaves the smallest gap.
+* Global-route adjustments of 0.15 on M4 and 0.1 on M6 (from 0.25): a
+  20-round route of this floorplan at 0.25 still overflowed by 76 beside the
+  SRAMs' pin edges and where the top's traffic passes the middle SRAMs, while
+  at the new values it was clean after 8 extra rounds in 25 s.
+
+A first attempt at the balance (run quad-6) gave every early leaf a delay
+buffer and delayed the partition whenever a strip register was late. It
+counted clock gates and the partitions' own pins among the registers, and
+each round pushed the other side out of reach until the partition's target
+reached 500 ps, so the run was stopped in the skew stage.
+
+Run quad-7
+----------
+
+Run quad-7 is the first routed quad. Global routing took 6 minutes with
+repair (34 s for the route itself), detailed routing 48 minutes on eight
+threads, down to no violation, and the Vt-swap stage swapped 46 drivers::
+
+    worst slack max -2.60        (global route, after repair)
+    [INFO RSZ-0032] Inserted 1082 hold buffers.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco_find.tcl: 133 pins within 2% of their slew limit
+    eco_find.tcl: 46 drivers swapped, 18 pins still over their limit
+
+Signoff's whole run on it (``runs/sod_quad_signoff.txt``) passes placement,
+grid, structure, equivalence, LVS, crossings, routing, DRC and the rest, and
+fails five checks, each now a row in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - electrical
+     - 18 pins over 320 ps at SS, worst 379.6 ps
+     - port buffers and SLVT gates on long strip nets; they need sizing and
+       rerouting, which the Vt swap cannot give
+   * - slack
+     - setup -6.2 ps on 2 of 12,302 endpoints; hold met
+     - a path from LLR buffer 3 to buffer 2 across the strip
+   * - clocks
+     - 25 clock pins over 60 ps at TT, worst 83.8 ps
+     - the west SRAM's read clock and its neighbours hang on a core_clk net
+       up to 60 um away
+   * - ir
+     - VDD 3.57%, VSS 4.60% against 2%
+     - the two western SRAMs, which this run moved to the column ends
+   * - gatesim
+     - every test fails at once
+     - the lane runs as RTL at the quad, and its assertion on one winner
+       (``sod_ted.sv`` line 88) fires from random start states before the
+       synchronized reset acts
+
+The project's own scripts on the routed quad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``measure_clocks.tcl``
+     - strip registers 18.6 to 42.5 ps off the partitions' mean at SS (51 ps
+       in run quad-5), 27.1 to 46.9 ps at FF, against 15; every lane-clock sink
+       under 353 ps, against 595; core_clk 352.8 ps and 131.6 ps of skew at
+       the west SRAM's rclk, against 350 and 100
+   * - ``measure_cells.py``
+     - SLVT 0.99%, hold buffers 4.59% of cell area (2,952)
+   * - ``scan_shift.py``
+     - 48 of 48 chains, 18,833 flops
+   * - ``flat_timing.tcl``
+     - func setup -30.3 ps at SS on a scan input path (``scan_in[28]`` into
+       lane 3), hold +2.3 ps at FF; shift passes
+
+The stream-out had also placed both mirrored lanes a whole width west of
+their place, because KLayout read the partition's LEF by a path relative to
+the DEF's folder and made a dummy macro of it. ``flow/gds.py`` now passes
+absolute paths.

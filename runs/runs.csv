@@ -19,3 +19,5 @@ lane-13,sod_lane,signoff,8,8.7,0.0,6.1,0,"0 (router, signoff router check and de
 quad-5,sod_quad,global route (stopped),8,"1.0 after the tree; -1,322.6 at global route",,"6.7 after the tree; -529.0 at global route",,not routed,26992,4288,78.3,290 x 176.04,quad_clock.rst
 lane-14,sod_lane,global route (stopped),8,-16.7,,10.1,0,not routed,,,,64 x 131.76,lane_route.rst
 lane-15,sod_lane,signoff (PASS),8,8.7,0.0,6.1,0,"0 (router, signoff router check and deck)",30462,4312,57.3,64 x 131.76,lane_route.rst
+quad-6,sod_quad,skew stage (stopped),8,,,,,not routed,,,,290 x 176.04,quad_route.rst
+quad-7,sod_quad,signoff,8,-6.2,-6.2,2.3,0,"0 (router), DRC passes",30938,4687,79.0,290 x 176.04,quad_route.rst

@@ -30,8 +30,15 @@ the buffers' read sides.
    :width: 450
 
 Row lane-13 is the lane's first routed state that passes signoff's router
-check and the deck (``lane_route.rst``); the quad's first tree and global
-route are in ``quad_clock.rst``.
+check and the deck (``lane_route.rst``), and row lane-15 the same layout with
+one driver swapped to SLVT, which passes signoff whole. The quad's first tree
+and global route are in ``quad_clock.rst``, and its new strip floorplan,
+lane-clock trunks and first routed run (quad-7, signoff's figures) in
+``quad_route.rst``. Utilization at the quad counts the partitions and SRAMs
+as cells.
 
 .. image:: sod_lane_route.png
    :width: 200
+
+.. image:: sod_quad_route.png
+   :width: 450
