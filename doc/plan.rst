@@ -631,7 +631,7 @@ balanced the same way at their ports.
 Scheduled offsets come next (``flow/skew.tcl``), on the built tree with
 placement parasitics. The SRAM clock pins move to a tree net that arrives
 about 50 ps before the registers' mean, found among the buffers of their own
-free tree within 30 um, which adds the same to the hold margin of every SRAM
+free tree within 30 um (60 um at the quad, whose western SRAM stands far from the core_clk leaves), which adds the same to the hold margin of every SRAM
 input and to the read path. A register whose incoming setup slack is under
 15 ps is clocked later by a BUFx2 on its leaf net, when the paths out of it
 leave twice that room and its own inputs keep 20 ps of hold slack. Registers
