@@ -75,9 +75,11 @@ threads, down to no violation, and the Vt-swap stage swapped 46 drivers::
     eco_find.tcl: 133 pins within 2% of their slew limit
     eco_find.tcl: 46 drivers swapped, 18 pins still over their limit
 
-Signoff's whole run on it (``runs/sod_quad_signoff.txt``) passes placement,
-grid, structure, equivalence, LVS, crossings, routing, DRC and the rest, and
-fails five checks, each now a row in ``signoff/pending``:
+Signoff's whole run on it passed placement, grid, structure, equivalence,
+LVS, crossings, routing, DRC and the rest, and failed five checks. Each is now
+a row in ``signoff/pending``, and the run with those rows and ``--record``
+(``runs/sod_quad_signoff.txt``) is SIGNOFF OPEN with 24 checks passed,
+``levels`` among them once the lane's own run had judged its new GDS:
 
 .. list-table::
    :header-rows: 1
