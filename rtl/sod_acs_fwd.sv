@@ -75,8 +75,21 @@ module sod_acs_fwd
 
       assign distance = alpha[METRIC_WIDTH*i +: METRIC_WIDTH] - alpha[METRIC_WIDTH*j +: METRIC_WIDTH];
 
-      assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+      // The check starts at the first reset, since the metrics hold any value before it.
+      logic reset_seen;
+
+      initial reset_seen = 1'b0;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          reset_seen <= 1'b1;
+        end
+      end
+
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         distance <= METRIC_WIDTH'(511) || distance >= METRIC_WIDTH'(4096 - 511));
+`endif
     end
   end
 

@@ -85,7 +85,20 @@ module sod_ted
 
   assign decision_next = {win[3] | win[2], win[3] | win[1]};
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot(win));
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the registers hold any value before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot(win));
+`endif
 
   // Timing error for each candidate a_k
   // With A = y_k a_(k-1) - h1 a_(k-1)^2 and B = y_(k-1) - h1 a_(k-2) the error

@@ -178,23 +178,47 @@ module sod_window_ctrl (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the registers hold any value before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  sram_controls_known: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !$isunknown({sram_read, sram_write, read_address, alpha_address}));
+`endif
+
   // Checks
   always @(posedge clk) begin
     if (rst_n) begin
-      pointer_predecode: assert (pointer_low == 8'd1 << write_pointer[2:0]
+`ifndef SYNTHESIS
+      pointer_predecode: assert (!reset_seen || pointer_low == 8'd1 << write_pointer[2:0]
                                  && pointer_middle == 8'd1 << write_pointer[5:3]);
+`endif
     end
     if (rst_n && sample_write_enable) begin
-      sample_read_before_rewrite: assert (!sample_unread[write_pointer]);
+`ifndef SYNTHESIS
+      sample_read_before_rewrite: assert (!reset_seen || !sample_unread[write_pointer]);
+`endif
     end
     if (rst_n && sram_write) begin
-      word_read_before_rewrite: assert (!word_unread[alpha_address]);
+`ifndef SYNTHESIS
+      word_read_before_rewrite: assert (!reset_seen || !word_unread[alpha_address]);
+`endif
     end
 
     // An SRAM word must also wait two cycles after its last read.
     if (rst_n && sram_write) begin
-      word_rewrite_after_read: assert (!(sram_read && read_address == alpha_address));
-      word_rewrite_two_after_read: assert (!(previous_read && previous_read_address == alpha_address));
+`ifndef SYNTHESIS
+      word_rewrite_after_read: assert (!reset_seen || !(sram_read && read_address == alpha_address));
+      word_rewrite_two_after_read: assert (!reset_seen || !(previous_read && previous_read_address == alpha_address));
+`endif
     end
   end
 
