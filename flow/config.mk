@@ -116,6 +116,8 @@ GDS_ALLOW_EMPTY = fakeregfile_128x64
 # SRAM clocks come off a tree net about 50 ps ahead of the registers' mean.
 SKEW_SRAM_OFFSET = -50
 SKEW_SRAM_REACH = 30
+SKEW_SRAM_BUFFER =
+SKEW_SRAM_BUFFER_DELAY = 0
 SKEW_ROUNDS = 3
 SKEW_SETUP_TARGET = 15
 SKEW_HOLD_KEEP = 20

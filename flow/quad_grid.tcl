@@ -40,9 +40,18 @@ define_pdn_grid -name lanes -macro -cells sod_lane -voltage_domains CORE -halo {
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # LLR SRAMs
+# Each SRAM draws its whole current near the die's north edge, where the top's own
+# straps are twice as far apart as the partitions'. It gets M5, M6 and M7 straps of
+# its own, at a quarter of the top's M6 and M7 pitch, which land on the M8 strap above it.
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE \
     -halo {2 2 2 2}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.300
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.224 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M7 M8}
 
 pdngen
 

@@ -196,6 +196,10 @@ foreach inst [$block getInsts] {
         lassign [$term getAvgXY] found pin_x pin_y
 
         # Tree nets of the same clock within reach, by the arrival at their driver
+        # With a buffer of its own the pin arrives about SKEW_SRAM_BUFFER_DELAY
+        # after the net that feeds it.
+        set buffered [expr {$::env(SKEW_SRAM_BUFFER) ne ""}]
+        set lead [expr {$buffered ? $::env(SKEW_SRAM_BUFFER_DELAY) : 0.0}]
         set best ""
         set best_error 1e30
         # Only the free tree of the clock's own port serves: a gated branch stops.
@@ -212,7 +216,7 @@ foreach inst [$block getInsts] {
             if {$distance > $::env(SKEW_SRAM_REACH)} {
                 continue
             }
-            set error [expr {abs([arrival $output] - $target)}]
+            set error [expr {abs([arrival $output] + $lead - $target)}]
             if {$error < $best_error} {
                 set best_error $error
                 set best $buffer
@@ -226,9 +230,20 @@ foreach inst [$block getInsts] {
         $term disconnect
         $term connect $new_net
         estimate_parasitics -placement
+
+        # The SRAM's clock pin is a heavy load, so its own buffer stands beside it and
+        # the tree net carries only the wire to that buffer.
+        if {$buffered} {
+            insert_buffer -buffer_cell $::env(SKEW_SRAM_BUFFER) -net [get_nets [$new_net getName]] \
+                -load_pins [get_pins $pin_name] \
+                -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+                -buffer_name sram_clock_ -net_name sram_clock_net_
+            set new_net [$term getNet]
+        }
+        estimate_parasitics -placement
         set after [arrival [get_pins $pin_name]]
-        puts [format "%s moved to %s, %.1f ps to %.1f ps (target %.1f)" $pin_name [$new_net getName] \
-            $before $after $target]
+        puts [format "%s moved to %s, %.1f ps to %.1f ps (target %.1f), slew %.1f ps" $pin_name [$new_net getName] \
+            $before $after $target [get_property [get_pins $pin_name] slew_max]]
         puts $offsets [format "sram,%s,%s,%.1f,%s" $pin_name [$new_net getName] \
             [expr {$after - [mean_arrival $clock]}] $pin_name]
     }
@@ -346,7 +361,7 @@ close $offsets
 # which is why the new buffers get their supplies first.
 global_connect
 foreach inst [$block getInsts] {
-    if {[regexp {^(skew_offset|balance_delay|partition_clock)_\d+$} [$inst getName]]} {
+    if {[regexp {^(skew_offset|balance_delay|partition_clock|sram_clock)_\d+$} [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }

@@ -71,9 +71,13 @@ sod_quad_CTS_BLOCK_CLOCK_PINS = lane_clk
 sod_quad_SKEW_BLOCK_ARRIVAL = $(BUILD)/sod_lane/sod_lane_slow.arrival
 sod_quad_SKEW_BALANCE_CLOCKS = core_clk reg_clk
 sod_quad_SKEW_INSERTION_LIMITS = lane*_clk=595 *=350
-# The SRAMs stand at the ends of the strip, and the nearest core_clk leaf of the
-# west one can be 40 um away.
-sod_quad_SKEW_SRAM_REACH = 60
+# The SRAMs stand at the ends of the strip, 45 to 60 um from the nearest core_clk
+# leaf, and a leaf net stretched that far gave 84 ps at the SRAM's neighbours' clock
+# pins. Each SRAM clock pin (25 fF) gets a buffer of its own beside it, fed from a
+# tree net that arrives about 50 ps early.
+sod_quad_SKEW_SRAM_REACH = 120
+sod_quad_SKEW_SRAM_BUFFER = BUFx8_ASAP7_75t_L
+sod_quad_SKEW_SRAM_BUFFER_DELAY = 50
 
 # Routed picture, with the top's M7
 sod_quad_IMAGE_ROUTED_GDS = 20/0 30/0 40/0 50/0 70/0
