@@ -46,6 +46,10 @@ sod_lane_ROUTE_SIGNAL_LAYERS = M2-M5
 sod_lane_ROUTE_CLOCK_LAYERS = M4-M5
 sod_lane_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.25 M5 0.25
 
+# ECO
+# The Vt swap is the partition's last ECO.
+sod_lane_LAST_ECO = 5_3_eco.odb
+
 # Stream-out
 sod_lane_GDS_TOP = sod_lane
 sod_lane_GDS_BLOCKS =

@@ -60,6 +60,17 @@ sod_quad_ROUTE_CLOCK_LAYERS = M4-M7
 # after 8 extra rounds, in 25 s.
 sod_quad_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.25 M6 0.1 M7 0.25
 
+# ECO
+# After the Vt swap, a sizing round on the extracted routed database reroutes the
+# nets that it touches.
+sod_quad_LAST_ECO = 5_4_resize.odb
+# Slew margin in percent, setup and hold margins in ps, and the reach in um around
+# a changed cell inside which the neighbours' nets are routed again.
+sod_quad_RESIZE_SLEW_MARGIN = 2
+sod_quad_RESIZE_SETUP_MARGIN = 5
+sod_quad_RESIZE_HOLD_MARGIN = 2
+sod_quad_RESIZE_NEIGHBOUR_REACH = 3
+
 # Stream-out
 sod_quad_GDS_TOP = sod_quad
 sod_quad_GDS_BLOCKS = $(BUILD)/sod_lane/final.gds
