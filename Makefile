@@ -64,7 +64,7 @@ $(call stage,$(1),3_place.png,$(BUILD)/$(1)/3_place.def,IMAGE,flow/image.py,)
 $(call stage,$(1),4_1_tree.odb,$(BUILD)/$(1)/3_place.odb,CTS PLACE TIMING,flow/cts.tcl,$($(1)_TIMING_SDC))
 $(call stage,$(1),4_2_skew.odb,$(BUILD)/$(1)/4_1_tree.odb,CTS SKEW TIMING,flow/skew.tcl,$($(1)_TIMING_SDC) $($(1)_SKEW_BLOCK_ARRIVAL))
 $(BUILD)/$(1)/4_2_skew.offsets: $(BUILD)/$(1)/4_2_skew.odb
-$(call stage,$(1),4_cts.odb,$(BUILD)/$(1)/4_2_skew.odb,CTS PLACE REPAIR HOLD TIMING,flow/cts_repair.tcl,$($(1)_TIMING_SDC))
+$(call stage,$(1),4_cts.odb,$(BUILD)/$(1)/4_2_skew.odb,CTS PLACE REPAIR HOLD LEAF TIMING,flow/cts_repair.tcl,$($(1)_TIMING_SDC))
 $(call stage,$(1),4_2_skew.rpt,$(BUILD)/$(1)/4_2_skew.odb,REPORT TIMING CTS,flow/report.tcl,$($(1)_TIMING_SDC))
 $(call stage,$(1),4_cts.rpt,$(BUILD)/$(1)/4_cts.odb,REPORT TIMING CTS,flow/report.tcl,$($(1)_TIMING_SDC))
 $(call stage,$(1),5_1_grt.odb,$(BUILD)/$(1)/4_cts.odb,ROUTE PLACE REPAIR HOLD TIMING,flow/global_route.tcl,$($(1)_TIMING_SDC))

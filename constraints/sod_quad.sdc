@@ -117,10 +117,7 @@ proc scan_delays {clock budget bits} {
     set_output_delay {*}$outside -min 0 $chain_out
 }
 
-# The partitions take half a lane period at their scan pins in func, and the strip's
-# buffers and wires to them need part of the rest, so the quad leaves 40% outside
-# in both modes.
-set scan_share 0.4
+set scan_share [expr {$mode eq "func" ? 0.5 : 0.4}]
 foreach n $lanes {
     set bits [list [expr {32 + 2 * $n}] [expr {33 + 2 * $n}]]
     for {set bit [expr {8 * $n}]} {$bit < 8 * $n + 8} {incr bit} {

@@ -85,6 +85,11 @@ CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 40
+# Clock leaves whose sinks see more than this slew at SS on placement estimates (ps)
+# are cut into groups no wider than the span (um) after the tree; none by default.
+LEAF_SPLIT_SLEW =
+LEAF_SPLIT_SPAN = 30
+LEAF_SPLIT_BUFFER = BUFx8_ASAP7_75t_L
 
 # Hold repair
 # The margin covers the few picoseconds that flat timing reads worse than the partition alone.

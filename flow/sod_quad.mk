@@ -89,6 +89,9 @@ sod_quad_SKEW_INSERTION_LIMITS = lane*_clk=595 *=350
 sod_quad_SKEW_SRAM_REACH = 120
 sod_quad_SKEW_SRAM_BUFFER = BUFx8_ASAP7_75t_L
 sod_quad_SKEW_SRAM_BUFFER_DELAY = 50
+# Leaves along the north edge stretch to 60 um, which gave 85 ps at TT on their
+# registers' clock pins against signoff's 60 ps.
+sod_quad_LEAF_SPLIT_SLEW = 55
 
 # Routed picture, with the top's M7
 sod_quad_IMAGE_ROUTED_GDS = 20/0 30/0 40/0 50/0 70/0
