@@ -587,7 +587,9 @@ arbiter, the monitor and the register file. ``core_clk``, ``reg_clk``, the regis
 stream are at the north centre. Top signals route on M1 to M7; an M7 strap
 layer and an M8 and M9 mesh at 25 um drop to the partitions' M6 pins, and the
 top's own M6 straps run at 10.8 um, twice the partition's pitch, to leave
-horizontal tracks in the strip.
+horizontal tracks in the strip. Each LLR SRAM draws its 3 mW near the north
+edge, so it gets M5, M6 and M7 straps of its own at 2.16, 2.7 and 2.7 um over
+its outline, which land on the M8 strap above it.
 
 Clock plan
 ----------
@@ -609,7 +611,11 @@ where the kit's default assumes 51), with BUFx12f at the root and BUFx4 to
 BUFx12f below, in leaf clusters of 20 sinks within 40 um. Each SRAM clock pin
 is taken off the net before the tree is built and afterwards joins the leaf net
 whose buffer stands nearest to it. A partition's clock pin gets a root buffer
-of its own beside the pin, fed straight from the port.
+of its own beside the pin, fed straight from the port. At the quad a few leaves
+along the north edge gather sinks over 100 um; after the tree, a leaf whose
+sinks see more than 55 ps at SS is cut into groups no wider than 30 um, each
+behind a BUFx8 at its centre, since signoff limits clock-pin slew to 60 ps at
+TT.
 
 The strip's sinks of a lane clock hang on a trunk that the floorplan lays
 down: a BUFx12f beside the port drives one wire over the partition to a
@@ -631,8 +637,11 @@ balanced the same way at their ports.
 Scheduled offsets come next (``flow/skew.tcl``), on the built tree with
 placement parasitics. The SRAM clock pins move to a tree net that arrives
 about 50 ps before the registers' mean, found among the buffers of their own
-free tree within 30 um (60 um at the quad, whose western SRAM stands far from the core_clk leaves), which adds the same to the hold margin of every SRAM
-input and to the read path. A register whose incoming setup slack is under
+free tree within 30 um, which adds the same to the hold margin of every SRAM
+input and to the read path. At the quad the SRAMs stand 45 to 60 um from the
+nearest leaves, and a leaf stretched that far to a 25 fF clock pin slowed its
+registers' edges, so each SRAM clock pin gets a BUFx8 beside it instead, fed
+from a tree net within 120 um that arrives about 50 ps before the target. A register whose incoming setup slack is under
 15 ps is clocked later by a BUFx2 on its leaf net, when the paths out of it
 leave twice that room and its own inputs keep 20 ps of hold slack. Registers
 with the same need on one leaf share a buffer, and up to three rounds stack.

@@ -65,8 +65,10 @@ sod_quad_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.25 M6 0.1 M7 0.25
 # nets that it touches.
 sod_quad_LAST_ECO = 5_4_resize.odb
 # Slew margin in percent, setup and hold margins in ps, and the reach in um around
-# a changed cell inside which the neighbours' nets are routed again.
-sod_quad_RESIZE_SLEW_MARGIN = 2
+# a changed cell inside which the neighbours' nets are routed again. With a 2%
+# slew margin, three pins read up to 337 ps again once the new wires were
+# extracted (quad-8), hence 20%.
+sod_quad_RESIZE_SLEW_MARGIN = 20
 sod_quad_RESIZE_SETUP_MARGIN = 5
 sod_quad_RESIZE_HOLD_MARGIN = 2
 sod_quad_RESIZE_NEIGHBOUR_REACH = 3

@@ -1,0 +1,106 @@
+Quad: the misses of quad-7 (runs quad-8 and quad-9)
+====================================================
+
+Run quad-7 was OPEN in five checks (``quad_route.rst``). Run quad-8 took the
+layout from the floorplan again with four changes, and run quad-9 from global
+placement with two more.
+
+Changes in quad-8
+-----------------
+
+Gate-level simulation. The lane runs as RTL inside the quad's gate-level
+runs, which start from random and all-ones states, and ``sod_ted``'s check for
+a single winner fired at time 0, before the lane's synchronized reset had
+acted::
+
+    [0] %Error: sod_ted.sv:88: Assertion failed in sod_quad_tb.dut.u_u_lane1.u_ted: 'assert' failed.
+
+Each checking module (``sod_ted``, ``sod_acs_fwd``, ``sod_window_ctrl``) now
+holds its assertions until it has seen reset, in simulation only, and
+``sod_window_ctrl`` also checks that the SRAM controls are known after reset.
+Both levels' synthesized netlists came out byte for byte the same as the routed
+ones, and ``flow/run.sh`` now keeps the date of an output that comes out the
+same, so the routed lane was not rebuilt. Its whole signoff run on the new RTL
+(lane-16) is SIGNOFF PASS with the figures of lane-15.
+
+IR drop. Each LLR SRAM draws 3 mW through its M4 bars, and in quad-7 only two
+M5 straps crossed each one, under the top's M6 and M7 at a 10.8 um pitch. The
+SRAMs now have M5, M6 and M7 straps of their own at 2.16, 2.7 and 2.7 um,
+landing on the M8 strap above them. In a diagnostic run of OpenROAD's solver
+on the bare grid with only the SRAMs drawing current, the SRAM nodes' drop fell
+to about a third (two-fifths with M6 and M7 at 5.4 um, which we did not take).
+
+SRAM clock pins. The west SRAM's read clock had joined a core_clk leaf 60 um
+away (``SKEW_SRAM_REACH``), the SRAM's 25 fF pin stretching that net. Each SRAM
+clock pin now gets a BUFx8 beside it, fed from a tree net that arrives about
+50 ps early. At the skew stage the pins see 36 ps at SS and the read clocks
+arrive at 233 to 249 ps (target about 219, 296 to 321 ps before).
+
+Scan budget. Flat timing had found a scan input path into lane 3 that took
+half a period outside the quad and half inside the partition. We gave the
+quad's scan ports 40% in func; signoff's ``sdc`` check then failed, since it
+wants at least half a period on every func-mode port that the limits do not
+list, so quad-9 has half a period again and the flat-timing path stays open.
+
+Quad-8 before its sizing ECO
+----------------------------
+
+The route ended with no violation after 46.5 minutes. On the Vt-swap stage's
+extraction setup read -6.6 ps and hold +1.2 ps (+3.5 ps with each corner's
+parasitics read on their own), and 18 slew pins stayed over 320 ps, on drivers
+that have no SLVT twin. We ran the whole signoff on this layout before the
+sizing ECO, under a scratch configuration that points at it (not recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - quad-7
+     - quad-8, no sizing ECO
+   * - ir
+     - VDD 3.57%, VSS 4.60%
+     - passes
+   * - gatesim
+     - every test fails at time 0
+     - 24 of 24
+   * - electrical
+     - 18 pins, worst 379.6 ps
+     - 18 pins, worst 365.7 ps (``input117/Y``)
+   * - slack
+     - setup -6.2 ps on 2 endpoints
+     - setup -6.6 ps on 5 endpoints
+   * - clocks
+     - 25 pins over 60 ps at TT, 83.8 ps
+     - 25 pins, 84.8 ps
+   * - sdc
+     - passes
+     - the 40% scan budget in func
+
+The clock-pin misses were not the SRAMs' (their pins now see 26 ps at TT) but
+two leaf nets along the north edge, ``clknet_leaf_14_core_clk_regs`` and
+``clknet_leaf_6_reg_clk``, whose 20 sinks each spread over about 100 um, from
+the core reset synchronizer at x = 42 um to the stream arbiter at x = 144 um.
+Upsizing the leaf buffer to BUFx16f or BUFx24 only took the worst sink from
+97 to 80 and 77 ps at SS on extracted wires: the wire, not the driver, sets
+the slew.
+
+Changes in quad-9
+-----------------
+
+Clock leaves. After the tree, a leaf whose sinks see more than 55 ps at SS on
+placement estimates is cut into groups no wider than 30 um, each behind a BUFx8
+of its own (``flow/cts_repair.tcl``, ``LEAF_SPLIT_*``). Five leaves split into
+three to six groups; the worst register clock pin went from 104.7 to 49.9 ps
+at SS on estimates, and setup and hold after repair stayed at +1.0 and
++9.7 ps.
+
+Sizing ECO. A new stage, ``5_4_resize.odb``, reads the swap stage's SPEF,
+runs ``repair_design`` and ``repair_timing`` with 5 ps of setup and 2 ps of
+hold margin, legalizes only the new and resized cells, and reroutes their nets
+and those of every cell within 3 um of them. On quad-8's routed database it
+resized 16 cells and added 17, and rerouted 4,473 nets.
+The router ended with no violation after five passes, and the stage took 50
+minutes in all. On its own extraction afterwards setup read +9.5 ps (from
+-6.6), hold +3.2 ps, and three slew pins stayed over their limit, worst
+``_43810_/B1`` at 337.0 ps (from 18 pins), since the repair had judged the new
+buffers' nets without wires. Quad-9 runs the stage with a 20% slew margin.
