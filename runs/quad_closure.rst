@@ -104,3 +104,32 @@ minutes in all. On its own extraction afterwards setup read +9.5 ps (from
 -6.6), hold +3.2 ps, and three slew pins stayed over their limit, worst
 ``_43810_/B1`` at 337.0 ps (from 18 pins), since the repair had judged the new
 buffers' nets without wires. Quad-9 runs the stage with a 20% slew margin.
+
+Quad-9 before its sizing ECO
+----------------------------
+
+Global routing ended with no overflow and -1.6 ps of setup after repair (quad-8:
+-17.2 ps), and the route with no violation after 47 minutes. We ran the whole
+signoff on the database before the sizing ECO, again under a scratch
+configuration (not recorded): 26 checks pass, among them clocks' slew at TT,
+IR, gate-level simulation, DRC and LVS, and three fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - quad-9, no sizing ECO
+   * - electrical
+     - 19 pins over 320 ps, worst ``input117/Y`` at 372.0 ps
+   * - slack
+     - setup -3.4 ps on 10 endpoints (``u_lqm.sum_lane[0]_reg`` to
+       ``lqm_mag[65]_reg``), hold +2.8 ps
+   * - clocks
+     - port skew: ``u_stream_arb.skid_count[3]_reg`` is clocked 64.9 ps after
+       core_clk's mean at SS (limit 50)
+
+The port-skew miss is the leaf split's: the arbiter's skid counters were the
+far end of the stretched leaf, and their group now sits behind one more buffer.
+A split that gives each group a copy of the leaf buffer on the parent net,
+rather than a buffer after it, would keep the stage count; it needs a run from
+the tree onwards, which this session had no time for.
