@@ -133,3 +133,51 @@ far end of the stretched leaf, and their group now sits behind one more buffer.
 A split that gives each group a copy of the leaf buffer on the parent net,
 rather than a buffer after it, would keep the stage count; it needs a run from
 the tree onwards, which this session had no time for.
+
+Quad-9 after its sizing ECO
+---------------------------
+
+With the 20% slew margin the repair found 158 slew faults on its estimates and
+39 setup endpoints, resized 63 cells and added 199 buffers, and 17,723 nets
+went back to the router around 262 changed cells. The router needed five
+passes and the stage 62 minutes::
+
+    eco_resize.tcl: 63 cells resized, 199 added, 0 removed
+    eco_resize.tcl: 17723 nets to reroute, with the cells within 3 um of 262 changed ones
+    [INFO DRT-0199]   Number of violations = 10449.
+    [INFO DRT-0199]   Number of violations = 0.
+
+On the stage's own extraction setup read +10.5 ps, hold -0.05 ps and no slew
+fault. The whole signoff run with ``--record`` (``runs/sod_quad_signoff.txt``)
+agrees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - quad-9 before the ECO
+     - quad-9 after the ECO
+   * - electrical
+     - 19 pins, worst 372.0 ps
+     - passes
+   * - slack
+     - setup -3.4 ps on 10 endpoints, hold +2.8 ps
+     - setup +8.9 ps, hold -0.05 ps on one scan endpoint
+       (``u_llr_buffer3.g_word[2].word[39]_reg/SI``)
+   * - clocks
+     - port skew 64.9 ps (limit 50); slew at TT 57.4 ps
+     - port skew 65.9 ps; slew at TT 60.4 ps on 2 pins
+       (``u_llr_buffer2.write_count_binary[5]_reg``), which the rerouted
+       wires moved over the limit
+
+The project's own scripts on the routed quad-9: scan shift 48 of 48 chains
+(18,833 flops); SLVT 1.51%; hold buffers 4.36% of cell area (2,811); strip
+registers 16.0 to 30.7 ps off the partitions' mean at SS, 6.2 to 29.8 ps at
+TT and 8.9 to 35.4 ps at FF (limit 15); core_clk insertion 342.1 ps and skew
+100.3 ps at SS (limits 350 and 100).
+
+What failed or went unchecked: the clock-pin slew miss was not in the pending
+list when the run started, so the recorded verdict is FAIL rather than OPEN;
+the row was added afterwards. A hold margin above 2 ps in the sizing stage, a
+slew limit on clock nets in its reroute and a leaf split that keeps the tree's
+depth are the next run's changes.

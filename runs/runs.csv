@@ -24,3 +24,4 @@ quad-7,sod_quad,signoff,8,-6.2,-6.2,2.3,0,"0 (router), DRC passes",30938,4687,79
 lane-16,sod_lane,signoff (PASS),8,8.7,0.0,6.1,0,"0 (router, signoff router check and deck)",30462,4312,57.3,64 x 131.76,quad_closure.rst
 quad-8,sod_quad,"signoff, before the sizing ECO",8,-6.6,-9.0,3.5,0,"0 (router), DRC passes",30856,4682,79.1,290 x 176.04,quad_closure.rst
 quad-9,sod_quad,"signoff, before the sizing ECO",8,-3.4,-19.6,2.8,0,"0 (router), DRC passes",30832,4683,79.1,290 x 176.04,quad_closure.rst
+quad-9,sod_quad,"signoff, after the sizing ECO",8,8.9,0.0,-0.05,0,"0 (router), DRC passes",31031,4700,79.1,290 x 176.04,quad_closure.rst
