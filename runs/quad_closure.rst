@@ -181,3 +181,9 @@ list when the run started, so the recorded verdict is FAIL rather than OPEN;
 the row was added afterwards. A hold margin above 2 ps in the sizing stage, a
 slew limit on clock nets in its reroute and a leaf split that keeps the tree's
 depth are the next run's changes.
+
+Flat timing of quad-9 with the four lanes (``scripts/flat_timing.tcl`` on
+signoff's netlists and parasitics): func setup +2.3 ps at SS, now on the scan
+input path into lane 3 that read -30.3 ps in quad-7; func hold -0.05 ps at FF
+on the same endpoint that signoff's slack check reads; shift passes (hold
++4.9 ps at FF).
