@@ -14,14 +14,19 @@ estimate_parasitics -placement
 # north edge spread its sinks over 100 um, which gave 85 ps at TT against
 # signoff's 60. A leaf whose sinks see more than LEAF_SPLIT_SLEW at SS is cut
 # into groups no wider than LEAF_SPLIT_SPAN, halving the widest along its longer
-# side, and each group gets a buffer of its own at its centre. Leaves that feed a
-# held buffer (the schedule's and the SRAMs') are left as they are.
+# side. The leaf buffer moves to the first group's centre, and each other group
+# gets a copy of it at its own centre, driven from the leaf buffer's input net, so
+# that every group stays at the leaf's depth in the tree. (A buffer after the leaf
+# for each group, as in quad-9, put one group of the stream arbiter's registers one
+# stage deeper, 65.9 ps after core_clk's mean against signoff's 50.) Leaves that
+# feed a held buffer (the schedule's and the SRAMs') are left as they are.
 proc span {group axis} {
     set values [lmap place $group { lindex $place $axis }]
     return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
 if {$::env(LEAF_SPLIT_SLEW) ne ""} {
+    set block [ord::get_db_block]
     set limit [ord::microns_to_dbu $::env(LEAF_SPLIT_SPAN)]
     set split 0
     foreach buffer [get_cells -quiet clkbuf_leaf_*] {
@@ -73,6 +78,11 @@ if {$::env(LEAF_SPLIT_SLEW) ne ""} {
             continue
         }
 
+        set leaf [sta::sta_to_db_inst $buffer]
+        set master [$leaf getMaster]
+        set input_net [[$leaf findITerm A] getNet]
+        set output_net [[$leaf findITerm Y] getNet]
+        set index 0
         foreach group $groups {
             set sum_x 0
             set sum_y 0
@@ -80,11 +90,25 @@ if {$::env(LEAF_SPLIT_SLEW) ne ""} {
                 set sum_x [expr {$sum_x + [lindex $place 1]}]
                 set sum_y [expr {$sum_y + [lindex $place 2]}]
             }
-            set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
-                [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
-            insert_buffer -buffer_cell $::env(LEAF_SPLIT_BUFFER) -net $net \
-                -load_pins [get_pins [lmap place $group { lindex $place 0 }]] -location $location \
-                -buffer_name clock_split_ -net_name clock_split_net_
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            if {$index == 0} {
+                set copy $leaf
+            } else {
+                set copy [odb::dbInst_create $block $master [$leaf getName]_split_$index]
+                set group_net [odb::dbNet_create $block [$output_net getName]_split_$index]
+                $group_net setSigType CLOCK
+                [$copy findITerm A] connect $input_net
+                [$copy findITerm Y] connect $group_net
+                foreach place $group {
+                    set iterm [sta::sta_to_db_pin [get_pins [lindex $place 0]]]
+                    $iterm disconnect
+                    $iterm connect $group_net
+                }
+            }
+            $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $copy setPlacementStatus PLACED
+            incr index
         }
         puts [format "cts_repair.tcl: %s (%.1f ps at SS, %d sinks) split in %d groups" \
             [get_full_name $buffer] $worst [llength $places] [llength $groups]]

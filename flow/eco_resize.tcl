@@ -97,8 +97,12 @@ puts "eco_resize.tcl: $resized cells resized, $added added, $removed removed"
 # Wires of the nets whose pins changed or moved
 # A new cell can take the access points of its neighbours' pins, and the router then
 # stops with DRT-1231 on a net that nothing touched, so the nets of every cell
-# within RESIZE_NEIGHBOUR_REACH of a changed one are routed again too.
-proc destroy_wires {reach} {
+# within RESIZE_NEIGHBOUR_REACH of a changed one are routed again too. Clock nets
+# keep their wires unless their own pins changed: in quad-9 the rerouted leaf of
+# two registers came back longer, and their clock pins read 60.4 ps at TT against
+# signoff's 60 (57.4 ps before the stage). Only the retry after a DRT-1231 stop
+# reroutes the clock nets near a changed cell too.
+proc destroy_wires {reach keep_clocks} {
     global block routed_nets changed_cells
     set margin [ord::microns_to_dbu $reach]
     set boxes {}
@@ -122,6 +126,7 @@ proc destroy_wires {reach} {
         }
     }
     set count 0
+    set kept 0
     foreach net [$block getNets] {
         set wire [$net getWire]
         if {$wire eq "NULL" || [$net isSpecial]} {
@@ -129,6 +134,15 @@ proc destroy_wires {reach} {
         }
         set name [$net getName]
         set changed [expr {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]}]
+        if {$keep_clocks && [$net getSigType] eq "CLOCK"} {
+            if {$changed} {
+                odb::dbWire_destroy $wire
+                incr count
+            } else {
+                incr kept
+            }
+            continue
+        }
         foreach iterm [$net getITerms] {
             if {[dict exists $near [[$iterm getInst] getName]]} {
                 set changed 1
@@ -140,9 +154,9 @@ proc destroy_wires {reach} {
             incr count
         }
     }
-    puts "eco_resize.tcl: $count nets to reroute, with the cells within $reach um of [dict size $changed_cells] changed ones"
+    puts "eco_resize.tcl: $count nets to reroute, with the cells within $reach um of [dict size $changed_cells] changed ones, $kept clock nets kept"
 }
-destroy_wires $::env(RESIZE_NEIGHBOUR_REACH)
+destroy_wires $::env(RESIZE_NEIGHBOUR_REACH) 1
 set base [file rootname $::env(OUTPUT)]
 global_route -end_incremental -congestion_report_file $base.congestion.rpt
 
@@ -163,7 +177,7 @@ if {$routed != 0} {
         error $message
     }
     puts "eco_resize.tcl: the router stopped ($message), so a wider reach is rerouted"
-    destroy_wires [expr {3 * $::env(RESIZE_NEIGHBOUR_REACH)}]
+    destroy_wires [expr {3 * $::env(RESIZE_NEIGHBOUR_REACH)}] 0
     detailed_route -output_drc $base.drc.rpt \
         -droute_end_iter $::env(ROUTE_DETAIL_ITERATIONS) -or_seed 1 -verbose 1
 }

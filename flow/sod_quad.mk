@@ -67,10 +67,11 @@ sod_quad_LAST_ECO = 5_4_resize.odb
 # Slew margin in percent, setup and hold margins in ps, and the reach in um around
 # a changed cell inside which the neighbours' nets are routed again. With a 2%
 # slew margin, three pins read up to 337 ps again once the new wires were
-# extracted (quad-8), hence 20%.
+# extracted (quad-8), hence 20%. A 2 ps hold margin left -0.05 ps after the
+# reroute (quad-9), hence 5.
 sod_quad_RESIZE_SLEW_MARGIN = 20
 sod_quad_RESIZE_SETUP_MARGIN = 5
-sod_quad_RESIZE_HOLD_MARGIN = 2
+sod_quad_RESIZE_HOLD_MARGIN = 5
 sod_quad_RESIZE_NEIGHBOUR_REACH = 3
 
 # Stream-out
@@ -92,8 +93,9 @@ sod_quad_SKEW_SRAM_REACH = 120
 sod_quad_SKEW_SRAM_BUFFER = BUFx8_ASAP7_75t_L
 sod_quad_SKEW_SRAM_BUFFER_DELAY = 50
 # Leaves along the north edge stretch to 60 um, which gave 85 ps at TT on their
-# registers' clock pins against signoff's 60 ps.
-sod_quad_LEAF_SPLIT_SLEW = 55
+# registers' clock pins against signoff's 60 ps. Routed, a leaf read up to 57.4 ps
+# at TT where the placement estimate at SS had read under 55 (quad-9), hence 45.
+sod_quad_LEAF_SPLIT_SLEW = 45
 
 # Routed picture, with the top's M7
 sod_quad_IMAGE_ROUTED_GDS = 20/0 30/0 40/0 50/0 70/0
