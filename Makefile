@@ -87,15 +87,21 @@ endef
 $(eval $(call level,sod_lane))
 $(eval $(call level,sod_quad))
 
-# Lane abstract for the quad, one corner a session
+# Lane views for the quad, one corner a session
 $(eval $(call stage,sod_lane,sod_lane.lef,$(BUILD)/sod_lane/final.odb,ABSTRACT,flow/abstract_lef.tcl,))
 $(eval $(call stage,sod_lane,sod_lane_slow.lib,$(BUILD)/sod_lane/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC)))
 $(eval $(call stage,sod_lane,sod_lane_typical.lib,$(BUILD)/sod_lane/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC)))
 $(eval $(call stage,sod_lane,sod_lane_fast.lib,$(BUILD)/sod_lane/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC)))
 $(foreach corner,slow typical fast,$(eval $(BUILD)/sod_lane/sod_lane_$(corner).arrival: $(BUILD)/sod_lane/sod_lane_$(corner).lib))
 
+# Hand-off views of the quad for chip integration, one corner a session
+$(eval $(call stage,sod_quad,sod_quad.lef,$(BUILD)/sod_quad/final.odb,ABSTRACT,flow/abstract_lef.tcl,))
+$(eval $(call stage,sod_quad,sod_quad_slow.lib,$(BUILD)/sod_quad/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_TIMING_SDC)))
+$(eval $(call stage,sod_quad,sod_quad_typical.lib,$(BUILD)/sod_quad/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_TIMING_SDC)))
+$(eval $(call stage,sod_quad,sod_quad_fast.lib,$(BUILD)/sod_quad/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_TIMING_SDC)))
+
 # Targets
-.PHONY: lane-abstract lane quad lane-synth quad-synth lane-place quad-place lane-skew quad-skew lane-cts quad-cts lane-grt quad-grt lane-route quad-route ci-lane-place clean-lane clean-quad FORCE
+.PHONY: lane-abstract quad-abstract lane quad lane-synth quad-synth lane-place quad-place lane-skew quad-skew lane-cts quad-cts lane-grt quad-grt lane-route quad-route ci-lane-place clean-lane clean-quad FORCE
 FORCE:
 
 lane-synth: $(BUILD)/sod_lane/1_synth.v
@@ -112,7 +118,8 @@ lane-route: $(BUILD)/sod_lane/final.rpt $(BUILD)/sod_lane/final.gds $(BUILD)/sod
 quad-route: $(BUILD)/sod_quad/final.rpt $(BUILD)/sod_quad/final.gds $(BUILD)/sod_quad/final.png
 lane: lane-place $(BUILD)/sod_lane/3_place.png lane-route lane-abstract
 lane-abstract: $(foreach view,sod_lane.lef sod_lane_slow.lib sod_lane_typical.lib sod_lane_fast.lib,$(BUILD)/sod_lane/$(view))
-quad: quad-place $(BUILD)/sod_quad/3_place.png quad-route
+quad-abstract: $(foreach view,sod_quad.lef sod_quad_slow.lib sod_quad_typical.lib sod_quad_fast.lib,$(BUILD)/sod_quad/$(view))
+quad: quad-place $(BUILD)/sod_quad/3_place.png quad-route quad-abstract
 
 # CI: the partition through global placement and scan stitching, with the constraint,
 # macro and supply checks

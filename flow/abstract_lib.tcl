@@ -4,36 +4,62 @@ set corners [list $corner]
 source flow/load.tcl
 
 # Views are written without the port driver, which write_timing_model would add to every arc.
+# The partition's SDC leaves it out under sdc_for_views; for any other level the
+# command is set aside while the SDC is read.
 set sdc_for_views 1
 set ::clock_tree_built 1
+rename set_driving_cell set_driving_cell_for_flow
+proc set_driving_cell {args} {}
 read_sdc $::env(TIMING_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_for_flow set_driving_cell
 read_spef [file rootname $::env(INPUT)].spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(ABSTRACT_TOP)_$corner -cell_name $::env(ABSTRACT_TOP) $::env(OUTPUT)
 
 # The level above balances its own sinks of this clock to the mean arrival at our
 # registers, counted from the clock pin. That depends on the transition at the
-# pin, so we give it for several, and the level above reads it at its own.
-set clock_ports [get_ports [lmap source [get_property [all_clocks] sources] { get_full_name $source }]]
-set registers {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-        lappend registers $pin
+# pin, so we give it for several, and the level above reads it at its own. A level
+# with no transitions listed (the quad) writes no arrival. The file keeps its date
+# when its text is unchanged, as run.sh does for the view, since the level above's
+# tree stage depends on it.
+proc write_arrival {corner} {
+    set clock_ports [get_ports [lmap source [get_property [all_clocks] sources] { get_full_name $source }]]
+    set registers {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            lappend registers $pin
+        }
+    }
+    if {![llength $registers]} {
+        error "abstract_lib.tcl: no clocked register"
+    }
+    set text "# transition at the clock pin, mean arrival at [llength $registers] registers (ps), $corner corner\n"
+    foreach transition $::env(ABSTRACT_PIN_TRANSITIONS) {
+        set_input_transition $transition $clock_ports
+        set sum 0.0
+        foreach pin $registers {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        }
+        set mean [expr {$sum / [llength $registers]}]
+        append text [format "%g %.1f\n" $transition $mean]
+        puts [format "mean register arrival at %s with a %g ps transition at the pin: %.1f ps" $corner $transition $mean]
+    }
+    set arrival [file rootname $::env(OUTPUT)].arrival
+    set old_text {}
+    if {[file exists $arrival]} {
+        set file [open $arrival]
+        set old_text [read $file]
+        close $file
+    }
+    if {$text ne $old_text} {
+        set file [open $arrival w]
+        puts -nonewline $file $text
+        close $file
+    } else {
+        puts "abstract_lib.tcl: $arrival is unchanged and keeps its date"
     }
 }
-if {![llength $registers]} {
-    error "abstract_lib.tcl: no clocked register"
+if {[llength $::env(ABSTRACT_PIN_TRANSITIONS)]} {
+    write_arrival $corner
 }
-set file [open [file rootname $::env(OUTPUT)].arrival w]
-puts $file "# transition at the clock pin, mean arrival at [llength $registers] registers (ps), $corner corner"
-foreach transition $::env(ABSTRACT_PIN_TRANSITIONS) {
-    set_input_transition $transition $clock_ports
-    set sum 0.0
-    foreach pin $registers {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    set mean [expr {$sum / [llength $registers]}]
-    puts $file [format "%g %.1f" $transition $mean]
-    puts [format "mean register arrival at %s with a %g ps transition at the pin: %.1f ps" $corner $transition $mean]
-}
-close $file

@@ -74,6 +74,13 @@ sod_quad_RESIZE_SETUP_MARGIN = 5
 sod_quad_RESIZE_HOLD_MARGIN = 5
 sod_quad_RESIZE_NEIGHBOUR_REACH = 3
 
+# Hand-off views for chip integration
+# The quad routes M2 to M7 over its whole area; its M8 and M9 straps are occupied
+# layers of the abstract. No register arrival is written for a level above.
+sod_quad_ABSTRACT_TOP = sod_quad
+sod_quad_ABSTRACT_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
+sod_quad_ABSTRACT_PIN_TRANSITIONS =
+
 # Stream-out
 sod_quad_GDS_TOP = sod_quad
 sod_quad_GDS_BLOCKS = $(BUILD)/sod_lane/final.gds
