@@ -97,16 +97,24 @@ puts "eco_resize.tcl: $resized cells resized, $added added, $removed removed"
 # Wires of the nets whose pins changed or moved
 # A new cell can take the access points of its neighbours' pins, and the router then
 # stops with DRT-1231 on a net that nothing touched, so the nets of every cell
-# within RESIZE_NEIGHBOUR_REACH of a changed one are routed again too. Clock nets
-# keep their wires unless their own pins changed: in quad-9 the rerouted leaf of
-# two registers came back longer, and their clock pins read 60.4 ps at TT against
-# signoff's 60 (57.4 ps before the stage). Only the retry after a DRT-1231 stop
-# reroutes the clock nets near a changed cell too.
-proc destroy_wires {reach keep_clocks} {
-    global block routed_nets changed_cells
+# within RESIZE_NEIGHBOUR_REACH of a changed one are routed again too, and so are
+# those around each pin of RESIZE_ACCESS_PINS, where the router stopped before. Clock
+# nets keep their wires unless their own pins changed: in quad-9 the rerouted leaf
+# of two registers came back longer, and their clock pins read 60.4 ps at TT against
+# signoff's 60 (57.4 ps before the stage).
+set access_cells {}
+foreach pin [regexp -all -inline {\S+} $::env(RESIZE_ACCESS_PINS)] {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {[$block findInst $name] eq "NULL"} {
+        error "eco_resize.tcl: no cell $name for the access pin $pin"
+    }
+    dict set access_cells $name 1
+}
+proc destroy_wires {reach} {
+    global block routed_nets changed_cells access_cells
     set margin [ord::microns_to_dbu $reach]
     set boxes {}
-    foreach name [dict keys $changed_cells] {
+    foreach name [concat [dict keys $changed_cells] [dict keys $access_cells]] {
         set box [[$block findInst $name] getBBox]
         lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
@@ -134,7 +142,7 @@ proc destroy_wires {reach keep_clocks} {
         }
         set name [$net getName]
         set changed [expr {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]}]
-        if {$keep_clocks && [$net getSigType] eq "CLOCK"} {
+        if {[$net getSigType] eq "CLOCK"} {
             if {$changed} {
                 odb::dbWire_destroy $wire
                 incr count
@@ -154,9 +162,9 @@ proc destroy_wires {reach keep_clocks} {
             incr count
         }
     }
-    puts "eco_resize.tcl: $count nets to reroute, with the cells within $reach um of [dict size $changed_cells] changed ones, $kept clock nets kept"
+    puts "eco_resize.tcl: $count nets to reroute, with the cells within $reach um of [dict size $changed_cells] changed ones and [dict size $access_cells] access pins; $kept clock nets keep their wires"
 }
-destroy_wires $::env(RESIZE_NEIGHBOUR_REACH) 1
+destroy_wires $::env(RESIZE_NEIGHBOUR_REACH)
 set base [file rootname $::env(OUTPUT)]
 global_route -end_incremental -congestion_report_file $base.congestion.rpt
 
@@ -166,20 +174,36 @@ check_placement -verbose
 global_connect
 
 # Detailed routing of the changed nets
-# A DRT-1231 stop gets one more round with three times the reach.
+# A DRT-1231 stop names its pin only in the log: that pin joins the access pins and
+# the router runs again, at most twice more. Add the pins that it names to
+# RESIZE_ACCESS_PINS, so that the next run routes them in its first round.
 set_thread_count $::env(DETAIL_THREADS)
-set routed [catch {
-    detailed_route -output_drc $base.drc.rpt \
-        -droute_end_iter $::env(ROUTE_DETAIL_ITERATIONS) -or_seed 1 -verbose 1
-} message]
-if {$routed != 0} {
-    if {![string match *DRT-1231* $message]} {
+for {set round 1} {1} {incr round} {
+    set routed [catch {
+        detailed_route -output_drc $base.drc.rpt \
+            -droute_end_iter $::env(ROUTE_DETAIL_ITERATIONS) -or_seed 1 -verbose 1
+    } message]
+    if {$routed == 0} {
+        break
+    }
+    if {![string match *DRT-1231* $message] || $round == 3} {
         error $message
     }
-    puts "eco_resize.tcl: the router stopped ($message), so a wider reach is rerouted"
-    destroy_wires [expr {3 * $::env(RESIZE_NEIGHBOUR_REACH)}] 0
-    detailed_route -output_drc $base.drc.rpt \
-        -droute_end_iter $::env(ROUTE_DETAIL_ITERATIONS) -or_seed 1 -verbose 1
+    set file [open $::env(OUTPUT).log]
+    set log [read $file]
+    close $file
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+        error "eco_resize.tcl: the router stopped with DRT-1231, and the log names no pin"
+    }
+    set pin [lindex $pins end]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {[dict exists $access_cells $name]} {
+        error "eco_resize.tcl: the router stopped with DRT-1231 on $pin again"
+    }
+    dict set access_cells $name 1
+    puts "eco_resize.tcl: the router stopped with DRT-1231 on $pin, whose nets and neighbours are routed again"
+    destroy_wires $::env(RESIZE_NEIGHBOUR_REACH)
 }
 set violations [detailed_route_num_drvs]
 if {$violations != 0} {
