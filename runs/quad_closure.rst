@@ -1,9 +1,10 @@
-Quad: the misses of quad-7 (runs quad-8 and quad-9)
-====================================================
+Quad: the misses of quad-7 (runs quad-8, quad-9 and quad-10)
+=============================================================
 
 Run quad-7 was OPEN in five checks (``quad_route.rst``). Run quad-8 took the
-layout from the floorplan again with four changes, and run quad-9 from global
-placement with two more.
+layout from the floorplan again with four changes, run quad-9 from global
+placement with two more, and run quad-10 from the tree's repair stage with
+three more.
 
 Changes in quad-8
 -----------------
@@ -187,3 +188,59 @@ signoff's netlists and parasitics): func setup +2.3 ps at SS, now on the scan
 input path into lane 3 that read -30.3 ps in quad-7; func hold -0.05 ps at FF
 on the same endpoint that signoff's slack check reads; shift passes (hold
 +4.9 ps at FF).
+
+Changes in quad-10
+------------------
+
+Run quad-10 starts from quad-9's tree (``4_2_skew.odb``, byte for byte the
+same) and changes three things (commits 039370c and e2fadde):
+
+- Leaf split that keeps the tree's depth. The leaf buffer moves to the centre
+  of the first group, and each other group gets a copy of the leaf buffer at
+  its own centre, driven from the leaf's input net, in place of a buffer after
+  the leaf. Leaves are split from 45 ps at SS on placement estimates (was 55),
+  since a routed leaf had read 57.4 ps at TT where its estimate had been under
+  55. Seven leaves split; on the tree stage's estimates the skid counters sit
+  7 ps before core_clk's mean (65.9 ps after it in quad-9, routed), and the
+  worst register clock pin reads 46 ps at SS.
+- Sizing stage: 5 ps of hold margin (was 2), and clock nets keep their wires
+  unless their own pins change.
+- Sizing stage: a pin at which the router stops with DRT-1231 (no access
+  point) joins a list whose cells' nets and neighbours' nets are routed again,
+  and the router runs again, at most three rounds in all.
+
+The last change came from this run. Its first sizing stage stopped twice on
+``u_llr_buffer1.read_address[1]_reg/D``, the second time after every net within
+9 um of a changed cell had been rerouted; the nearest changed cell stood
+10.4 um away, so a wider reach around the changed cells could not reach it.
+That pin now stands in ``RESIZE_ACCESS_PINS``, and the stage ran again from the
+same input.
+
+Global routing ended with no overflow; after repair setup read -29.4 ps on
+global-route parasitics (TNS -416.5 ps; quad-9: -1.6 ps), on paths from
+``u_llr_buffer3.nibble_offset[0]_reg`` across the strip to both end buffers'
+word registers, where setup repair had reached +0.5 ps before hold repair and
+legalization. The detailed route ended with no violation in 65 minutes. On the
+Vt-swap stage's extraction setup read -5.95 ps, hold +0.98 ps, with 19 slew
+violations.
+
+The sizing stage found 155 slew faults on its estimates (20% margin),
+resized 63 cells and added 190, and rerouted 17,275 nets around 253 changed
+cells and the one access pin; 845 clock nets kept their wires. The router
+needed six passes and the stage 43 minutes::
+
+    eco_resize.tcl: 17275 nets to reroute, with the cells within 3 um of 253 changed ones and 1 access pins; 845 clock nets keep their wires
+    [INFO DRT-0199]   Number of violations = 10351.
+    [INFO DRT-0199]   Number of violations = 0.
+    worst slack max 3.73
+    worst slack min 4.90
+    eco_resize.tcl: 0 slew violations after
+
+The flow's own final report (``final.rpt``) reads hold -0.3 ps, since it
+reads one SPEF for both corners; signoff reads each corner on its own.
+
+Signoff's ``slack``, ``clocks`` and ``electrical`` checks on quad-10 (a
+``--only`` run into a scratch folder, not recorded) passed every item: setup
++3.7 ps, hold +3.75 ps, port skew and clock-pin slew within their limits. They
+failed only on the three pending rows of quad-9, under which nothing failed any
+more, and those rows were removed before the whole run.
