@@ -244,3 +244,31 @@ Signoff's ``slack``, ``clocks`` and ``electrical`` checks on quad-10 (a
 +3.7 ps, hold +3.75 ps, port skew and clock-pin slew within their limits. They
 failed only on the three pending rows of quad-9, under which nothing failed any
 more, and those rows were removed before the whole run.
+
+The whole signoff run with ``--record`` (``runs/sod_quad_signoff.txt``):
+SIGNOFF PASS, 29 checks passed and five not applicable (frozen, antenna,
+rebuilt, faults, record), among them slack (setup +3.7 ps, hold +3.75 ps),
+clocks, electrical, IR (1.53%), gatesim, DRC and LVS.
+
+The project's own scripts on the routed quad-10: scan shift 48 of 48 chains
+(18,833 flops, none ending on a synchronizer's first stage); SLVT 1.48% of
+31,079 instances; hold buffers 4.43% of cell area (2,861); utilization 77.49%
+at the start and 79.04% at the end. Clocks on the final SPEF: core_clk
+insertion 237.9 to 319.6 ps at SS with 79.5 ps of skew outside offsets
+(quad-9: 342.1 and 100.3 ps), reg_clk up to 296.5 ps, every lane-clock sink
+under 353.0 ps across the hierarchy. The strip's lane-clock registers still lie
+up to 20.9, 32.4, 20.4 and 17.6 ps (lanes 0 to 3) from the partition's mean at
+SS, 6.5 to 26.0 ps at TT and 7.0 to 30.5 ps at FF, against the 15 ps of review
+R10: the strip's own tree of each lane clock spreads 51.6 to 67.2 ps at SS,
+wider than the 30 ps window, so no shift of its root can meet it. That item
+stays open in ``signoff/pending``.
+
+Flat timing of quad-10 with the four lanes (``scripts/flat_timing.tcl`` on
+signoff's netlists and parasitics): func setup -12.7 ps at SS (TNS -24.9 ps)
+on the scan input path ``scan_in[30]`` to ``u_lane3/sts_pi_code[0]_reg/SI``,
+which quad-9 had passed at +2.3 ps; func hold at FF printed as -0.0 ps on
+``scan_in[35]`` to ``u_llr_buffer1.g_slot[2].drops[6]_reg/SI``; func hold at SS
++24.2 ps; shift passes (setup +2487.3 ps, hold +25.8 ps at SS and +4.9 ps at
+FF). Signoff at the quad, which times the partitions by their Liberty views,
+passes both paths, so the views and the flat netlist differ by about 16 ps on
+the first. Both stay open under ``flat_timing`` in ``signoff/pending``.
