@@ -270,5 +270,9 @@ which quad-9 had passed at +2.3 ps; func hold at FF printed as -0.0 ps on
 ``scan_in[35]`` to ``u_llr_buffer1.g_slot[2].drops[6]_reg/SI``; func hold at SS
 +24.2 ps; shift passes (setup +2487.3 ps, hold +25.8 ps at SS and +4.9 ps at
 FF). Signoff at the quad, which times the partitions by their Liberty views,
-passes both paths, so the views and the flat netlist differ by about 16 ps on
-the first. Both stay open under ``flat_timing`` in ``signoff/pending``.
+passes both paths. On the first, the quad's own timing at SS on its final SPEF
+reads +77.5 ps from ``scan_in[30]`` to ``u_lane3/scan_in[6]`` (the view's setup
+arc there is -26.3 ps against a lane_clk pin arrival of 87.3 ps), against
+-12.7 ps flat: about 90 ps apart, a difference that has not been traced. The
+second was not traced either. Both stay open under ``flat_timing`` in
+``signoff/pending``.
