@@ -273,6 +273,13 @@ FF). Signoff at the quad, which times the partitions by their Liberty views,
 passes both paths. On the first, the quad's own timing at SS on its final SPEF
 reads +77.5 ps from ``scan_in[30]`` to ``u_lane3/scan_in[6]`` (the view's setup
 arc there is -26.3 ps against a lane_clk pin arrival of 87.3 ps), against
--12.7 ps flat: about 90 ps apart, a difference that has not been traced. The
-second was not traced either. Both stay open under ``flat_timing`` in
-``signoff/pending``.
+-12.7 ps flat. A flat session on signoff's netlists and SPEFs shows why: the
+net from the port buffer ``input116`` to lane 3's ``scan_in[6]`` arrives with a
+619 ps edge at the partition's first buffer (``u_lane3/hold1381``), which then
+takes 92.4 ps; the view's arcs are scalar and its input pins carry no
+transition limit, so neither the quad's repair nor signoff's electrical check
+sees that edge. On the quad's final SPEF at SS, 13 partition input pins see
+more than 320 ps (up to 656.9 ps, all ``scan_in`` pins of lanes 2 and 3) and 33
+more than 150 ps. A transition limit in the partition's views, and a quad run
+from placement, are the fix. The second flat path was not traced. Both stay
+open under ``flat_timing`` in ``signoff/pending``.
