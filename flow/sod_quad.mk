@@ -62,8 +62,9 @@ sod_quad_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.25 M6 0.1 M7 0.25
 
 # ECO
 # After the Vt swap, a sizing round on the extracted routed database reroutes the
-# nets that it touches.
-sod_quad_LAST_ECO = 5_4_resize.odb
+# nets that it touches, and a last round buffers the nets into the partitions'
+# input pins (5_5_pins.odb).
+sod_quad_LAST_ECO = 5_5_pins.odb
 # Slew margin in percent, setup and hold margins in ps, and the reach in um around
 # a changed cell inside which the neighbours' nets are routed again. With a 2%
 # slew margin, three pins read up to 337 ps again once the new wires were
@@ -86,6 +87,15 @@ sod_quad_RESIZE_ACCESS_PINS = u_llr_buffer1.read_address\[1\]_reg/D
 sod_quad_ABSTRACT_TOP = sod_quad
 sod_quad_ABSTRACT_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
 sod_quad_ABSTRACT_PIN_TRANSITIONS =
+
+# Block input pins
+# The lane's views give its input pins no transition limit. The last ECO stage
+# reads them with the kit's 320 ps as their default and buffers the nets that
+# break it, with the sizing stage's 20% margin (quad-10: 13 lane input pins over
+# 320 ps, up to 656.9 ps).
+sod_quad_PINS_LIMIT = 320
+sod_quad_PINS_SLEW_MARGIN = 20
+sod_quad_PINS_NEIGHBOUR_REACH = 3
 
 # Stream-out
 sod_quad_GDS_TOP = sod_quad
