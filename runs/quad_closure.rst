@@ -1,5 +1,5 @@
-Quad: the misses of quad-7 (runs quad-8, quad-9 and quad-10)
-=============================================================
+Quad: the misses of quad-7 (runs quad-8 to quad-11)
+===================================================
 
 Run quad-7 was OPEN in five checks (``quad_route.rst``). Run quad-8 took the
 layout from the floorplan again with four changes, run quad-9 from global
@@ -283,3 +283,42 @@ more than 320 ps (up to 656.9 ps, all ``scan_in`` pins of lanes 2 and 3) and 33
 more than 150 ps. A transition limit in the partition's views, and a quad run
 from placement, are the fix. The second flat path was not traced. Both stay
 open under ``flat_timing`` in ``signoff/pending``.
+
+Quad-11: buffers on the nets into the partitions
+------------------------------------------------
+
+Run quad-11 is quad-10 with one more ECO stage on its routed database
+(``flow/eco_pins.tcl``, ``5_5_pins.odb``, commit a0d5b6e). The stage reads the
+lane's Liberty views with a 320 ps ``default_max_transition`` (the kit's limit)
+for this session only, and runs ``repair_design`` with the sizing stage's 20%
+margin on the extracted parasitics, so that only the nets that break a limit
+change; the new cells are legalized with the rest locked, and the changed nets
+and those of every cell within 3 um are routed again (clock nets kept)::
+
+    eco_pins.tcl: 13 block input pins over 320 ps before, worst 660.8 ps
+    [INFO RSZ-0038] Inserted 33 buffers in 18 nets.
+    eco_pins.tcl: 3912 nets to reroute
+    [INFO DRT-0199]   Number of violations = 0.
+    eco_pins.tcl: 0 block input pins over 320 ps after, worst 304.4 ps
+    worst slack max 4.16
+    worst slack min 5.45
+
+The router took nine passes and the stage 43 minutes.
+
+The whole signoff run with ``--record`` (``runs/sod_quad_signoff.txt``):
+SIGNOFF PASS, 29 checks passed and five not applicable, with setup +4.2 ps,
+hold +4.1 ps, IR 1.53%, and DRC, LVS and every gate-level test passing.
+
+The project's own scripts on quad-11: scan shift 48 of 48 chains (18,833
+flops); SLVT 1.56% of 31,112 instances; hold buffers 4.43% of cell area
+(2,861); utilization 79.05% at the end. Clocks: core_clk up to 319.8 ps with
+79.1 ps of skew at SS, reg_clk up to 296.4 ps; the strip's lane-clock
+registers lie up to 21.2, 33.6, 22.8 and 15.8 ps (lanes 0 to 3) from the
+partition's mean at SS, 5.4 to 23.8 ps at TT and 8.2 to 28.4 ps at FF, against
+15 (open).
+
+Flat timing of quad-11 with the four lanes, on signoff's netlists and
+parasitics: func setup +4.2 ps at SS (the scan input path into lane 3, -12.7 ps
+in quad-10, no longer binds), func hold +23.3 ps at SS and +1.7 ps at FF, shift
+setup +2522.5 ps and hold +25.8 ps at SS and +5.4 ps at FF. The flat-timing row
+is removed from ``signoff/pending``.

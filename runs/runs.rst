@@ -36,7 +36,8 @@ and global route are in ``quad_clock.rst``, and its new strip floorplan,
 lane-clock trunks and first routed run (quad-7, signoff's figures) in
 ``quad_route.rst``; the fixes of its misses, the split clock leaves and the
 sizing ECO (runs quad-8 and quad-9), and the depth-keeping leaf split that
-closed the quad (quad-10, SIGNOFF PASS) in ``quad_closure.rst``. Utilization at the
+closed the quad (quad-10, SIGNOFF PASS), and the buffers on the nets into
+the partitions (quad-11) in ``quad_closure.rst``. Utilization at the
 quad counts the partitions and SRAMs as cells.
 
 .. image:: sod_lane_route.png
