@@ -74,6 +74,8 @@ $(call stage,$(1),5_2_eco.swaps,$(BUILD)/$(1)/5_route.odb,ECO FINAL TIMING,flow/
 $(call stage,$(1),5_3_eco.odb,$(BUILD)/$(1)/5_route.odb,ECO,flow/eco_apply.tcl,$(BUILD)/$(1)/5_2_eco.swaps)
 $(call stage,$(1),5_4_resize.odb,$(BUILD)/$(1)/5_3_eco.odb,RESIZE ROUTE DETAIL PLACE REPAIR HOLD FINAL TIMING,flow/eco_resize.tcl,$($(1)_TIMING_SDC) $(BUILD)/$(1)/5_2_eco.swaps)
 $(call stage,$(1),5_5_pins.odb,$(BUILD)/$(1)/5_4_resize.odb,PINS ROUTE DETAIL PLACE REPAIR FINAL TIMING,flow/eco_pins.tcl,$($(1)_TIMING_SDC))
+$(call stage,$(1),5_6_rehang.odb,$(BUILD)/$(1)/5_5_pins.odb,REHANG ROUTE DETAIL PLACE FINAL TIMING,flow/balance_rehang.tcl,$($(1)_TIMING_SDC) flow/clock_branches.tcl flow/eco_route.tcl)
+$(call stage,$(1),5_7_balance.odb,$(BUILD)/$(1)/5_6_rehang.odb,BALANCE ROUTE DETAIL PLACE REPAIR HOLD FINAL TIMING,flow/balance.tcl,$($(1)_TIMING_SDC) flow/clock_branches.tcl flow/balance_apply.tcl flow/eco_route.tcl flow/balance_corner.tcl flow/balance_plan.py $(foreach corner,slow typical fast,$($(1)_BALANCE_BLOCK_ARRIVAL)_$(corner).arrival))
 $(call stage,$(1),final.odb,$(BUILD)/$(1)/$($(1)_LAST_ECO),FINAL TIMING,flow/final.tcl,$($(1)_TIMING_SDC))
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
 $(call stage,$(1),final.rpt,$(BUILD)/$(1)/final.odb,REPORT TIMING CTS,flow/report.tcl,$($(1)_TIMING_SDC))

@@ -14,7 +14,11 @@ if {[info exists ::clock_tree_built]} {
 if {[string match 5_1_* $stage]} {
     estimate_parasitics -global_routing
 } elseif {[file exists [file rootname $::env(INPUT)].spef]} {
-    read_spef [file rootname $::env(INPUT)].spef
+    # Each corner reads the SPEF. Read once without a corner, it left the fast
+    # corner's hold off signoff's (quad-10: -0.3 ps here, +3.75 ps in signoff).
+    foreach corner $corners {
+        read_spef -corner $corner [file rootname $::env(INPUT)].spef
+    }
 } else {
     estimate_parasitics -placement
 }

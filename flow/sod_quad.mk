@@ -62,9 +62,10 @@ sod_quad_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.25 M6 0.1 M7 0.25
 
 # ECO
 # After the Vt swap, a sizing round on the extracted routed database reroutes the
-# nets that it touches, and a last round buffers the nets into the partitions'
-# input pins (5_5_pins.odb).
-sod_quad_LAST_ECO = 5_5_pins.odb
+# nets that it touches, a round buffers the nets into the partitions' input pins
+# (5_5_pins.odb), and two stages balance the strip's lane-clock registers to the
+# partitions (5_6_rehang.odb, 5_7_balance.odb).
+sod_quad_LAST_ECO = 5_7_balance.odb
 # Slew margin in percent, setup and hold margins in ps, and the reach in um around
 # a changed cell inside which the neighbours' nets are routed again. With a 2%
 # slew margin, three pins read up to 337 ps again once the new wires were
@@ -96,6 +97,35 @@ sod_quad_ABSTRACT_PIN_TRANSITIONS =
 sod_quad_PINS_LIMIT = 320
 sod_quad_PINS_SLEW_MARGIN = 20
 sod_quad_PINS_NEIGHBOUR_REACH = 3
+
+# Strip balance (review R10)
+# A register that arrives over 5 ps after the earliest of its leaf moves to a
+# nearer leaf (5_6_rehang.odb).
+sod_quad_REHANG_SPREAD = 5
+sod_quad_REHANG_NEIGHBOUR_REACH = 3
+# Partition means come from the lane's arrival tables, one for each corner. The
+# plan leaves a branch alone within 6 ps of the mean, which keeps 9 ps of the 15
+# for the reroute, and puts at most two pads on one branch; the candidate sizes
+# keep each cell's footprint family. One plan alone missed by up to 9 ps once
+# routed (quad-12), so each further round plans on top of the ones before,
+# measured with them applied. The partition's root changes size only for a gain
+# over 1 ps, since a later partition widens the skew across the hierarchy. Hold
+# between the strip's branches keeps the sizing stage's 5 ps.
+sod_quad_BALANCE_BLOCK_ARRIVAL = $(BUILD)/sod_lane/sod_lane
+sod_quad_BALANCE_PAD_BUFFER = BUFx2_ASAP7_75t_L
+sod_quad_BALANCE_PARTITION_MASTERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+sod_quad_BALANCE_PARTITION_GAIN = 1
+sod_quad_BALANCE_ROOT_MASTERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+sod_quad_BALANCE_GATE_MASTERS = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+sod_quad_BALANCE_LEAF_MASTERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+    BUFx12f_ASAP7_75t_L
+sod_quad_BALANCE_AIM = 6
+sod_quad_BALANCE_LIMIT = 15
+sod_quad_BALANCE_PADS = 2
+sod_quad_BALANCE_ROUNDS = 3
+sod_quad_BALANCE_SETUP_MARGIN = 0
+sod_quad_BALANCE_HOLD_MARGIN = 5
+sod_quad_BALANCE_NEIGHBOUR_REACH = 3
 
 # Stream-out
 sod_quad_GDS_TOP = sod_quad
