@@ -322,3 +322,123 @@ parasitics: func setup +4.2 ps at SS (the scan input path into lane 3, -12.7 ps
 in quad-10, no longer binds), func hold +23.3 ps at SS and +1.7 ps at FF, shift
 setup +2522.5 ps and hold +25.8 ps at SS and +5.4 ps at FF. The flat-timing row
 is removed from ``signoff/pending``.
+
+Quad-12 and quad-13: the strip balanced on the routed database
+----------------------------------------------------------------
+
+Review R10 holds every strip register of a lane clock within 15 ps of the
+partition's mean register arrival at every corner. In quad-11 they lay up to
+21.2, 33.6, 22.8 and 15.8 ps away at SS (lanes 0 to 3). Three causes showed in
+a walk of lane 1's strip tree on the final SPEF (``5_5_pins.spef``):
+
+- the tree builder's gated branches arrive in two groups. Slot clock gates
+  behind one of its delay buffers clock their registers at 278 to 288 ps, the
+  others at 267 to 275 ps, against 279 to 298 ps on the free leaves;
+- the strip's path carries about 30 ps of M7 trunk wire from the south pin to
+  the strip, at every corner (29.6 ps at SS, 29.8 ps at FF), while the
+  partition's path is nearly all cells. Balanced at SS, the strip's middle
+  lands 12 to 20 ps later against the partition at FF (lane 1: -18.5 ps at SS,
+  +1.5 ps at FF);
+- one leaf of lane 2 held seven registers 16 um from its buffer and 8 um from
+  the next leaf, which arrived 14 ps after the rest of their leaf at every
+  corner.
+
+Two ECO stages on the routed database answer them. ``5_6_rehang.odb`` moves a
+register that arrives over 5 ps after the earliest of its leaf to a nearer free
+leaf: 9 registers of lane 2, two nets rerouted, 27 minutes (most of it the
+router's passes over the whole design). ``5_7_balance.odb`` measures each
+corner in a session of its own on the extracted parasitics, tries every
+candidate size of each branch's cell (the slot clock gate or the leaf buffer)
+and of both root buffers by swapping masters, and ``flow/balance_plan.py``
+picks the sizes and BUFx2 pads at the branches' clock inputs that bring the
+worst corner nearest the partition's mean. A pad measured 18.6, 13.4 and
+10.3 ps at SS, TT and FF on the tree's own balance buffers, close to the
+cells' ratio, so pads and sizes move mostly the level and little of the drift
+between corners; the drift is met by choosing each branch's point within it.
+
+Quad-12 ran the plan once. It asked for 93 size changes and 100 pads, hold
+repair then added 60 buffers between the branches (worst hold -3.85 ps after the
+edits, on scan paths between slots), and the stage took 55 minutes. The
+balance moved as follows (``scripts/measure_clocks.tcl`` on each run's final
+SPEF, worst strip register off the partition's mean, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - quad-11, lanes 0 to 3
+     - quad-12, lanes 0 to 3
+     - quad-13, lanes 0 to 3
+   * - SS
+     - 21.2, 33.6, 22.8, 15.8
+     - 13.3, 18.8, 13.2, 12.6
+     - 9.5, 17.1, 8.9, 9.6
+   * - TT
+     - 10.9, 19.2, 23.8, 5.4
+     - 8.5, 9.8, 9.9, 8.9
+     - 6.4, 12.6, 12.5, 5.4
+   * - FF
+     - 8.6, 13.7, 28.4, 8.2
+     - 11.5, 12.8, 14.9, 12.1
+     - 9.5, 15.9, 15.8, 9.8
+
+The plan had predicted 9.2, 10.9, 11.4 and 9.9 ps at the worst corner. Lane 1
+missed by 8 ps at SS: its leaf ``clkbuf_leaf_0_strip_lane1_clk_regs``, set to
+BUFx10 and planned at 291.2 ps, came out at 282.3 ps. The single-swap trials
+saw neither the lighter parent nets, where pads (a BUFx2 input) took the place
+of larger leaf inputs, nor the sharper edges that followed (the leaf's input
+arrived 5.2 ps earlier than planned, and the leaf itself 3.9 ps faster). The
+plan had also set the partition root of lanes 0, 2 and 3 to BUFx8, which moves
+the partition 5 ps later for a planned gain of 0.6, 0 and 0.3 ps; on lane 3
+that widened the lane clock's skew across the hierarchy from 95.7 to 100.8 ps
+against the SRAM's early write clock, over the 100 ps limit. Signoff was not
+run on quad-12.
+
+Quad-13 changes the stage twice. Each of three rounds measures with the plans
+of the rounds before it applied in the measurement sessions, so a plan sees
+what the earlier edits did together, and a fourth measurement checks the sum.
+And the partition's root changes size only where that gains over 1 ps, which
+kept lanes 0, 1 and 3 on BUFx12f (lane 2 takes BUFx8). On
+the same input the worst strip register of lanes 0 to 3 read 9.8, 11.6, 12.3
+and 10.6 ps as planned in the first round, 11.6, 17.2, 13.6 and 10.8 ps when
+measured with that plan applied, and 9.7, 11.2, 13.7 and 10.0 ps after the
+third round (``5_7_balance.round4.*.log``). The three plans hold 146 size
+changes and 65 pads; hold repair added 29 buffers, and the reroute of 9,599
+nets took the stage to 57 minutes. The flow's own timing on the
+extracted result: setup +10.7 ps, hold +4.0 ps.
+
+The routed quad-13 (table above) meets R10 on lanes 0 and 3 at every corner,
+and misses on lane 1 at SS (17.1 ps, ``u_llr_buffer1.sram_wen_reg``) and FF
+(15.9 ps) and on lane 2 at FF (15.8 ps), by up to 2.1 ps. The reroute still
+moved lane 1 by up to 6 ps from the measured plan. The planner, run once more
+on the routed quad-13, finds nothing for lane 2: its binding leaf
+(``clkbuf_leaf_6_strip_lane2_clk_regs``) stands at the east edge of the lane's
+column, some 33 um from the strip's root, already at its fastest size, and
+lies -4.1 to -0.8 ps off the mean at SS but +12.4 to +15.8 ps at FF, a drift
+that the cells available to the plan can't take out. For lane 1 it plans
+11.4 ps, with the partition's root at BUFx8; that round was not run. The skew across the
+hierarchy, which the first plan had pushed over, reads 76.3 to 90.9 ps at SS.
+
+This is the third attempt at R10 (the tree stages' balance at SS on placement
+parasitics in quad-5 to quad-11, one plan in quad-12, three rounds in quad-13),
+and the item stays open in ``signoff/pending`` with quad-13's figures. What
+would close it is a strip path with the partition's mix of cells and wire:
+repeaters on the trunk, which the partition under it leaves no room for, or a
+wider trunk, whose M7 vias the deck wants as wide as the wire.
+
+The whole signoff run of quad-13 with ``--record`` (``runs/sod_quad_signoff.txt``):
+SIGNOFF PASS, 29 checks passed and five not applicable, with setup +10.7 ps,
+hold +4.0 ps (quad-11: +4.2 and +4.1 ps), IR 1.53%, and DRC, LVS and every
+gate-level test passing. The flow's own final report, which now reads the SPEF
+for each corner, gives the same +10.7 and +4.0 ps.
+
+The project's own scripts on quad-13: scan shift 48 of 48 chains (18,833
+flops); SLVT 1.55% of 31,206 instances; hold buffers 4.47% of cell area
+(2,890); utilization 79.06% at the end. Clocks at SS: core_clk up to 319.6 ps
+with 79.3 ps of skew, reg_clk up to 296.6 ps, every lane-clock sink under
+353.0 ps across the hierarchy, and skew across the hierarchy 76.3 to 90.9 ps.
+Flat timing with the four lanes: func setup +8.7 ps at SS, func hold +14.9 ps
+at SS and +0.0 ps at FF (``scan_in[33]`` into
+``u_llr_buffer0.g_slot[0].drops[1]_reg/SI``, under 0.05 ps, where signoff's
+view of the quad reads +4.0 ps), shift setup +2522.4 ps and hold +19.1 ps at SS
+and +4.3 ps at FF.

@@ -27,3 +27,5 @@ quad-9,sod_quad,"signoff, before the sizing ECO",8,-3.4,-19.6,2.8,0,"0 (router),
 quad-9,sod_quad,"signoff, after the sizing ECO",8,8.9,0.0,-0.05,0,"0 (router), DRC passes",31031,4700,79.1,290 x 176.04,quad_closure.rst
 quad-10,sod_quad,signoff (PASS),8,3.7,0.0,3.75,0,"0 (router), DRC passes",31079,4704,79.0,290 x 176.04,quad_closure.rst
 quad-11,sod_quad,signoff (PASS),8,4.2,0.0,4.1,0,"0 (router), DRC passes",31112,4706,79.1,290 x 176.04,quad_closure.rst
+quad-12,sod_quad,"balance ECO, clocks measured, not signed off",8,9.2 (flow),,-1.5 (flow),0,0 (router),,,,290 x 176.04,quad_closure.rst
+quad-13,sod_quad,signoff (PASS),8,10.7,0.0,4.0,0,"0 (router), DRC passes",31206,4714,79.1,290 x 176.04,quad_closure.rst

@@ -36,8 +36,10 @@ and global route are in ``quad_clock.rst``, and its new strip floorplan,
 lane-clock trunks and first routed run (quad-7, signoff's figures) in
 ``quad_route.rst``; the fixes of its misses, the split clock leaves and the
 sizing ECO (runs quad-8 and quad-9), and the depth-keeping leaf split that
-closed the quad (quad-10, SIGNOFF PASS), and the buffers on the nets into
-the partitions (quad-11) in ``quad_closure.rst``. Utilization at the
+closed the quad (quad-10, SIGNOFF PASS), the buffers on the nets into the
+partitions (quad-11), and the strip's lane-clock balance on the routed
+database (quad-12 and quad-13) in ``quad_closure.rst``. Row quad-12 gives the
+flow's own figures, since signoff was not run on it. Utilization at the
 quad counts the partitions and SRAMs as cells.
 
 .. image:: sod_lane_route.png
