@@ -81,8 +81,10 @@ the model and the RTL.
      - medium
      - Strip lane-clock sinks balanced within 15 ps to the partition's mean
        register arrival; partition south budgets 415 ps in and 465 ps out.
-     - partition port budgets in ``signoff/sod_lane.toml``; skew scripts at
-       the quad (not yet run: no clock tree)
+     - partition port budgets in ``signoff/sod_lane.toml``;
+       ``scripts/measure_clocks.tcl`` at the quad, each corner (run quad-13:
+       met on lanes 0 and 3, missed on lanes 1 and 2 by up to 2.1 ps, open in
+       ``signoff/pending``)
    * - R11
      - 2,680 scan flops at 977 um^2 leave too little area for the datapath in
        64 x 86 um.

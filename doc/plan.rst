@@ -634,6 +634,18 @@ a sharp edge and 165.7 ps with 20 ps at SS), and the quad reads it at the
 transition that its root buffer delivers. ``core_clk`` and ``reg_clk`` are
 balanced the same way at their ports.
 
+That balance is set at SS on placement parasitics, and it leaves the strip
+well off the partition at other corners, because the strip's path carries
+about 30 ps of trunk wire, which does not scale with the corner, while the
+partition's is nearly all cells. Two ECO stages on the routed quad therefore
+finish it (``flow/balance_rehang.tcl``, ``flow/balance.tcl``). The first moves
+a register that arrives well after the rest of its leaf to a nearer leaf. The
+second measures each corner on the extracted parasitics, tries each branch's
+clock gate or leaf buffer and both root buffers at their other sizes, and
+adds BUFx2 pads and sizes, planned in rounds, that bring the worst corner
+nearest the partition's mean. Pads and sizes are cells, so they set a branch's
+level but hardly its drift between corners.
+
 Scheduled offsets come next (``flow/skew.tcl``), on the built tree with
 placement parasitics. The SRAM clock pins move to a tree net that arrives
 about 50 ps before the registers' mean, found among the buffers of their own
