@@ -442,3 +442,8 @@ at SS and +0.0 ps at FF (``scan_in[33]`` into
 ``u_llr_buffer0.g_slot[0].drops[1]_reg/SI``, under 0.05 ps, where signoff's
 view of the quad reads +4.0 ps), shift setup +2522.4 ps and hold +19.1 ps at SS
 and +4.3 ps at FF.
+
+A clean build (an empty ``build/`` from commit 25c2edf, then the checkout moved
+to 5d69336) ran ``make signoff`` through the two new stages and gave quad-13's
+``final.odb``, netlist, views and GDS byte for byte, SIGNOFF PASS at both
+levels, and the same R10 figures from ``scripts/measure_clocks.tcl``.
