@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 64 x 131.76 um, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8433

@@ -93,3 +93,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_symbols_per_cycle"
 min = 0.99
+
+# outline at RTL freeze: 290 x 176.04 um, four partitions in a row with 8 um channels and the north strip
+[[goal]]
+figure = "die_area_um2"
+max = 51052
