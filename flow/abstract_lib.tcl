@@ -17,6 +17,83 @@ read_spef [file rootname $::env(INPUT)].spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(ABSTRACT_TOP)_$corner -cell_name $::env(ABSTRACT_TOP) $::env(OUTPUT)
 
+# Pin limits
+# write_timing_model gives the pins no limits, so the level above would judge no
+# net into or out of this block. Every input takes ABSTRACT_INPUT_TRANSITION and
+# every output the largest load of the view's own tables as its max_capacitance.
+set file [open $::env(OUTPUT)]
+set lines [split [read $file] \n]
+close $file
+
+set largest_load 0.0
+set variables {}
+foreach line $lines {
+    if {[regexp {^\s*lu_table_template\(} $line]} {
+        set variables {}
+    } elseif {[regexp {^\s*variable_(\d)\s*:\s*(\w+)\s*;} $line -> index variable]} {
+        dict set variables $index $variable
+    } elseif {[regexp {^\s*index_(\d)\s*\("([^"]*)"\)} $line -> index values]
+            && [dict exists $variables $index]
+            && [dict get $variables $index] eq "total_output_net_capacitance"} {
+        foreach value [split $values ,] {
+            set largest_load [expr {max($largest_load, [string trim $value])}]
+        }
+    }
+}
+if {$largest_load <= 0} {
+    error "abstract_lib.tcl: $::env(OUTPUT) has no load table"
+}
+
+set supplies {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        lappend supplies [$net getName]
+    }
+}
+set limited {input {} output {}}
+set text {}
+set pin ""
+foreach line $lines {
+    append text $line \n
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+        continue
+    }
+    if {$pin ne "" && [regexp {^(\s*)direction\s*:\s*(\w+)\s*;} $line -> indent direction]} {
+        if {$pin ni $supplies} {
+            if {$direction eq "input"} {
+                append text "${indent}max_transition : $::env(ABSTRACT_INPUT_TRANSITION);\n"
+            } elseif {$direction eq "output"} {
+                append text "${indent}max_capacitance : $largest_load;\n"
+            } else {
+                error "abstract_lib.tcl: pin $pin is $direction"
+            }
+            dict lappend limited $direction $pin
+        }
+        set pin ""
+    }
+}
+
+# Every signal port must carry its limit.
+foreach direction {input output} {
+    set ports {}
+    foreach port [get_ports -filter "direction == $direction" *] {
+        if {[get_full_name $port] ni $supplies} {
+            lappend ports [get_full_name $port]
+        }
+    }
+    set ports [lsort $ports]
+    if {$ports ne [lsort [dict get $limited $direction]]} {
+        error "abstract_lib.tcl: the view's $direction pins differ from the ports ([llength $ports] ports,\
+            [llength [dict get $limited $direction]] pins)"
+    }
+}
+set file [open $::env(OUTPUT) w]
+puts -nonewline $file [string range $text 0 end-1]
+close $file
+puts [format "abstract_lib.tcl: max_transition %s ps on %d inputs, max_capacitance %s fF on %d outputs" \
+    $::env(ABSTRACT_INPUT_TRANSITION) [llength [dict get $limited input]] $largest_load \
+    [llength [dict get $limited output]]]
+
 # The level above balances its own sinks of this clock to the mean arrival at our
 # registers, counted from the clock pin. That depends on the transition at the
 # pin, so we give it for several, and the level above reads it at its own. A level

@@ -65,6 +65,33 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS) + 1} {incr round} {
     }
 }
 
+# Hold against the whole lane clock's mean
+# The quad's port delays count from the mean arrival at its own registers of each
+# clock, which for a lane clock are the strip's alone. Across the hierarchy the
+# partition's registers, over four fifths of the clock's, join that mean, and at
+# FF the strip arrived 7 to 9 ps after the whole clock's mean (quad-13), so flat
+# timing read the lane-clock inputs' hold that much thinner than the quad did
+# (+0.0 ps on scan_in[33]). Hold repair here therefore starts those inputs
+# earlier by the strip's lead over the partition's mean, at its largest over the
+# corners of the checking round.
+set checking $base.round[expr {$::env(BALANCE_ROUNDS) + 1}]
+set leads [dict create]
+foreach corner {slow typical fast} {
+    set file [open $checking.$corner.means]
+    foreach line [split [string trim [read $file]] \n] {
+        if {![regexp {^(\S+)\t(\d+)\t([-0-9.]+)\t([-0-9.]+)$} $line -> clock strip_count strip_mean partition_mean]} {
+            error "balance.tcl: unparsed line in $checking.$corner.means: $line"
+        }
+        set lead [expr {max(0.0, $strip_mean - $partition_mean)}]
+        if {![dict exists $leads $clock] || $lead > [dict get $leads $clock]} {
+            dict set leads $clock $lead
+        }
+        puts [format "balance.tcl: %s %s strip mean %.1f ps, partition mean %.1f ps" \
+            $corner $clock $strip_mean $partition_mean]
+    }
+    close $file
+}
+
 # Edits
 source flow/load.tcl
 source flow/eco_route.tcl
@@ -75,7 +102,6 @@ foreach corner {slow fast} {
     read_spef -corner $corner [file rootname $::env(INPUT)].spef
 }
 set block [ord::get_db_block]
-set db [ord::get_db]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -92,6 +118,33 @@ foreach inst [$block getInsts] {
     if {[string match balance_pad_* [$inst getName]]} {
         $inst setDoNotTouch 1
     }
+}
+
+# Every input on a lane clock has -min 0 in the SDC, against the reference register
+# that at_mean_arrival chose in the strip.
+set lane_inputs [dict create]
+dict for {pin keys} $::clock_arrival::referenced {
+    foreach key [dict keys $keys] {
+        set clock [get_name [string range $key 0 [expr {[string last , $key] - 1}]]]
+        if {[dict exists $leads $clock]} {
+            dict lappend lane_inputs $clock [get_full_name $pin]
+        }
+    }
+}
+foreach root [partition_roots] {
+    if {![dict exists $leads [lindex $root 2]]} {
+        error "balance.tcl: the checking round gave no means for [lindex $root 2]"
+    }
+}
+dict for {clock lead} $leads {
+    set references [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $references] != 1 || ![dict exists $lane_inputs $clock]} {
+        error "balance.tcl: $clock has [llength $references] reference registers and no port delay to move"
+    }
+    set ports [get_ports [dict get $lane_inputs $clock]]
+    set_input_delay -clock $clock -reference_pin $::clock_arrival::chosen([lindex $references 0]) \
+        -min [format %.2f [expr {-$lead}]] $ports
+    puts [format "balance.tcl: %d inputs of %s start %.1f ps earlier for hold repair" [llength $ports] $clock $lead]
 }
 
 # Pads move registers against their neighbours in the strip, so hold between

@@ -35,10 +35,10 @@ proc apply_plan {path pad_buffer} {
             }
             default {
                 close $file
-                error "clock_branches.tcl: unparsed line in $path: $line"
+                error "balance_apply.tcl: unparsed line in $path: $line"
             }
         }
     }
     close $file
-    puts "clock_branches.tcl: $path, $swaps cells resized, $pads pads"
+    puts "balance_apply.tcl: $path, $swaps cells resized, $pads pads"
 }

@@ -22,6 +22,7 @@ foreach plan $::env(BALANCE_APPLY) {
 set block [ord::get_db_block]
 set db [ord::get_db]
 set out [open $::env(BALANCE_TABLE) w]
+set means [open [file rootname $::env(BALANCE_TABLE)].means w]
 
 proc arrival {pin} {
     return [get_property $pin arrival_max_rise]
@@ -142,7 +143,9 @@ foreach root [partition_roots] {
         swap $branch $current
     }
     lassign [span $all_pins] low high
+    puts $means [format "%s\t%d\t%.2f\t%.2f" $clock [llength $all_pins] [mean $all_pins] [partition_target $pin]]
     puts [format "balance_corner.tcl: %s %s, %d strip registers in %d branches, %.1f to %.1f ps, partition %.1f ps" \
         $corner $clock [llength $all_pins] [dict size $branches] $low $high [partition_target $pin]]
 }
 close $out
+close $means

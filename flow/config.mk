@@ -112,6 +112,11 @@ ECO_MAX_PINS = 500
 # Final views
 FINAL_RCX_RULES = $(KIT_DIR)/rcx_patterns.rules
 
+# Timing views of a level
+# Input pins carry the kit's default transition limit, to which each level's own
+# sign-off holds the nets at its inputs (doc/plan.rst, boundary limits).
+ABSTRACT_INPUT_TRANSITION = 320
+
 # Stream-out
 GDS_LYT = $(KIT_DIR)/KLayout/asap7.lyt
 GDS_CELLS = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

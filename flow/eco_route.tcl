@@ -1,5 +1,5 @@
-# Shared steps of the clock ECO stages on the routed database: the cells and nets
-# as routed, legalization of the changed cells, and routing of the changed nets.
+# Shared steps of the ECO stages on the routed database: the cells and nets as
+# routed, legalization of the changed cells, and routing of the changed nets.
 
 proc eco_net_pins {net} {
     set pins {}

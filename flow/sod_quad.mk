@@ -90,11 +90,10 @@ sod_quad_ABSTRACT_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
 sod_quad_ABSTRACT_PIN_TRANSITIONS =
 
 # Block input pins
-# The lane's views give its input pins no transition limit. The last ECO stage
-# reads them with the kit's 320 ps as their default and buffers the nets that
-# break it, with the sizing stage's 20% margin (quad-10: 13 lane input pins over
-# 320 ps, up to 656.9 ps).
-sod_quad_PINS_LIMIT = 320
+# The lane's views carry the views' input transition limit on every input pin.
+# The pin stage repairs the nets that still break it once routed, with the sizing
+# stage's 20% margin (quad-10: 13 lane input pins over 320 ps, up to 656.9 ps).
+sod_quad_PINS_LIMIT = $(ABSTRACT_INPUT_TRANSITION)
 sod_quad_PINS_SLEW_MARGIN = 20
 sod_quad_PINS_NEIGHBOUR_REACH = 3
 
