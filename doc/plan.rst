@@ -676,7 +676,17 @@ The partition's south port budgets are 415 ps in and 465 ps out: the quad's
 350 and 400 ps plus 50 ps for the top's port buffer and wire and 15 ps for
 the strip's clock alignment; its north budgets are 600 ps each way. Static IR
 drop is split 1% inside the partition and 2% at the quad, since the drops add,
-with 3 mW for each SRAM (an estimate). Hold buffers are held under 8% of the
+with 3 mW for each SRAM (an estimate).
+
+The partition's views carry the limits that its own sign-off assumed at its
+ports. That run drives every input through a BUFx2 and holds every net, those
+behind the input ports too, to the kit's 320 ps transition limit, so each input
+pin of a view gets ``max_transition`` 320 ps and the quad must deliver an edge
+within it. Note that the views' setup and hold figures at an input are single
+values, written at the BUFx2's edge, so a slow edge at the pin is not timed by
+them at all, and the limit is what keeps it in hand. Each output pin gets
+``max_capacitance`` 92.16 fF, the largest load in the views' own tables, so
+that no tool reads a delay that the tables extrapolate. Hold buffers are held under 8% of the
 standard-cell area at each level, and SLVT to 28% of the instances.
 
 Scan
