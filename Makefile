@@ -12,6 +12,7 @@ export TMPDIR := /tmp
 include flow/config.mk
 include flow/sod_lane.mk
 include flow/sod_quad.mk
+include flow/handoff.mk
 
 YOSYS := yosys -q
 OPENROAD := openroad -no_init -no_splash -exit -threads $(KIT_THREADS)
