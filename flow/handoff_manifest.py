@@ -8,7 +8,7 @@ import sys
 import tomllib
 
 VIEWS = [
-    (r"\.gds$", "layout, the kit's cells and the partitions merged in"),
+    (r"\.gds$", "layout, with each cell's own GDS merged in"),
     (r"\.lef$", "abstract, pins and obstructions"),
     (r"_slow\.lib$", "timing model at SS"),
     (r"_typical\.lib$", "timing model at TT"),
