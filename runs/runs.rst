@@ -40,7 +40,9 @@ closed the quad (quad-10, SIGNOFF PASS), the buffers on the nets into the
 partitions (quad-11), and the strip's lane-clock balance on the routed
 database (quad-12 and quad-13) in ``quad_closure.rst``. Row quad-12 gives the
 flow's own figures, since signoff was not run on it. Utilization at the
-quad counts the partitions and SRAMs as cells.
+quad counts the partitions and SRAMs as cells. The 31,206 instances of quad-13
+outside the partitions are broken down by kind and unit in the record Quad
+instances outside the partitions.
 
 .. image:: sod_lane_route.png
    :width: 200
