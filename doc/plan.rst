@@ -28,17 +28,43 @@ Levels and clocks
      - module
      - instances
      - clocks
-     - size estimate
+     - size as built
    * - lane partition, hardened once and placed four times
      - ``sod_lane``
      - ``u_lane0`` to ``u_lane3``
      - ``lane_clk``
-     - 22,000 placed instances, one SRAM
+     - 30,462 instances at ``TAPS`` = 8 and one SRAM, 64 x 131.76 um (run lane-16)
    * - quad, the top
      - ``sod_quad``
      -
      - ``lane0_clk`` to ``lane3_clk``, ``core_clk``, ``reg_clk``
-     - 12,000 placed instances, four SRAMs
+     - 31,206 instances outside the partitions and four SRAMs, 290 x 176.04 um (run quad-13)
+
+Both levels are over the specification's estimates of 22,000 placed instances
+for the lane and 12,000 for the top. The counts above are routed standard
+cells without taps, fill and decap.
+
+The lane's estimate was set before any synthesis. A synthesis of the full
+RTL at ``TAPS`` = 8, the smallest accepted count, gave 34,965 cells, and a
+hierarchical run put most of them in the three branch-metric units, the FFE,
+the flip-flop sample buffer and the combiner. Each tap costs about 600
+instances, so no tap count in the accepted range comes near 22,000, and 8 is
+the nearest. After the branch-metric units were made smaller the partition
+placed at 29,400 instances (run lane-6). The routed partition holds 30,462,
+among them its clock tree and 438 hold buffers. Its cell area of 4,312 um2 is
+also over the first estimate of 3,300 to 3,700 um2, which is why the partition
+is 131.76 um high and not 110 um (review R11, and the run record Lane size at
+the first synthesis).
+
+The top was over from its first placement (26,311 instances in run quad-1).
+The routed top holds 5,613 registers and 19,399 logic cells. Most of the state
+is in the LLR buffers (3,000 registers, among them a 13-bit drop count for each
+of the 21 slots, 1,092 in all, which turns dropped windows into erasures after
+review R7) and in the lane bridges (1,632 registers, which hold each lane's
+configuration and status snapshot on both sides of the handshake). The flow
+then adds 6,098 cells: 2,890 hold buffers,
+1,817 repair buffers, 1,064 clock-tree cells and 327 port buffers. The record
+Quad instances outside the partitions gives the whole breakdown.
 
 .. list-table::
    :header-rows: 1
