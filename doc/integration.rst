@@ -1,0 +1,553 @@
+Bzura-SOD chip integration
+==========================
+
+The SoC places four Bzura-SOD quads, one for every four of its sixteen camera
+inputs. Each quad is a hard block of 290 x 176.04 um in ASAP7. Its south edge
+abuts the analog front end, which delivers four lanes' ADC samples and lane
+clocks and takes back their phase codes. Its north edge faces the fabric,
+which takes the LLR stream and drives the register port and the scan chains.
+Inside, four lane partitions (``sod_lane``) sit in a row along the south edge
+at the front end's 72 um lane pitch, under a 40 um strip with the four LLR
+buffer SRAMs and the top's logic.
+
+Every figure here comes from the routed quad of run quad-13 and the lane of
+run lane-16 (the same layout as lane-15), unless it names another run. Layout
+figures were read from the quad's ``final.odb`` with OpenROAD's Python and
+from its LEF. Clock figures come from the project's clock script on the
+quad's final SPEF, timing and IR figures from the sign-off runs of both
+levels. The ports and registers are specified in the interface specification,
+and the numerics in the implementation plan.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline (LEF ``SIZE``, origin at the lower left)
+     - 290 x 176.04 um, 51,051.6 um2
+   * - core
+     - 1.08 um inside the outline on every side
+   * - lane partitions
+     - 64 x 131.76 um each, lower edge 3.23 um above the south edge, at
+       x = 4.99, 76.99, 149.00 and 221.00 um (lanes 0 and 1 in R0, lanes 2
+       and 3 in MY)
+   * - LLR buffer SRAMs
+     - 8.36 x 33.6 um each, flush with the north core edge, above the west
+       end of lanes 0 and 1 and the east end of lanes 2 and 3
+   * - signal and clock routing inside
+     - M1 to M7 (the router uses M2 to M7)
+   * - supply inside
+     - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh at a 25 um pitch
+   * - pins
+     - signals on M5 at the north and south edges, 0.024 x 0.192 um on a
+       0.48 um pitch, and VDD and VSS on M9
+   * - blockage in the LEF
+     - M1 to M9 obstructed over the whole outline
+
+The chip may not route over the quad on any layer, M8 and M9 included. The chip reaches the quad's supply only through its M9 pins (see
+Power below) and its signals only through the edge pins.
+
+South edge and the front end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The south pins lie at y = 0 to 0.192 um in one group of 16 per lane around
+the lane's clock pin. The clock pins follow the 72 um lane pitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - ``laneN_clk`` at x (um)
+     - west of the clock pin
+     - east of the clock pin
+   * - 0
+     - 36.972
+     - ``adc_sample[5:0]`` (bit 0 farthest west)
+     - ``pi_code[0:7]``, then ``pi_strobe``
+   * - 1
+     - 108.972
+     - as lane 0
+     - as lane 0
+   * - 2
+     - 181.020
+     - ``pi_strobe``, then ``pi_code[7:0]``
+     - ``adc_sample[5:0]`` (bit 0 farthest east)
+   * - 3
+     - 253.020
+     - as lane 2
+     - as lane 2
+
+Every pin of a group sits a whole multiple of 0.48 um from its clock pin, so
+lane 0 spans x = 34.092 to 41.292 um. Lanes 2 and 3 are mirrored, and so is
+their pin order. The front end's outputs must follow that order, or cross
+over in its own area. The 3.2 um band between the south edge and the
+partitions holds only the 60 south port buffers and the first buffers of each
+lane clock (its trunk buffer, and the partition's root buffer with the
+balance delays before it).
+
+North edge
+~~~~~~~~~~
+
+The north pins lie at y = 175.848 to 176.04 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - x (um)
+   * - ``core_rst_n``, ``lane0_rst_n`` to ``lane3_rst_n``, ``reg_rst_n``,
+       ``scan_en``, ``test_mode``
+     - 37.932 to 41.292
+   * - ``scan_in[0:47]``
+     - 43.788 to 66.348
+   * - ``scan_out[0:47]``
+     - 66.828 to 89.388
+   * - ``csr_*`` (AXI4-Lite)
+     - 91.884 to 142.284
+   * - ``core_clk``, ``reg_clk``
+     - 144.780, 145.260
+   * - ``llr_*`` (AXI4-Stream)
+     - 147.756 to 180.396
+
+Port timing
+-----------
+
+The quad was closed with a BUFx2_ASAP7_75t_L driving every input, the clocks
+included, and 5 fF on every output. Every budget but the resets' counts from
+the quad's own mean register arrival of the port's clock (the last table under
+Clocks), not from the clock pin, and every minimum delay is 0. A reset input
+is bounded by a maximum delay that ignores clock latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - ``func`` budget
+     - ``shift`` budget
+   * - ADC samples
+     - ``laneN_adc_sample[5:0]``
+     - ``laneN_clk``
+     - input 350 ps
+     - 2,000 ps
+   * - phase code
+     - ``laneN_pi_code[7:0]``, ``laneN_pi_strobe``
+     - ``laneN_clk``
+     - output 400 ps
+     - 2,000 ps
+   * - LLR stream
+     - ``llr_*``
+     - ``core_clk``
+     - 500 ps each way
+     - 2,000 ps
+   * - registers
+     - ``csr_*``
+     - ``reg_clk``
+     - 900 ps each way
+     - 2,000 ps
+   * - scan chains
+     - ``scan_in``, ``scan_out``
+     - each chain's clock
+     - half the clock's period
+     - 2,000 ps
+   * - resets
+     - ``laneN_rst_n``, ``core_rst_n``, ``reg_rst_n``
+     - own domain
+     - one period of the domain's clock, no hold check
+     - 5,000 ps
+   * - test controls
+     - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+
+``scan_en`` and ``test_mode`` are set by case analysis in each mode, so no
+path from them is timed. They must settle before the clocks of a mode start.
+``llr_tdata[63:60]``, ``csr_bresp[0]`` and ``csr_rresp[0]`` are tied low, and
+``csr_awaddr[1:0]`` and ``csr_araddr[1:0]`` are not read.
+
+At quad-13 the quad's signoff passed every port in both modes, with setup
++10.7 ps (func, SS) and hold +4.0 ps (FF) over all paths. Flat timing of the
+quad with the four lanes' netlists passed too, with func setup +8.7 ps at SS
+and func hold +0.0 ps at FF (under 0.05 ps) on ``scan_in[33]`` into an LLR
+buffer register.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+     - uncertainty setup / hold
+   * - ``lane0_clk`` to ``lane3_clk``
+     - lane N's ADC divider in the front end, south edge
+     - 1.0 GHz
+     - 200 MHz
+     - 30 / 8 ps
+   * - ``core_clk``
+     - fabric PLL, north edge
+     - 1.0 GHz
+     - 200 MHz
+     - 30 / 8 ps
+   * - ``reg_clk``
+     - ``core_clk`` divided by two in the fabric, north edge
+     - 500 MHz
+     - 200 MHz
+     - 60 / 8 ps
+
+The four lane clocks are asynchronous to each other and to ``core_clk`` and
+``reg_clk``, and every crossing between them is synchronized inside the quad.
+In ``func``, ``reg_clk`` is a generated clock at its own pin, with each
+rising edge on every other rising edge of ``core_clk``, and paths between the
+two are timed as synchronous. The constraints take no offset between the two
+pins, so the fabric must deliver ``reg_clk`` edge-aligned with ``core_clk`` at
+the quad. The worst paths between them read setup +21.0 ps at SS and hold
++33.8 ps at FF from ``reg_clk`` to ``core_clk``, and setup +326.0 ps and hold
++24.0 ps the other way. So ``reg_clk`` may arrive up to about 21 ps after
+``core_clk`` or 33 ps before it. These four figures come from one OpenSTA
+session outside the flow on quad-13's final database and SPEF with the
+``func`` constraints, which reads hold a few picoseconds lower than signoff's
+own extraction. In ``shift`` every clock is independent and runs at 200 MHz
+on its own pin.
+
+Insertion
+~~~~~~~~~
+
+Insertion is the late arrival of the rising edge from the clock pin to each
+sink, with the BUFx2 driver at the pin, measured at each corner on the final
+SPEF. Skew is the spread outside the nine scheduled offsets of ``core_clk``,
+which the skew schedule lists.
+
+.. list-table:: ``core_clk`` and ``reg_clk`` (run quad-13)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` insertion
+     - 237.8 to 319.6 ps
+     - 175.3 to 235.6 ps
+     - 140.0 to 187.2 ps
+   * - ``core_clk`` skew
+     - 79.3 ps
+     - 56.7 ps
+     - 46.0 ps
+   * - ``reg_clk`` insertion
+     - 255.0 to 296.6 ps
+     - 185.8 to 224.7 ps
+     - 146.0 to 183.5 ps
+   * - ``reg_clk`` skew
+     - 41.6 ps
+     - 38.9 ps
+     - 37.5 ps
+   * - both together, skew
+     - 79.3 ps
+     - 56.7 ps
+     - 46.0 ps
+
+Each lane clock feeds two trees. A root buffer beside the pin drives the
+partition's clock pin, and a trunk on M7 over the partition drives the
+strip's 583 registers and its LLR SRAM's write clock. The partition's own
+tree then adds its insertion behind its pin. The table gives the strip's
+sinks and the partition pin, then the latest register of either level and the
+skew across the two.
+
+.. list-table:: Lane clocks (run quad-13, partition from run lane-16)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - strip sinks
+     - partition pin
+     - latest register, both levels
+     - skew across both levels
+   * - ``lane0_clk``
+     - SS / TT / FF
+     - 236.1 to 284.0 / 181.3 to 215.6 / 150.5 to 177.5 ps
+     - 116.7 / 84.1 / 65.2 ps
+     - 333.9 / 243.2 / 192.4 ps
+     - 76.3 / 51.6 / 37.9 ps
+   * - ``lane1_clk``
+     - SS / TT / FF
+     - 240.6 to 311.5 / 184.9 to 235.8 / 153.3 to 194.8 ps
+     - 135.8 / 98.0 / 76.0 ps
+     - 353.0 / 257.1 / 203.3 ps
+     - 90.9 / 62.0 / 45.9 ps
+   * - ``lane2_clk``
+     - SS / TT / FF
+     - 240.5 to 300.7 / 185.6 to 229.8 / 154.5 to 190.1 ps
+     - 125.2 / 91.2 / 71.0 ps
+     - 343.9 / 251.1 / 198.7 ps
+     - 81.9 / 55.4 / 40.0 ps
+   * - ``lane3_clk``
+     - SS / TT / FF
+     - 211.5 to 268.5 / 163.7 to 205.4 / 136.9 to 170.9 ps
+     - 103.2 / 74.8 / 58.3 ps
+     - 320.5 / 233.9 / 185.5 ps
+     - 87.5 / 59.9 / 44.6 ps
+
+The specification's limits are 350 ps for ``core_clk`` and ``reg_clk``, 595 ps
+for lane-clock sinks and 100 ps of skew across the hierarchy, and every row
+meets them. The lane partition alone (run lane-16, from its own pin) inserts
+175.4 to 253.8 ps at SS, 129.6 to 182.2 ps at TT and 105.0 to 143.1 ps at FF.
+
+The chip's clock tree should balance to the arrivals below. They are signoff's
+mean register arrivals at the quad, counted from each clock pin and midway
+between the early and the late arrival, and the port budgets above count from
+them. For a lane clock the mean is that of the strip's registers, which the
+build balances to the partition's mean register arrival within 15 ps as a
+target (the last section gives the two lanes that miss it).
+
+.. list-table:: Mean register arrival, port budget reference (run quad-13)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``lane0_clk``
+     - 257.6 ps
+     - 197.7 ps
+     - 163.9 ps
+   * - ``lane1_clk``
+     - 277.8 ps
+     - 212.0 ps
+     - 174.7 ps
+   * - ``lane2_clk``
+     - 269.0 ps
+     - 206.3 ps
+     - 171.1 ps
+   * - ``lane3_clk``
+     - 244.5 ps
+     - 188.6 ps
+     - 157.1 ps
+   * - ``core_clk``
+     - 248.3 ps
+     - 185.2 ps
+     - 149.7 ps
+   * - ``reg_clk``
+     - 258.1 ps
+     - 192.2 ps
+     - 154.4 ps
+
+Note that the Liberty views give the lane clocks a ``max_clock_tree_path`` of
+only 82.9 to 111.8 ps at SS, below even the arrival at the partitions' clock
+pins. They cover neither the strip's registers nor the partitions' trees, so
+the lane clocks' insertion should be taken from the tables above. For
+``core_clk`` and ``reg_clk`` the views give 186.3 to 272.0 ps and 226.3 to
+277.3 ps at SS.
+
+Resets
+------
+
+Each clock domain has its own active-low reset input. Each input passes a
+two-flop synchronizer in its own domain (the lane's own inside the partition),
+and every register resets synchronously, so a reset acts only while its clock
+runs. The synchronized reset follows the input by two clock edges, in
+assertion and in release alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - ports while in reset
+   * - ``laneN_rst_n``
+     - 8 ``laneN_clk`` cycles
+     - lane N's partition, the lane side of its bridge and both sides of its
+       LLR buffer
+     - ``laneN_pi_code`` and ``laneN_pi_strobe`` are 0 and
+       ``laneN_adc_sample`` is ignored. Lane N's open codeword is completed
+       with erasure beats ending in ``llr_tlast``, and no new beat of lane N
+       follows. ``RESET_STATUS[N]`` reads 1.
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - core registers, stream port, arbiter, monitor and both sides of every
+       LLR buffer
+     - ``llr_tvalid`` is low and the core registers answer SLVERR. The lanes
+       keep running, and their windows are dropped silently.
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - reg-domain registers and the bridges' register sides
+     - Every AXI4-Lite ready and valid is low, so no transfer completes.
+
+Each LLR buffer clears both its sides by a handshake between its lane clock
+and ``core_clk``, so both clocks must run for a lane or core reset to finish.
+Resets may be asserted and released in any order and at any moment, alone or
+together. For a clean start we release ``reg_rst_n`` and ``core_rst_n`` first
+and the lane resets last, so that each lane's stream starts with its symbol 0
+(its first LLRs arrive about 107 lane cycles after release). A lane released
+before the core starts its stream with the first whole window after the core
+reset ends. Configuration written while a lane is in reset is held and sent
+when it leaves reset, and every bridge sends the default configuration when
+``reg_rst_n`` ends, so software writes the lane configuration after the
+register reset. The quad's bench runs each reset alone in mid-traffic and all
+of them together from a random state (tests ``lane_reset``, ``core_reset``,
+``reg_reset`` and ``resets_together``), and signoff ran them on quad-13.
+
+Scan
+----
+
+Scan is full, with 48 chains, each on one clock, so no chain needs a lockup
+latch. Chains 0 to 31 pass through the partitions, so that ``scan_in[8N+k]``
+enters lane N's chain k and ``scan_out[8N+k]`` leaves it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 8N to 8N+6 (lane N)
+     - ``laneN_clk``
+     - 414
+   * - 8N+7 (lane N)
+     - ``laneN_clk``
+     - 407
+   * - 32+2N, 33+2N (lane N's strip)
+     - ``laneN_clk``
+     - 292, 291
+   * - 40 to 45
+     - ``core_clk``
+     - 359
+   * - 46, 47
+     - ``reg_clk``
+     - 564, 563
+
+That is 18,833 scan flops, and a load takes 564 shift cycles, 2.82 us at the
+200 MHz shift rate. In ``shift``, ``scan_en`` and ``test_mode`` are 1, every
+clock runs at 200 MHz on its own pin and every clock gate is held open. Every
+scan flop (SDFH) has only an inverted output, so the netlist gives each
+chain's polarity. The scan shift check passed all 48 chains on quad-13. No
+mode times capture with ``test_mode`` at 1.
+
+Power
+-----
+
+The quad has one supply, VDD at 0.7 V, and its ground VSS. Each has 12 M9 pins
+of 1.6 um width over the height of the core (y = 1.071 to 174.969 um) at a
+25 um pitch, VSS from x = 5.28 um and VDD from x = 8.48 um. Under them an M8
+mesh of the same pitch and M7 straps at 10.8 um feed the partitions' M6 pins
+and the top's own straps.
+
+The specification allows a static drop of 3% per rail, shared as 1.0% inside a
+partition and 2.0% at the quad, since the drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - reached
+     - power in the analysis
+   * - lane partition (run lane-16)
+     - 1.0%
+     - 0.70% (4.9 mV)
+     - 25.2 mW, its SRAM 8.5 mW of it
+   * - quad (run quad-13)
+     - 2.0%
+     - 1.53% (10.7 mV), VDD and VSS alike
+     - 145.7 mW, of which 4 x 25.2 mW in the partitions and 4 x 8.5 mW in
+       the LLR SRAMs
+
+Together the levels use 2.23% of the 3%, which leaves 0.77% (5.4 mV). Both
+analyses take their top pins as ideal sources along their whole length (the
+quad's M9 pins and the lane's M6 pins), so they assume no bump pitch or pad
+size at all. Any drop in the chip's grid above the quad's M9 pins comes on top
+of these figures, and a bump pattern (for example one bump per rail every
+50 um with 16 um pads on the M9 straps) has not been analysed. The worst drop
+lies in the middle of lane 2. The power is that of the bench's sustained
+four-lane workload at the typical corner, about 208 mA per rail. Each SRAM
+draws 5.5 mW from its typical-only Liberty plus the 3 mW estimate that the
+specification sets for it, and signoff adds the two.
+
+Hand-off views
+--------------
+
+``make quad`` writes the quad's views beside its routed database in
+``build/sod_quad/``, after the lane's in ``build/sod_lane/``. The checkout has
+no ``make handoff`` target, so no ``build/handoff/`` folder, no manifest and
+no SDC with its port delays resolved to figures are written. The constraints
+are the project's own file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - GDS
+     - ``final.gds``
+     - The kit's cell layouts and the lane's GDS are merged in. The SRAM cells
+       are empty, since the kit's ``fakeregfile_128x64`` has no layout.
+   * - LEF
+     - ``sod_quad.lef``
+     - Outline, pins and the M1 to M9 obstruction.
+   * - Liberty
+     - ``sod_quad_slow.lib``, ``sod_quad_typical.lib``, ``sod_quad_fast.lib``
+     - ``func`` mode, one corner a session, written without the port driving
+       cell and with the quad's final SPEF.
+   * - netlist
+     - ``final.v``, ``final_power.v``
+     - The second has supply connections. Both hold the taps, fill and decap,
+       and both instantiate ``sod_lane``, whose netlist is the lane's own
+       ``final.v``.
+   * - SPEF
+     - ``final.spef``
+     - One file serves every corner, since the kit has one set of RC rules.
+   * - SDC
+     - ``constraints/sod_quad.sdc``
+     - Both modes, chosen by ``SIGNOFF_MODE``. Port delays refer to a
+       register's clock pin near the mean arrival, so reading the file needs
+       the routed database and propagated clocks.
+
+The Liberty's area field reads 24,161 um2, so the outline must be taken from
+the LEF. No check of the project reads the quad's views back.
+
+Estimates and known weaknesses
+------------------------------
+
+These figures are estimates:
+
+- Every SRAM path, since the SRAMs have a typical-only Liberty view, which the
+  constraints derate by 10% at every corner (the read is 218 ps typical and
+  240 ps derated).
+- The IR drop and power, which add the specification's 3 mW estimate to each
+  SRAM's typical-only power and feed the quad's M9 pins as ideal sources.
+- The quad's timing, which rests on the lane's Liberty views rather than its
+  netlist (flat timing of both levels' netlists also passes on quad-13).
+
+The integrator should carry these weaknesses of quad-13:
+
+- The strip's lane-clock registers of lanes 1 and 2 lie up to 17.1 ps (lane 1
+  at SS), 15.9 ps (lane 1 at FF) and 15.8 ps (lane 2 at FF) from the
+  partition's mean register arrival, against the build's 15 ps target, after
+  three attempts. Lanes 0 and 3 stay within 9.8 ps. The south port budgets
+  count from the strip's mean, and the partition's own budgets allow 15 ps
+  for this, so the ADC and phase-code registers of lanes 1 and 2 can lose up
+  to 2.1 ps more than planned. The quad's signoff, its port skew check and flat timing
+  all pass on the same layout.
+- Hold is thin at the scan inputs. Every minimum delay is 0, so the fabric
+  must keep each input stable until the quad's mean register edge of its
+  clock. Flat timing reads +0.0 ps at FF from ``scan_in[33]`` in ``func``,
+  where the flops do not load their scan inputs, and its worst hold in
+  ``shift`` is +4.3 ps at FF.
+- The lane views that quad-13 was built on give the partitions' input pins no
+  transition limit, so signoff does not check the nets into the partitions.
+  The quad's last ECO stage buffered them to 304.4 ps at worst against the
+  kit's 320 ps.
+- The func-mode scan input paths into the partitions take half a period
+  outside the quad and half inside the partition, so flat timing leaves them
+  only the strip's own slack.
+- Both levels are over the specification's size estimates (the plan gives the
+  built sizes under Levels and clocks).
