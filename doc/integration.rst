@@ -10,7 +10,7 @@ Inside, four lane partitions (``sod_lane``) sit in a row along the south edge
 at the front end's 72 um lane pitch, under a 40 um strip with the four LLR
 buffer SRAMs and the top's logic.
 
-Every figure here comes from the routed quad of run quad-13 and the lane of
+The figures here come from the routed quad of run quad-13 and the lane of
 run lane-16 (the same layout as lane-15), unless it names another run. Layout
 figures were read from the quad's ``final.odb`` with OpenROAD's Python and
 from its LEF. Clock figures come from the project's clock script on the
@@ -29,7 +29,7 @@ Outline and layers
    * - outline (LEF ``SIZE``, origin at the lower left)
      - 290 x 176.04 um, 51,051.6 um2
    * - core
-     - 1.08 um inside the outline on every side
+     - 1.08 um inside the outline on all four sides
    * - lane partitions
      - 64 x 131.76 um each, lower edge 3.23 um above the south edge, at
        x = 4.99, 76.99, 149.00 and 221.00 um (lanes 0 and 1 in R0, lanes 2
@@ -47,8 +47,9 @@ Outline and layers
    * - blockage in the LEF
      - M1 to M9 obstructed over the whole outline
 
-The chip may not route over the quad on any layer, M8 and M9 included. The chip reaches the quad's supply only through its M9 pins (see
-Power below) and its signals only through the edge pins.
+The chip may not route over the quad on any layer, M8 and M9 included. The
+chip reaches the quad's supply only through its M9 pins (see Power below) and
+its signals only through the edge pins.
 
 South edge and the front end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -80,7 +81,7 @@ the lane's clock pin. The clock pins follow the 72 um lane pitch:
      - as lane 2
      - as lane 2
 
-Every pin of a group sits a whole multiple of 0.48 um from its clock pin, so
+The pins of a group sit whole multiples of 0.48 um from its clock pin, so
 lane 0 spans x = 34.092 to 41.292 um. Lanes 2 and 3 are mirrored, and so is
 their pin order. The front end's outputs must follow that order, or cross
 over in its own area. The 3.2 um band between the south edge and the
@@ -115,11 +116,11 @@ The north pins lie at y = 175.848 to 176.04 um:
 Port timing
 -----------
 
-The quad was closed with a BUFx2_ASAP7_75t_L driving every input, the clocks
-included, and 5 fF on every output. Every budget but the resets' counts from
-the quad's own mean register arrival of the port's clock (the last table under
-Clocks), not from the clock pin, and every minimum delay is 0. A reset input
-is bounded by a maximum delay that ignores clock latency.
+The quad was closed with a BUFx2_ASAP7_75t_L driving each input, the clocks
+included, and 5 fF on each output. The budgets, except those of the resets,
+count from the quad's mean register arrival of the port's clock (the last
+table under Clocks), not from the clock pin, and the minimum delays are 0. A
+reset input is bounded by a maximum delay that ignores clock latency.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +171,7 @@ path from them is timed. They must settle before the clocks of a mode start.
 ``llr_tdata[63:60]``, ``csr_bresp[0]`` and ``csr_rresp[0]`` are tied low, and
 ``csr_awaddr[1:0]`` and ``csr_araddr[1:0]`` are not read.
 
-At quad-13 the quad's signoff passed every port in both modes, with setup
+At quad-13 the quad's signoff passed all ports in both modes, with setup
 +10.7 ps (func, SS) and hold +4.0 ps (FF) over all paths. Flat timing of the
 quad with the four lanes' netlists passed too, with func setup +8.7 ps at SS
 and func hold +0.0 ps at FF (under 0.05 ps) on ``scan_in[33]`` into an LLR
@@ -204,7 +205,7 @@ Clocks
      - 60 / 8 ps
 
 The four lane clocks are asynchronous to each other and to ``core_clk`` and
-``reg_clk``, and every crossing between them is synchronized inside the quad.
+``reg_clk``, and each crossing between them is synchronized inside the quad.
 In ``func``, ``reg_clk`` is a generated clock at its own pin, with each
 rising edge on every other rising edge of ``core_clk``, and paths between the
 two are timed as synchronous. The constraints take no offset between the two
@@ -215,7 +216,7 @@ the quad. The worst paths between them read setup +21.0 ps at SS and hold
 ``core_clk`` or 33 ps before it. These four figures come from one OpenSTA
 session outside the flow on quad-13's final database and SPEF with the
 ``func`` constraints, which reads hold a few picoseconds lower than signoff's
-own extraction. In ``shift`` every clock is independent and runs at 200 MHz
+extraction. In ``shift`` the clocks are independent, and each runs at 200 MHz
 on its own pin.
 
 Insertion
@@ -256,7 +257,7 @@ which the skew schedule lists.
 
 Each lane clock feeds two trees. A root buffer beside the pin drives the
 partition's clock pin, and a trunk on M7 over the partition drives the
-strip's 583 registers and its LLR SRAM's write clock. The partition's own
+strip's 583 registers and its LLR SRAM's write clock. The partition's
 tree then adds its insertion behind its pin. The table gives the strip's
 sinks and the partition pin, then the latest register of either level and the
 skew across the two.
@@ -296,8 +297,8 @@ skew across the two.
      - 87.5 / 59.9 / 44.6 ps
 
 The specification's limits are 350 ps for ``core_clk`` and ``reg_clk``, 595 ps
-for lane-clock sinks and 100 ps of skew across the hierarchy, and every row
-meets them. The lane partition alone (run lane-16, from its own pin) inserts
+for lane-clock sinks and 100 ps of skew across the hierarchy, and all rows
+meet them. The lane partition alone (run lane-16, from its own pin) inserts
 175.4 to 253.8 ps at SS, 129.6 to 182.2 ps at TT and 105.0 to 143.1 ps at FF.
 
 The chip's clock tree should balance to the arrivals below. They are signoff's
@@ -350,8 +351,8 @@ Resets
 ------
 
 Each clock domain has its own active-low reset input. Each input passes a
-two-flop synchronizer in its own domain (the lane's own inside the partition),
-and every register resets synchronously, so a reset acts only while its clock
+two-flop synchronizer in its own domain (the lane's inside the partition),
+and all registers reset synchronously, so a reset acts only while its clock
 runs. The synchronized reset follows the input by two clock edges, in
 assertion and in release alike.
 
@@ -372,14 +373,14 @@ assertion and in release alike.
        follows. ``RESET_STATUS[N]`` reads 1.
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - core registers, stream port, arbiter, monitor and both sides of every
-       LLR buffer
+     - core registers, stream port, arbiter, monitor and both sides of all
+       four LLR buffers
      - ``llr_tvalid`` is low and the core registers answer SLVERR. The lanes
        keep running, and their windows are dropped silently.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - reg-domain registers and the bridges' register sides
-     - Every AXI4-Lite ready and valid is low, so no transfer completes.
+     - All AXI4-Lite readies and valids are low, so no transfer completes.
 
 Each LLR buffer clears both its sides by a handshake between its lane clock
 and ``core_clk``, so both clocks must run for a lane or core reset to finish.
@@ -389,7 +390,7 @@ and the lane resets last, so that each lane's stream starts with its symbol 0
 (its first LLRs arrive about 107 lane cycles after release). A lane released
 before the core starts its stream with the first whole window after the core
 reset ends. Configuration written while a lane is in reset is held and sent
-when it leaves reset, and every bridge sends the default configuration when
+when it leaves reset, and each bridge sends the default configuration when
 ``reg_rst_n`` ends, so software writes the lane configuration after the
 register reset. The quad's bench runs each reset alone in mid-traffic and all
 of them together from a random state (tests ``lane_reset``, ``core_reset``,
@@ -425,9 +426,9 @@ enters lane N's chain k and ``scan_out[8N+k]`` leaves it.
      - 564, 563
 
 That is 18,833 scan flops, and a load takes 564 shift cycles, 2.82 us at the
-200 MHz shift rate. In ``shift``, ``scan_en`` and ``test_mode`` are 1, every
-clock runs at 200 MHz on its own pin and every clock gate is held open. Every
-scan flop (SDFH) has only an inverted output, so the netlist gives each
+200 MHz shift rate. In ``shift``, ``scan_en`` and ``test_mode`` are 1, all
+clocks run at 200 MHz on their own pins and the clock gates are held open. The
+scan flops (SDFH) have only an inverted output, so the netlist gives each
 chain's polarity. The scan shift check passed all 48 chains on quad-13. No
 mode times capture with ``test_mode`` at 1.
 
@@ -478,7 +479,7 @@ Hand-off views
 ``build/sod_quad/``, after the lane's in ``build/sod_lane/``. The checkout has
 no ``make handoff`` target, so no ``build/handoff/`` folder, no manifest and
 no SDC with its port delays resolved to figures are written. The constraints
-are the project's own file.
+are the project's file.
 
 .. list-table::
    :header-rows: 1
@@ -500,11 +501,11 @@ are the project's own file.
    * - netlist
      - ``final.v``, ``final_power.v``
      - The second has supply connections. Both hold the taps, fill and decap,
-       and both instantiate ``sod_lane``, whose netlist is the lane's own
+       and both instantiate ``sod_lane``, whose netlist is the lane's
        ``final.v``.
    * - SPEF
      - ``final.spef``
-     - One file serves every corner, since the kit has one set of RC rules.
+     - One file serves all corners, since the kit has one set of RC rules.
    * - SDC
      - ``constraints/sod_quad.sdc``
      - Both modes, chosen by ``SIGNOFF_MODE``. Port delays refer to a
@@ -519,7 +520,7 @@ Estimates and known weaknesses
 
 These figures are estimates:
 
-- Every SRAM path, since the SRAMs have a typical-only Liberty view, which the
+- The SRAM paths, since the SRAMs have a typical-only Liberty view, which the
   constraints derate by 10% at every corner (the read is 218 ps typical and
   240 ps derated).
 - The IR drop and power, which add the specification's 3 mW estimate to each
@@ -533,11 +534,11 @@ The integrator should carry these weaknesses of quad-13:
   at SS), 15.9 ps (lane 1 at FF) and 15.8 ps (lane 2 at FF) from the
   partition's mean register arrival, against the build's 15 ps target, after
   three attempts. Lanes 0 and 3 stay within 9.8 ps. The south port budgets
-  count from the strip's mean, and the partition's own budgets allow 15 ps
-  for this, so the ADC and phase-code registers of lanes 1 and 2 can lose up
-  to 2.1 ps more than planned. The quad's signoff, its port skew check and flat timing
-  all pass on the same layout.
-- Hold is thin at the scan inputs. Every minimum delay is 0, so the fabric
+  count from the strip's mean, and the partition's own budgets allow 15 ps for
+  this, so the ADC and phase-code registers of lanes 1 and 2 can lose up to
+  2.1 ps more than planned. The quad's signoff, its port skew check and flat
+  timing all pass on the same layout.
+- Hold is thin at the scan inputs. The minimum delays are 0, so the fabric
   must keep each input stable until the quad's mean register edge of its
   clock. Flat timing reads +0.0 ps at FF from ``scan_in[33]`` in ``func``,
   where the flops do not load their scan inputs, and its worst hold in
