@@ -394,7 +394,8 @@ when it leaves reset, and each bridge sends the default configuration when
 ``reg_rst_n`` ends, so software writes the lane configuration after the
 register reset. The quad's bench runs each reset alone in mid-traffic and all
 of them together from a random state (tests ``lane_reset``, ``core_reset``,
-``reg_reset`` and ``resets_together``), and signoff ran them on quad-13.
+``reg_reset`` and ``resets_together``), which signoff's bench check ran in
+quad-13's sign-off run.
 
 Scan
 ----
