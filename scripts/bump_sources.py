@@ -1,0 +1,84 @@
+"""Feed points of the quad's supply nets under the bumps, for signoff's IR analysis.
+
+Writes the [power] sources of signoff/sod_quad.toml between its marker lines.
+Each rail has bumps at a 50 um pitch with 16 um pads, on alternate straps of
+that rail's M9 stripes, and the two rails stand in a staggered array 25 um
+apart. A bump feeds its rail at points every micron along each M9 strap of
+that rail under its pad.
+Run: openroad -python -no_splash -exit scripts/bump_sources.py ODB CONFIG
+"""
+import sys
+
+import odb
+
+PITCH = 50.0
+PAD = 16.0
+STEP = 1.0
+FIRST_ROW = {"VDD": 25.0, "VSS": 50.0}
+BEGIN = "# bump sources, written by scripts/bump_sources.py from the routed quad"
+END = "# end of bump sources"
+
+if len(sys.argv) != 3:
+    sys.exit("usage: bump_sources.py ODB CONFIG")
+odb_path, config_path = sys.argv[1:]
+
+database = odb.dbDatabase.create()
+if odb.read_db(database, odb_path) is None:
+    sys.exit(f"bump_sources.py: can't read {odb_path}")
+block = database.getChip().getBlock()
+micron = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+top = die.yMax() / micron
+
+# M9 stripes of each rail, as (x, y low, y high)
+stripes = {"VDD": [], "VSS": []}
+for net in block.getNets():
+    if net.getName() not in stripes:
+        continue
+    for swire in net.getSWires():
+        for wire in swire.getWires():
+            if wire.isVia() or wire.getTechLayer().getName() != "M9":
+                continue
+            x = (wire.xMin() + wire.xMax()) / 2 / micron
+            stripes[net.getName()].append((x, wire.yMin() / micron, wire.yMax() / micron))
+for rail, found in stripes.items():
+    if len(found) < 2:
+        sys.exit(f"bump_sources.py: {rail} has {len(found)} M9 stripes")
+    found.sort()
+
+# Bumps on alternate stripes, rows every 50 um, and their feed points
+lines = [BEGIN]
+for rail in ("VDD", "VSS"):
+    columns = stripes[rail][0 if rail == "VDD" else 1::2]
+    points = []
+    row = FIRST_ROW[rail]
+    bumps = 0
+    while row < top:
+        for x, low, high in columns:
+            start = max(low, row - PAD / 2)
+            stop = min(high, row + PAD / 2)
+            if stop - start < STEP:
+                continue
+            bumps += 1
+            y = start
+            while y <= stop + 1e-9:
+                points.append(f'["M9", {x:.3f}, {y:.3f}]')
+                y += STEP
+        row += PITCH
+    if not points:
+        sys.exit(f"bump_sources.py: no bump reaches a {rail} stripe")
+    lines.append(f"# {rail}: {bumps} bumps, {len(points)} points")
+    lines.append(f"sources.{rail} = [")
+    lines.extend(f"    {point}," for point in points)
+    lines.append("]")
+lines.append(END)
+
+with open(config_path) as handle:
+    text = handle.read()
+if BEGIN not in text or END not in text:
+    sys.exit(f"bump_sources.py: {config_path} has no marker lines")
+head, rest = text.split(BEGIN, 1)
+tail = rest.split(END, 1)[1]
+with open(config_path, "w") as handle:
+    handle.write(head + "\n".join(lines) + tail)
+print(f"bump_sources.py: wrote {config_path}")
