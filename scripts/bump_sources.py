@@ -1,10 +1,10 @@
 """Feed points of the quad's supply nets under the bumps, for signoff's IR analysis.
 
 Writes the [power] sources of signoff/sod_quad.toml between its marker lines.
-Each rail has bumps at a 50 um pitch with 16 um pads, on alternate straps of
-that rail's M9 stripes, and the two rails stand in a staggered array 25 um
-apart. A bump feeds its rail at points every micron along each M9 strap of
-that rail under its pad.
+Each rail has bumps at a 50 um pitch with 16 um pads, the VDD array starting on
+the first VDD stripe and the VSS array 25 um east of the first VSS stripe, with
+rows 25 um apart between the rails. A bump feeds its rail at points every
+micron along each of that rail's M9 stripes whose centre lies under its pad.
 Run: openroad -python -no_splash -exit scripts/bump_sources.py ODB CONFIG
 """
 import sys
@@ -15,6 +15,7 @@ PITCH = 50.0
 PAD = 16.0
 STEP = 1.0
 FIRST_ROW = {"VDD": 25.0, "VSS": 50.0}
+FIRST_COLUMN = {"VDD": 0.0, "VSS": 25.0}
 BEGIN = "# bump sources, written by scripts/bump_sources.py from the routed quad"
 END = "# end of bump sources"
 
@@ -46,24 +47,34 @@ for rail, found in stripes.items():
         sys.exit(f"bump_sources.py: {rail} has {len(found)} M9 stripes")
     found.sort()
 
-# Bumps on alternate stripes, rows every 50 um, and their feed points
+# Bumps every 50 um each way, and their feed points
+right = die.xMax() / micron
 lines = [BEGIN]
 for rail in ("VDD", "VSS"):
-    columns = stripes[rail][0 if rail == "VDD" else 1::2]
+    column = stripes[rail][0][0] + FIRST_COLUMN[rail]
+    columns = []
+    while column < right:
+        columns.append(column)
+        column += PITCH
     points = []
-    row = FIRST_ROW[rail]
     bumps = 0
+    row = FIRST_ROW[rail]
     while row < top:
-        for x, low, high in columns:
-            start = max(low, row - PAD / 2)
-            stop = min(high, row + PAD / 2)
-            if stop - start < STEP:
-                continue
-            bumps += 1
-            y = start
-            while y <= stop + 1e-9:
-                points.append(f'["M9", {x:.3f}, {y:.3f}]')
-                y += STEP
+        for column in columns:
+            fed = False
+            for x, low, high in stripes[rail]:
+                if abs(x - column) > PAD / 2:
+                    continue
+                start = max(low, row - PAD / 2)
+                stop = min(high, row + PAD / 2)
+                if stop - start < STEP:
+                    continue
+                fed = True
+                y = start
+                while y <= stop + 1e-9:
+                    points.append(f'["M9", {x:.3f}, {y:.3f}]')
+                    y += STEP
+            bumps += fed
         row += PITCH
     if not points:
         sys.exit(f"bump_sources.py: no bump reaches a {rail} stripe")
