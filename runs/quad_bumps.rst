@@ -53,5 +53,44 @@ a stronger mesh needs more stripes rather than wider ones, for example 2 um
 stripes of both rails every 6 um on M8 and M9 (a third of each layer for each
 rail), with the SRAMs' own grids carried up to M8.
 
-This is open: the quad's ``ir`` items stand in ``signoff/pending`` with these
-figures, and no grid change has been tried yet.
+Denser mesh
+-----------
+
+A probe rebuilt only the M8 and M9 stripes and their vias on the same routed
+quad (``pdngen`` with the M7 stripes as they were, so that the new M8 lands on
+them), at 1.6 um stripes of both rails every 5.2 um, and regenerated the bump
+points on the new stripes (1,062 on VDD, 918 on VSS). The same check then read::
+
+    Worstcase IR drop: 8.66e-03 V
+    Percentage drop  : 1.24 %        (VDD)
+    Worstcase IR drop: 6.80e-03 V
+    Percentage drop  : 0.97 %        (VSS)
+
+That is less than the 1.53% that the twelve stripes read when fed over their
+whole length, since the new mesh also brings more M7-to-M8 vias over the strip.
+The grid script now lays 1.6 um stripes with 1.2 um between them, a stripe of
+each rail every 5.6 um on M8 and M9, which keeps clear of the deck's 1 um
+spacing for wide metal, and the bump points in ``signoff/sod_quad.toml`` were
+written from a probe database with that mesh (1,003 points on VDD, 867 on VSS).
+The probe databases and this configuration were made for these runs only; the
+next routed quad is built with the mesh from its floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mesh on M8 and M9
+     - fed at
+     - VDD drop
+     - VSS drop
+   * - one stripe a rail every 25 um (quad-13)
+     - whole stripes
+     - 1.53%
+     - 1.53%
+   * - one stripe a rail every 25 um (quad-13)
+     - bumps
+     - 6.49%
+     - 6.07%
+   * - one stripe a rail every 5.2 um (probe)
+     - bumps
+     - 1.24%
+     - 0.97%

@@ -37,10 +37,15 @@ step lane_layout make lane
 step quad_layout make quad
 step skew_schedule make skew-schedule
 
-# Signoff, the partition before the quad, whose levels check reads its run
-step lane_signoff signoff run signoff/sod_lane.toml
+# Signoff, the partition before the quad, whose levels check reads its run.
+# SIGNOFF_RECORD=1 writes both runs' figures to runs/signoff.csv.
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step lane_signoff signoff run "${record[@]}" signoff/sod_lane.toml
 step lane_verdict verdict lane_signoff
-step quad_signoff signoff run signoff/sod_quad.toml
+step quad_signoff signoff run "${record[@]}" signoff/sod_quad.toml
 step quad_verdict verdict quad_signoff
 
 # Scan shift through every chain, and the four-state reset simulation
