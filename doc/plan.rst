@@ -611,11 +611,19 @@ and R0 in the east half. Both ports' logic then lies between the SRAM and the
 centre, and the middle 120 um of the strip is free for the read sides, the
 arbiter, the monitor and the register file. ``core_clk``, ``reg_clk``, the register port and the LLR
 stream are at the north centre. Top signals route on M1 to M7; an M7 strap
-layer and an M8 and M9 mesh at 25 um drop to the partitions' M6 pins, and the
+layer and an M8 and M9 mesh drop to the partitions' M6 pins, and the
 top's own M6 straps run at 10.8 um, twice the partition's pitch, to leave
 horizontal tracks in the strip. Each LLR SRAM draws its 3 mW near the north
 edge, so it gets M5, M6 and M7 straps of its own at 2.16, 2.7 and 2.7 um over
-its outline, which land on the M8 strap above it.
+its outline, which land on the M8 stripes above it.
+
+The chip's bumps stand 50 um apart for each rail with 16 um pads, and each
+feeds only the M9 stripes under its pad, so the mesh above M7 has to spread a
+bump's current over 50 um. The deck allows M8 and M9 at most 2 um wide, so the
+mesh is many narrow stripes: 1.6 um of each rail every 5.6 um on both layers,
+which covers 29% of each layer for each rail. A mesh with one stripe a rail
+every 25 um left 6.5% of drop under the bumps, against the quad's 2%
+(``runs/quad_bumps.rst``).
 
 Clock plan
 ----------
