@@ -476,45 +476,109 @@ specification sets for it, and signoff adds the two.
 Hand-off views
 --------------
 
-``make quad`` writes the quad's views beside its routed database in
-``build/sod_quad/``, after the lane's in ``build/sod_lane/``. The checkout has
-no ``make handoff`` target, so no ``build/handoff/`` folder, no manifest and
-no SDC with its port delays resolved to figures are written. The constraints
-are the project's file.
+``make handoff`` gathers the views of both routed levels in
+``build/handoff/sod_lane/`` and ``build/handoff/sod_quad/`` and writes
+``build/handoff/MANIFEST.rst`` beside them. It builds nothing of the layout.
+Most files are copies of what the flow wrote beside each level's routed
+database, and the netlist without physical cells and the two SDC files come
+from sessions on ``final.odb``. The quad's files are listed below, and the
+lane's follow the same names with ``sod_lane``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-     - notes
-   * - GDS
-     - ``final.gds``
-     - The kit's cell layouts and the lane's GDS are merged in. The SRAM cells
-       are empty, since the kit's ``fakeregfile_128x64`` has no layout.
-   * - LEF
-     - ``sod_quad.lef``
-     - Outline, pins and the M1 to M9 obstruction.
-   * - Liberty
-     - ``sod_quad_slow.lib``, ``sod_quad_typical.lib``, ``sod_quad_fast.lib``
-     - ``func`` mode, one corner a session, written without the port driving
-       cell and with the quad's final SPEF.
-   * - netlist
-     - ``final.v``, ``final_power.v``
-     - The second has supply connections. Both hold the taps, fill and decap,
-       and both instantiate ``sod_lane``, whose netlist is the lane's
-       ``final.v``.
-   * - SPEF
-     - ``final.spef``
-     - One file serves all corners, since the kit has one set of RC rules.
-   * - SDC
-     - ``constraints/sod_quad.sdc``
-     - Both modes, chosen by ``SIGNOFF_MODE``. Port delays refer to a
-       register's clock pin near the mean arrival, so reading the file needs
-       the routed database and propagated clocks.
+   * - file
+     - content
+     - rests on
+   * - ``sod_quad.gds``
+     - layout, with the kit's cell layouts and the lane's GDS merged in
+     - The flow's ``final.gds``. The SRAM cells are empty, since the kit's
+       ``fakeregfile_128x64`` has no layout.
+   * - ``sod_quad.lef``
+     - outline, pins and the M1 to M9 obstruction
+     - The routed database.
+   * - ``sod_quad_slow.lib``, ``sod_quad_typical.lib``, ``sod_quad_fast.lib``
+     - timing model at SS, TT and FF
+     - ``func`` mode and the final SPEF, one corner a session, written without
+       the port driving cell. Every input pin carries ``max_transition`` 320 ps
+       and every output pin ``max_capacitance`` 92.16 fF.
+   * - ``sod_quad.v``
+     - netlist without fill, tap and decap cells
+     - It instantiates ``sod_lane``, whose netlist is ``sod_lane.v``.
+   * - ``sod_quad_physical.v``
+     - netlist of every placed cell, with supply pins
+     - The flow's ``final_power.v``.
+   * - ``sod_quad.spef``
+     - parasitics
+     - The flow's extraction. One file serves all corners, since the kit has
+       one set of RC rules.
+   * - ``sod_quad_func.sdc``, ``sod_quad_shift.sdc``
+     - constraints of one mode, with the port delays as plain figures
+     - The project's constraints, read on the routed database and SPEF at SS.
+   * - ``MANIFEST.rst`` (in ``build/handoff/``)
+     - each file's view and SHA-256, the commit and run, the estimates and the
+       reference arrivals at SS, TT and FF
+     - ``HANDOFF_RUN`` names the run (``make handoff HANDOFF_RUN=quad-13``),
+       by default the short commit.
 
-The Liberty's area field reads 24,161 um2, so the outline must be taken from
-the LEF. No check of the project reads the quad's views back.
+The 320 ps is the kit's transition limit, which the lane's signoff holds at
+its ports, and 92.16 fF is the largest load in the views' tables, so that no
+tool reads a delay that the tables extrapolate. The
+Liberty's area field reads 24,161 um2 on quad-13, so the outline must be taken
+from the LEF.
+
+The project's constraints count each port budget from the clock's arrival at
+one register near the quad's mean register arrival, which the script picks on
+the routed database. The plain SDC states that arrival as a figure. OpenSTA
+counts a ``-max`` port delay from the late arrival at that register and a
+``-min`` delay from the early one, so the late arrival is added to each
+``-max`` input delay and taken off each ``-max`` output delay, and the early
+arrival likewise for ``-min``. The figures are those at SS, where setup is
+signed off and the budgets bind. Each SDC's header and the manifest list every
+clock's reference register with its early and late arrival at SS, TT and FF.
+To time another corner, we add that corner's arrival less the SS one to each
+input delay of the clock and take it off each output delay. This matters for
+hold at FF, where the early arrivals of quad-13 lie 79 to 95 ps before those
+at SS.
+
+For example, a session of ``flow/handoff_sdc.tcl`` on quad-13's routed
+database (run outside ``make`` for these notes) gave ``lane0_clk`` these
+reference arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - early / late arrival
+     - ``lane0_adc_sample`` input delay, ``-min`` / ``-max``
+     - ``lane0_pi_code`` output delay, ``-min`` / ``-max``
+   * - SS, as written
+     - 238.75 / 276.36 ps
+     - 238.75 / 626.36 ps
+     - -238.75 / 123.64 ps
+   * - FF, shifted by hand
+     - 152.01 / 175.84 ps
+     - 152.01 / 525.84 ps
+     - -152.01 / 224.16 ps
+
+Both rows carry the budgets of the port timing table (350 ps for the ADC
+inputs, 400 ps for the phase code and minimum delays of 0), counted from the
+reference register's arrival at that corner. The plain SDC keeps the BUFx2 driver, the 5 fF loads and propagated clocks, so it
+times the netlist with the SPEF as signoff does and needs neither the
+project's scripts nor its variables.
+
+The last step of ``make handoff`` reads the set back
+(``scripts/check_handoff.tcl``). It checks each file against the manifest,
+reads each GDS with its level as the only top cell, compares the signal pins
+of the LEF and of each Liberty view, links both netlists, and reads the SPEF
+and each SDC without a warning or a new unconstrained endpoint. Each port's
+setup and hold slack at SS under the plain SDC must lie within 0.01 ps of its
+slack under the project's constraints. On the set written from quad-13's
+layout at commit 35f9f68 the check passed, with func setup +10.7 ps at the
+quad and its 345 port slacks within 0.005 ps. In ``shift``, 1,872 of the
+quad's endpoints, behind clock gates that ``test_mode`` holds open, are
+unconstrained under both SDCs alike. No set has been written yet from a quad
+built with the current flow.
 
 Estimates and known weaknesses
 ------------------------------
