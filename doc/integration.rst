@@ -436,14 +436,96 @@ mode times capture with ``test_mode`` at 1.
 Power
 -----
 
-The quad has one supply, VDD at 0.7 V, and its ground VSS. Each has 12 M9 pins
-of 1.6 um width over the height of the core (y = 1.071 to 174.969 um) at a
-25 um pitch, VSS from x = 5.28 um and VDD from x = 8.48 um. Under them an M8
-mesh of the same pitch and M7 straps at 10.8 um feed the partitions' M6 pins
-and the top's own straps.
+The quad has one supply, VDD at 0.7 V, and its ground VSS. The top's grid has
+M1 and M2 rails, M5 straps every 5.4 um and M6 and M7 straps every 10.8 um,
+and the M7 straps feed the partitions' M6 pins. Each LLR SRAM has M5 to M7
+straps of its own over its outline, which land on the M8 stripes above. The
+M8 and M9 mesh carries a 1.6 um stripe of each rail every 5.6 um on both
+layers, 1.2 um apart, so that each rail covers 29% of each layer. The M9
+stripes are the quad's supply pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - M9 pins
+     - first pin, x (um)
+     - last pin, x (um)
+     - pitch
+   * - VSS
+     - 52
+     - 1.28 to 2.88
+     - 286.88 to 288.48
+     - 5.6 um
+   * - VDD
+     - 51
+     - 4.08 to 5.68
+     - 284.08 to 285.68
+     - 5.6 um
+
+Each pin is 1.6 um wide and spans the core's height, y = 1.08 to 174.96 um.
+The rails alternate from the west, VSS first, so the stripe of VDD at
+x = 4.08 um lies 1.2 um east of the VSS stripe at x = 1.28 um. These
+positions were read with OpenROAD's Python from a probe database of quad-13
+whose M8 and M9 mesh was rebuilt with the grid script's stripes. The quad of
+the current flow lays the same stripes from the same core, but its routed
+database and LEF had not been read when these notes were written. Quad-13's
+own LEF still has the old mesh, 12 pins per rail at a 25 um pitch.
 
 The specification allows a static drop of 3% per rail, shared as 1.0% inside a
 partition and 2.0% at the quad, since the drops add.
+
+Bumps
+~~~~~
+
+Signoff's IR analysis at the quad feeds each rail at the chip's bumps, 50 um
+apart for each rail with 16 um pads. A bump feeds each M9 stripe of its rail
+whose centre lies under the pad, at a point every micron along the 16 um that
+the pad covers. The VDD array starts on the first VDD stripe (x = 4.88 um) in
+rows at y = 25, 75, 125 and 175 um. The VSS array starts 25 um east of the
+first VSS stripe (x = 27.08 um) in rows at y = 50, 100 and 150 um, so the
+rows of the two rails alternate 25 um apart. On the new mesh that makes 24 VDD
+bumps with 1,003 feed points and 18 VSS bumps with 867, and each pad covers two
+or three stripes. For example, the VDD bump at (54.88, 75) um feeds the VDD
+stripes centred at x = 49.68, 55.28 and 60.88 um from y = 67 to 83 um. The
+bumps of the row at the north edge cover only 8 um of their stripes. A chip
+whose bumps stand elsewhere needs its own analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M8 and M9 mesh
+     - fed at
+     - VDD drop
+     - VSS drop
+   * - quad-13, signoff
+     - a stripe of each rail every 25 um
+     - whole M9 stripes
+     - 1.53% (10.7 mV)
+     - 1.53% (10.7 mV)
+   * - quad-13, probe with bumps
+     - a stripe of each rail every 25 um
+     - bumps
+     - 6.49% (45.4 mV)
+     - 6.07% (42.5 mV)
+   * - probe of quad-13 with a denser mesh
+     - a stripe of each rail every 5.2 um
+     - bumps
+     - 1.24% (8.7 mV)
+     - 0.97% (6.8 mV)
+
+Both bump figures come from ``signoff run --only ir``, on quad-13's routed
+database and on a copy of it with the denser mesh. On the old mesh a bump fed a 16 um length of one stripe, and the strip's current then ran
+up to 25 um along thin M9 and M8 to the next bump's stripe. The worst drop
+lies in the strip along the north edge, where the top's logic and the four
+SRAMs draw their current, at LLR SRAM 3 on VDD and LLR SRAM 0 on VSS in both
+bump probes. On the old mesh the partitions' current entered at their pins
+with under 2 mV of drop. The denser probe rebuilt only the M8 and M9 stripes and their vias, at
+1.6 um stripes every 5.2 um. The flow's mesh is 5.6 um, which keeps clear of
+the deck's 1 um spacing for wide metal. No routed quad with that mesh has an
+IR figure in these notes yet, so the 5.2 um probe's figures are the nearest we
+have.
 
 .. list-table::
    :header-rows: 1
@@ -454,24 +536,21 @@ partition and 2.0% at the quad, since the drops add.
      - power in the analysis
    * - lane partition (run lane-16)
      - 1.0%
-     - 0.70% (4.9 mV)
+     - 0.70% (4.9 mV), its M6 pins fed over their whole length
      - 25.2 mW, its SRAM 8.5 mW of it
-   * - quad (run quad-13)
+   * - quad (5.2 um probe of quad-13)
      - 2.0%
-     - 1.53% (10.7 mV), VDD and VSS alike
+     - 1.24% VDD, 0.97% VSS, fed at the bumps
      - 145.7 mW, of which 4 x 25.2 mW in the partitions and 4 x 8.5 mW in
        the LLR SRAMs
 
-Together the levels use 2.23% of the 3%, which leaves 0.77% (5.4 mV). Both
-analyses take their top pins as ideal sources along their whole length (the
-quad's M9 pins and the lane's M6 pins), so they assume no bump pitch or pad
-size at all. Any drop in the chip's grid above the quad's M9 pins comes on top
-of these figures, and a bump pattern (for example one bump per rail every
-50 um with 16 um pads on the M9 straps) has not been analysed. The worst drop
-lies in the middle of lane 2. The power is that of the bench's sustained
-four-lane workload at the typical corner, about 208 mA per rail. Each SRAM
-draws 5.5 mW from its typical-only Liberty plus the 3 mW estimate that the
-specification sets for it, and signoff adds the two.
+On the probe, the levels together use 1.94% of the 3% on VDD, which leaves
+1.06% (7.4 mV). The feed points are ideal sources, so any drop in the bumps,
+the package and the chip's grid above them comes on top of these figures. The
+power is that of the bench's sustained four-lane workload at the typical
+corner, about 208 mA per rail. Each SRAM draws 5.5 mW from its typical-only
+Liberty plus the 3 mW estimate that the specification sets for it, and signoff
+adds the two.
 
 Hand-off views
 --------------
