@@ -11,11 +11,17 @@ at the front end's 72 um lane pitch, under a 40 um strip with the four LLR
 buffer SRAMs and the top's logic.
 
 The figures here come from the routed quad of run quad-13 and the lane of
-run lane-16 (the same layout as lane-15), unless it names another run. Layout
+run lane-16 (the same layout as lane-15), unless a figure names another run.
+The flow has changed three things since quad-13. The quad's M8 and M9 mesh is
+denser, so its M9 pins are new. Both levels' Liberty views carry pin limits.
+And the balance stage repairs the hold of the lane-clock inputs against the
+whole lane clock's mean. The routed quad with these changes had not finished
+when these notes were written, so where it will move a figure, the notes give
+quad-13's or that of a probe on quad-13's layout and say which. Layout
 figures were read from the quad's ``final.odb`` with OpenROAD's Python and
 from its LEF. Clock figures come from the project's clock script on the
-quad's final SPEF, timing and IR figures from the sign-off runs of both
-levels. The ports and registers are specified in the interface specification,
+quad's final SPEF, and timing and IR figures from signoff at both levels
+(the bump figures from its IR check alone). The ports and registers are specified in the interface specification,
 and the numerics in the implementation plan.
 
 Outline and layers
@@ -40,16 +46,17 @@ Outline and layers
    * - signal and clock routing inside
      - M1 to M7 (the router uses M2 to M7)
    * - supply inside
-     - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh at a 25 um pitch
+     - M1 and M2 rails, M5 to M7 straps, and an M8 and M9 mesh with a 1.6 um
+       stripe of each rail every 5.6 um
    * - pins
      - signals on M5 at the north and south edges, 0.024 x 0.192 um on a
-       0.48 um pitch, and VDD and VSS on M9
+       0.48 um pitch, and VDD and VSS on M9 (see Power)
    * - blockage in the LEF
      - M1 to M9 obstructed over the whole outline
 
-The chip may not route over the quad on any layer, M8 and M9 included. The
-chip reaches the quad's supply only through its M9 pins (see Power below) and
-its signals only through the edge pins.
+The chip may not route over the quad on any layer, M8 and M9 included. It
+reaches the quad's supply only through the M9 pins and its signals only
+through the edge pins.
 
 South edge and the front end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,8 +124,8 @@ Port timing
 -----------
 
 The quad was closed with a BUFx2_ASAP7_75t_L driving each input, the clocks
-included, and 5 fF on each output. The budgets, except those of the resets,
-count from the quad's mean register arrival of the port's clock (the last
+included, and 5 fF on each output. Each budget is the delay outside the
+quad. The budgets, except those of the resets, count from the quad's mean register arrival of the port's clock (the last
 table under Clocks), not from the clock pin, and the minimum delays are 0. A
 reset input is bounded by a maximum delay that ignores clock latency.
 
@@ -175,7 +182,16 @@ At quad-13 the quad's signoff passed all ports in both modes, with setup
 +10.7 ps (func, SS) and hold +4.0 ps (FF) over all paths. Flat timing of the
 quad with the four lanes' netlists passed too, with func setup +8.7 ps at SS
 and func hold +0.0 ps at FF (under 0.05 ps) on ``scan_in[33]`` into an LLR
-buffer register.
+buffer register (see Clocks and the last section).
+
+The views of both levels now give every input pin a ``max_transition`` of
+320 ps and every output pin a ``max_capacitance`` of 92.16 fF. The chip must
+deliver each input of the quad within that transition and load each output
+with no more than that capacitance. At the quad the same limits on the
+partitions' pins let signoff's electrical check judge every net into a
+partition. On quad-13's layout, read with the lane's views rewritten that way,
+the check passed, and the slowest partition input was ``u_lane2/scan_in[2]``
+at 301.5 ps at SS (run record Pin limits in the partition's views).
 
 Clocks
 ------
