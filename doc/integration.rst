@@ -313,16 +313,21 @@ skew across the two.
      - 87.5 / 59.9 / 44.6 ps
 
 The specification's limits are 350 ps for ``core_clk`` and ``reg_clk``, 595 ps
-for lane-clock sinks and 100 ps of skew across the hierarchy, and all rows
-meet them. The lane partition alone (run lane-16, from its own pin) inserts
+for lane-clock sinks and 100 ps of skew across the hierarchy. The project's
+clock script fails on them, and all rows meet them. The lane partition alone (run lane-16, from its own pin) inserts
 175.4 to 253.8 ps at SS, 129.6 to 182.2 ps at TT and 105.0 to 143.1 ps at FF.
 
 The chip's clock tree should balance to the arrivals below. They are signoff's
 mean register arrivals at the quad, counted from each clock pin and midway
 between the early and the late arrival, and the port budgets above count from
-them. For a lane clock the mean is that of the strip's registers, which the
-build balances to the partition's mean register arrival within 15 ps as a
-target (the last section gives the two lanes that miss it).
+them. For a lane clock the mean is that of the strip's registers. The tree's
+build target puts each of them within 15 ps of the partition's mean register
+arrival (review R10), and the clock script reports that balance without
+judging it, since the insertion and skew limits, signoff's port skew and slack
+and flat timing judge what it protects. Quad-13 misses the target on lanes 1
+and 2 (see the last section). The plain SDCs of the hand-off set state the
+same reference as the early and late arrival of one register near the mean
+(see Hand-off views).
 
 .. list-table:: Mean register arrival, port budget reference (run quad-13)
    :header-rows: 1
@@ -355,6 +360,19 @@ target (the last section gives the two lanes that miss it).
      - 258.1 ps
      - 192.2 ps
      - 154.4 ps
+
+Across the hierarchy a lane clock's mean also counts the partition's
+registers, over four fifths of its sinks, which arrive earlier than the
+strip's. At FF on quad-13 the strip arrived 7 to 9 ps after the whole lane
+clock's mean, so flat timing, whose reference register lies near that mean,
+read the hold of the lane-clock inputs 7.5 ps thinner than the quad's own
+timing did (+0.0 ps at FF on ``scan_in[33]``). The balance stage therefore now
+repairs the hold of those inputs as if they changed earlier by the strip's
+lead over the partition's mean, the largest over the three corners. The
+interface does not change. The fabric still holds each input until the
+strip's mean edge, as the budgets state, and the margin for the earlier mean
+lies inside the quad. No flat-timing figure of a quad built with this repair
+is in these notes yet.
 
 Note that the Liberty views give the lane clocks a ``max_clock_tree_path`` of
 only 82.9 to 111.8 ps at SS, below even the arrival at the partitions' clock
@@ -684,31 +702,40 @@ These figures are estimates:
   constraints derate by 10% at every corner (the read is 218 ps typical and
   240 ps derated).
 - The IR drop and power, which add the specification's 3 mW estimate to each
-  SRAM's typical-only power and feed the quad's M9 pins as ideal sources.
+  SRAM's typical-only power and take the bumps' feed points as ideal sources.
+  The quad's figure with the new mesh comes from a probe with 5.2 um stripes,
+  not from the routed quad.
 - The quad's timing, which rests on the lane's Liberty views rather than its
   netlist (flat timing of both levels' netlists also passes on quad-13).
 
-The integrator should carry these weaknesses of quad-13:
+The integrator should carry these weaknesses of quad-13 until a routed quad of
+the current flow replaces its figures:
 
 - The strip's lane-clock registers of lanes 1 and 2 lie up to 17.1 ps (lane 1
   at SS), 15.9 ps (lane 1 at FF) and 15.8 ps (lane 2 at FF) from the
-  partition's mean register arrival, against the build's 15 ps target, after
-  three attempts. Lanes 0 and 3 stay within 9.8 ps. The south port budgets
-  count from the strip's mean, and the partition's own budgets allow 15 ps for
-  this, so the ADC and phase-code registers of lanes 1 and 2 can lose up to
-  2.1 ps more than planned. The quad's signoff, its port skew check and flat
-  timing all pass on the same layout.
+  partition's mean register arrival, against the tree's 15 ps build target,
+  after three attempts. Lanes 0 and 3 stay within 9.8 ps. The strip's path
+  carries about 30 ps of M7 trunk wire, which does not scale with the corner,
+  while the partition's is nearly all cells, and the balance stage's pads and
+  sizes move a branch's level but hardly its drift between SS and FF. The
+  south port budgets count from the strip's mean, and the partition's budgets
+  allow 15 ps for this, so the ADC and phase-code registers of lanes 1 and 2
+  can lose up to 2.1 ps more than planned. The insertion and skew limits, the
+  quad's signoff with its port skew check and flat timing all pass on the same
+  layout.
 - Hold is thin at the scan inputs. The minimum delays are 0, so the fabric
   must keep each input stable until the quad's mean register edge of its
   clock. Flat timing reads +0.0 ps at FF from ``scan_in[33]`` in ``func``,
   where the flops do not load their scan inputs, and its worst hold in
-  ``shift`` is +4.3 ps at FF.
-- The lane views that quad-13 was built on give the partitions' input pins no
-  transition limit, so signoff does not check the nets into the partitions.
-  The quad's last ECO stage buffered them to 304.4 ps at worst against the
-  kit's 320 ps.
+  ``shift`` is +4.3 ps at FF. The balance stage now repairs the lane-clock
+  inputs' hold against the whole lane clock's mean (see Clocks), and no flat
+  timing of a quad built with that repair is in yet.
+- Quad-13 has the old mesh, and with the bumps its drop is 6.49% on VDD and
+  6.07% on VSS, against the quad's 2.0%. Its LEF has 12 M9 pins per rail at a
+  25 um pitch, not the pins under Power, so only a quad built with the 5.6 um
+  mesh goes with these notes.
 - The func-mode scan input paths into the partitions take half a period
   outside the quad and half inside the partition, so flat timing leaves them
-  only the strip's own slack.
+  only the strip's slack.
 - Both levels are over the specification's size estimates (the plan gives the
   built sizes under Levels and clocks).
