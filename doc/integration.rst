@@ -10,19 +10,19 @@ Inside, four lane partitions (``sod_lane``) sit in a row along the south edge
 at the front end's 72 um lane pitch, under a 40 um strip with the four LLR
 buffer SRAMs and the top's logic.
 
-The figures here come from the routed quad of run quad-13 and the lane of
-run lane-16 (the same layout as lane-15), unless a figure names another run.
-The flow has changed three things since quad-13. The quad's M8 and M9 mesh is
+The figures here come from the routed quad of run quad-13 and the lane of run
+lane-16 (the same layout as lane-15), unless a figure names another run. The
+flow has changed three things since quad-13. The quad's M8 and M9 mesh is
 denser, so its M9 pins are new. Both levels' Liberty views carry pin limits.
 And the balance stage repairs the hold of the lane-clock inputs against the
 whole lane clock's mean. The routed quad with these changes had not finished
 when these notes were written, so where it will move a figure, the notes give
-quad-13's or that of a probe on quad-13's layout and say which. Layout
-figures were read from the quad's ``final.odb`` with OpenROAD's Python and
-from its LEF. Clock figures come from the project's clock script on the
-quad's final SPEF, and timing and IR figures from signoff at both levels
-(the bump figures from its IR check alone). The ports and registers are specified in the interface specification,
-and the numerics in the implementation plan.
+quad-13's or that of a probe on quad-13's layout and say which. Layout figures
+were read from the quad's ``final.odb`` with OpenROAD's Python and from its
+LEF. Clock figures come from the project's clock script on the quad's final
+SPEF, and timing and IR figures from signoff at both levels (the bump figures
+from its IR check alone). The ports and registers are specified in the
+interface specification, and the numerics in the implementation plan.
 
 Outline and layers
 ------------------
@@ -125,9 +125,10 @@ Port timing
 
 The quad was closed with a BUFx2_ASAP7_75t_L driving each input, the clocks
 included, and 5 fF on each output. Each budget is the delay outside the
-quad. The budgets, except those of the resets, count from the quad's mean register arrival of the port's clock (the last
-table under Clocks), not from the clock pin, and the minimum delays are 0. A
-reset input is bounded by a maximum delay that ignores clock latency.
+quad. Except at the resets it counts from the quad's mean register arrival of
+the port's clock (the last table under Clocks), not from the clock pin, and
+the minimum delays are 0. A reset input is bounded by a maximum delay that
+ignores clock latency.
 
 .. list-table::
    :header-rows: 1
@@ -182,16 +183,19 @@ At quad-13 the quad's signoff passed all ports in both modes, with setup
 +10.7 ps (func, SS) and hold +4.0 ps (FF) over all paths. Flat timing of the
 quad with the four lanes' netlists passed too, with func setup +8.7 ps at SS
 and func hold +0.0 ps at FF (under 0.05 ps) on ``scan_in[33]`` into an LLR
-buffer register (see Clocks and the last section).
+buffer register (see Clocks).
 
 The views of both levels now give every input pin a ``max_transition`` of
 320 ps and every output pin a ``max_capacitance`` of 92.16 fF. The chip must
-deliver each input of the quad within that transition and load each output
-with no more than that capacitance. At the quad the same limits on the
-partitions' pins let signoff's electrical check judge every net into a
-partition. On quad-13's layout, read with the lane's views rewritten that way,
-the check passed, and the slowest partition input was ``u_lane2/scan_in[2]``
-at 301.5 ps at SS (run record Pin limits in the partition's views).
+deliver each input of the quad within that transition and load each output with
+no more than that capacitance. The 320 ps is the kit's transition limit, which
+the lane's signoff holds at its ports, and 92.16 fF is the largest load in the
+views' tables, so that no tool reads a delay that the tables extrapolate. At
+the quad the same limits on the partitions' pins let signoff's electrical check
+judge every net into a partition. On quad-13's layout, read with the lane's
+views rewritten that way, the check passed, and the slowest partition input was
+``u_lane2/scan_in[2]`` at 301.5 ps at SS (run record Pin limits in the
+partition's views).
 
 Clocks
 ------
@@ -314,8 +318,9 @@ skew across the two.
 
 The specification's limits are 350 ps for ``core_clk`` and ``reg_clk``, 595 ps
 for lane-clock sinks and 100 ps of skew across the hierarchy. The project's
-clock script fails on them, and all rows meet them. The lane partition alone (run lane-16, from its own pin) inserts
-175.4 to 253.8 ps at SS, 129.6 to 182.2 ps at TT and 105.0 to 143.1 ps at FF.
+clock script fails on them, and all rows meet them. The lane partition alone
+(run lane-16, from its own pin) inserts 175.4 to 253.8 ps at SS, 129.6 to
+182.2 ps at TT and 105.0 to 143.1 ps at FF.
 
 The chip's clock tree should balance to the arrivals below. They are signoff's
 mean register arrivals at the quad, counted from each clock pin and midway
@@ -366,7 +371,7 @@ registers, over four fifths of its sinks, which arrive earlier than the
 strip's. At FF on quad-13 the strip arrived 7 to 9 ps after the whole lane
 clock's mean, so flat timing, whose reference register lies near that mean,
 read the hold of the lane-clock inputs 7.5 ps thinner than the quad's own
-timing did (+0.0 ps at FF on ``scan_in[33]``). The balance stage therefore now
+timing did (the func hold under Port timing). The balance stage therefore now
 repairs the hold of those inputs as if they changed earlier by the strip's
 lead over the partition's mean, the largest over the three corners. The
 interface does not change. The fabric still holds each input until the
@@ -550,15 +555,16 @@ whose bumps stand elsewhere needs its own analysis.
      - 0.97% (6.8 mV)
 
 Both bump figures come from ``signoff run --only ir``, on quad-13's routed
-database and on a copy of it with the denser mesh. On the old mesh a bump fed a 16 um length of one stripe, and the strip's current then ran
-up to 25 um along thin M9 and M8 to the next bump's stripe. The worst drop
-lies in the strip along the north edge, where the top's logic and the four
-SRAMs draw their current, at LLR SRAM 3 on VDD and LLR SRAM 0 on VSS in both
-bump probes. On the old mesh the partitions' current entered at their pins
-with under 2 mV of drop. The denser probe rebuilt only the M8 and M9 stripes and their vias, at
-1.6 um stripes every 5.2 um. The flow's mesh is 5.6 um, which keeps clear of
-the deck's 1 um spacing for wide metal. No routed quad with that mesh has an
-IR figure in these notes yet, so the 5.2 um probe's figures are the nearest we
+database and on a copy of it with the denser mesh. On the old mesh a bump fed a
+16 um length of one stripe, and the strip's current then ran up to 25 um along
+thin M9 and M8 to the next bump's stripe. The worst drop lies in the strip
+along the north edge, where the top's logic and the four SRAMs draw their
+current, at LLR SRAM 3 on VDD and LLR SRAM 0 on VSS in both bump probes. On the
+old mesh the partitions' current entered at their pins with under 2 mV of drop.
+The denser probe rebuilt only the M8 and M9 stripes and their vias, at 1.6 um
+stripes every 5.2 um. The flow's mesh is 5.6 um, which keeps clear of the
+deck's 1 um spacing for wide metal. No routed quad with that mesh has an IR
+figure in these notes yet, so the 5.2 um probe's figures are the nearest we
 have.
 
 .. list-table::
@@ -613,8 +619,7 @@ lane's follow the same names with ``sod_lane``.
    * - ``sod_quad_slow.lib``, ``sod_quad_typical.lib``, ``sod_quad_fast.lib``
      - timing model at SS, TT and FF
      - ``func`` mode and the final SPEF, one corner a session, written without
-       the port driving cell. Every input pin carries ``max_transition`` 320 ps
-       and every output pin ``max_capacitance`` 92.16 fF.
+       the port driving cell, with the pin limits given under Port timing.
    * - ``sod_quad.v``
      - netlist without fill, tap and decap cells
      - It instantiates ``sod_lane``, whose netlist is ``sod_lane.v``.
@@ -631,28 +636,25 @@ lane's follow the same names with ``sod_lane``.
    * - ``MANIFEST.rst`` (in ``build/handoff/``)
      - each file's view and SHA-256, the commit and run, the estimates and the
        reference arrivals at SS, TT and FF
-     - ``HANDOFF_RUN`` names the run (``make handoff HANDOFF_RUN=quad-13``),
-       by default the short commit.
+     - ``make handoff HANDOFF_RUN=NAME`` names the run, by default the short
+       commit.
 
-The 320 ps is the kit's transition limit, which the lane's signoff holds at
-its ports, and 92.16 fF is the largest load in the views' tables, so that no
-tool reads a delay that the tables extrapolate. The
-Liberty's area field reads 24,161 um2 on quad-13, so the outline must be taken
-from the LEF.
+The Liberty's area field reads 24,161 um2 on quad-13, so the outline must be
+taken from the LEF.
 
 The project's constraints count each port budget from the clock's arrival at
-one register near the quad's mean register arrival, which the script picks on
-the routed database. The plain SDC states that arrival as a figure. OpenSTA
-counts a ``-max`` port delay from the late arrival at that register and a
-``-min`` delay from the early one, so the late arrival is added to each
-``-max`` input delay and taken off each ``-max`` output delay, and the early
-arrival likewise for ``-min``. The figures are those at SS, where setup is
-signed off and the budgets bind. Each SDC's header and the manifest list every
-clock's reference register with its early and late arrival at SS, TT and FF.
-To time another corner, we add that corner's arrival less the SS one to each
-input delay of the clock and take it off each output delay. This matters for
-hold at FF, where the early arrivals of quad-13 lie 79 to 95 ps before those
-at SS.
+one register near the quad's mean register arrival, which ``at_mean_arrival``
+picks on the routed database with propagated clocks. The plain SDC states that
+arrival as a figure. OpenSTA counts a ``-max`` port delay from the late arrival
+at that register and a ``-min`` delay from the early one, so the late arrival
+is added to each ``-max`` input delay and taken off each ``-max`` output delay,
+and the early arrival likewise for ``-min``. The figures are those at SS, where
+setup is signed off and the budgets bind. Each SDC's header and the manifest
+list every clock's reference register with its early and late arrival at SS, TT
+and FF. To time another corner, we add that corner's arrival less the SS one to
+each input delay of the clock and take it off each output delay. This matters
+for hold at FF, where the early arrivals of quad-13 lie 79 to 95 ps before
+those at SS.
 
 For example, a session of ``flow/handoff_sdc.tcl`` on quad-13's routed
 database (run outside ``make`` for these notes) gave ``lane0_clk`` these
@@ -676,9 +678,9 @@ reference arrivals:
 
 Both rows carry the budgets of the port timing table (350 ps for the ADC
 inputs, 400 ps for the phase code and minimum delays of 0), counted from the
-reference register's arrival at that corner. The plain SDC keeps the BUFx2 driver, the 5 fF loads and propagated clocks, so it
-times the netlist with the SPEF as signoff does and needs neither the
-project's scripts nor its variables.
+reference register's arrival at that corner. The plain SDC keeps the BUFx2
+driver, the 5 fF loads and propagated clocks, so it times the netlist with the
+SPEF as signoff does and needs neither the project's scripts nor its variables.
 
 The last step of ``make handoff`` reads the set back
 (``scripts/check_handoff.tcl``). It checks each file against the manifest,
@@ -688,8 +690,8 @@ and each SDC without a warning or a new unconstrained endpoint. Each port's
 setup and hold slack at SS under the plain SDC must lie within 0.01 ps of its
 slack under the project's constraints. On the set written from quad-13's
 layout at commit 35f9f68 the check passed, with func setup +10.7 ps at the
-quad and its 345 port slacks within 0.005 ps. In ``shift``, 1,872 of the
-quad's endpoints, behind clock gates that ``test_mode`` holds open, are
+quad and its 345 port slacks within 0.005 ps. In ``shift`` on that set,
+1,872 of the quad's endpoints, behind clock gates that ``test_mode`` holds open, are
 unconstrained under both SDCs alike. No set has been written yet from a quad
 built with the current flow.
 
@@ -723,17 +725,16 @@ the current flow replaces its figures:
   can lose up to 2.1 ps more than planned. The insertion and skew limits, the
   quad's signoff with its port skew check and flat timing all pass on the same
   layout.
-- Hold is thin at the scan inputs. The minimum delays are 0, so the fabric
-  must keep each input stable until the quad's mean register edge of its
-  clock. Flat timing reads +0.0 ps at FF from ``scan_in[33]`` in ``func``,
-  where the flops do not load their scan inputs, and its worst hold in
+- Hold is thin at the scan inputs. The minimum delays are 0, so the fabric must
+  keep each input stable until the quad's mean register edge of its clock. Flat
+  timing's worst func hold at FF, given under Port timing, lies on such an
+  input, where the flops do not load their scan inputs, and its worst hold in
   ``shift`` is +4.3 ps at FF. The balance stage now repairs the lane-clock
   inputs' hold against the whole lane clock's mean (see Clocks), and no flat
   timing of a quad built with that repair is in yet.
-- Quad-13 has the old mesh, and with the bumps its drop is 6.49% on VDD and
-  6.07% on VSS, against the quad's 2.0%. Its LEF has 12 M9 pins per rail at a
-  25 um pitch, not the pins under Power, so only a quad built with the 5.6 um
-  mesh goes with these notes.
+- Quad-13 has the old mesh, which fails the quad's 2.0% under the bumps and
+  has other M9 pins (see Power), so only a quad built with the 5.6 um mesh
+  goes with these notes.
 - The func-mode scan input paths into the partitions take half a period
   outside the quad and half inside the partition, so flat timing leaves them
   only the strip's slack.
