@@ -10,13 +10,19 @@ Inside, four lane partitions (``sod_lane``) sit in a row along the south edge
 at the front end's 72 um lane pitch, under a 40 um strip with the four LLR
 buffer SRAMs and the top's logic.
 
-The figures here come from the routed quad of run quad-13 and the lane of
-run lane-16 (the same layout as lane-15), unless it names another run. Layout
-figures were read from the quad's ``final.odb`` with OpenROAD's Python and
-from its LEF. Clock figures come from the project's clock script on the
-quad's final SPEF, timing and IR figures from the sign-off runs of both
-levels. The ports and registers are specified in the interface specification,
-and the numerics in the implementation plan.
+The figures here come from the routed quad of run quad-13 and the lane of run
+lane-16 (the same layout as lane-15), unless a figure names another run. The
+flow has changed three things since quad-13. The quad's M8 and M9 mesh is
+denser, so its M9 pins are new. Both levels' Liberty views carry pin limits.
+And the balance stage repairs the hold of the lane-clock inputs against the
+whole lane clock's mean. The routed quad with these changes had not finished
+when these notes were written, so where it will move a figure, the notes give
+quad-13's or that of a probe on quad-13's layout and say which. Layout figures
+were read from the quad's ``final.odb`` with OpenROAD's Python and from its
+LEF. Clock figures come from the project's clock script on the quad's final
+SPEF, and timing and IR figures from signoff at both levels (the bump figures
+from its IR check alone). The ports and registers are specified in the
+interface specification, and the numerics in the implementation plan.
 
 Outline and layers
 ------------------
@@ -40,16 +46,17 @@ Outline and layers
    * - signal and clock routing inside
      - M1 to M7 (the router uses M2 to M7)
    * - supply inside
-     - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh at a 25 um pitch
+     - M1 and M2 rails, M5 to M7 straps, and an M8 and M9 mesh with a 1.6 um
+       stripe of each rail every 5.6 um
    * - pins
      - signals on M5 at the north and south edges, 0.024 x 0.192 um on a
-       0.48 um pitch, and VDD and VSS on M9
+       0.48 um pitch, and VDD and VSS on M9 (see Power)
    * - blockage in the LEF
      - M1 to M9 obstructed over the whole outline
 
-The chip may not route over the quad on any layer, M8 and M9 included. The
-chip reaches the quad's supply only through its M9 pins (see Power below) and
-its signals only through the edge pins.
+The chip may not route over the quad on any layer, M8 and M9 included. It
+reaches the quad's supply only through the M9 pins and its signals only
+through the edge pins.
 
 South edge and the front end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,10 +124,11 @@ Port timing
 -----------
 
 The quad was closed with a BUFx2_ASAP7_75t_L driving each input, the clocks
-included, and 5 fF on each output. The budgets, except those of the resets,
-count from the quad's mean register arrival of the port's clock (the last
-table under Clocks), not from the clock pin, and the minimum delays are 0. A
-reset input is bounded by a maximum delay that ignores clock latency.
+included, and 5 fF on each output. Each budget is the delay outside the
+quad. Except at the resets it counts from the quad's mean register arrival of
+the port's clock (the last table under Clocks), not from the clock pin, and
+the minimum delays are 0. A reset input is bounded by a maximum delay that
+ignores clock latency.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +183,19 @@ At quad-13 the quad's signoff passed all ports in both modes, with setup
 +10.7 ps (func, SS) and hold +4.0 ps (FF) over all paths. Flat timing of the
 quad with the four lanes' netlists passed too, with func setup +8.7 ps at SS
 and func hold +0.0 ps at FF (under 0.05 ps) on ``scan_in[33]`` into an LLR
-buffer register.
+buffer register (see Clocks).
+
+The views of both levels now give every input pin a ``max_transition`` of
+320 ps and every output pin a ``max_capacitance`` of 92.16 fF. The chip must
+deliver each input of the quad within that transition and load each output with
+no more than that capacitance. The 320 ps is the kit's transition limit, which
+the lane's signoff holds at its ports, and 92.16 fF is the largest load in the
+views' tables, so that no tool reads a delay that the tables extrapolate. At
+the quad the same limits on the partitions' pins let signoff's electrical check
+judge every net into a partition. On quad-13's layout, read with the lane's
+views rewritten that way, the check passed, and the slowest partition input was
+``u_lane2/scan_in[2]`` at 301.5 ps at SS (run record Pin limits in the
+partition's views).
 
 Clocks
 ------
@@ -297,16 +317,22 @@ skew across the two.
      - 87.5 / 59.9 / 44.6 ps
 
 The specification's limits are 350 ps for ``core_clk`` and ``reg_clk``, 595 ps
-for lane-clock sinks and 100 ps of skew across the hierarchy, and all rows
-meet them. The lane partition alone (run lane-16, from its own pin) inserts
-175.4 to 253.8 ps at SS, 129.6 to 182.2 ps at TT and 105.0 to 143.1 ps at FF.
+for lane-clock sinks and 100 ps of skew across the hierarchy. The project's
+clock script fails on them, and all rows meet them. The lane partition alone
+(run lane-16, from its own pin) inserts 175.4 to 253.8 ps at SS, 129.6 to
+182.2 ps at TT and 105.0 to 143.1 ps at FF.
 
 The chip's clock tree should balance to the arrivals below. They are signoff's
 mean register arrivals at the quad, counted from each clock pin and midway
 between the early and the late arrival, and the port budgets above count from
-them. For a lane clock the mean is that of the strip's registers, which the
-build balances to the partition's mean register arrival within 15 ps as a
-target (the last section gives the two lanes that miss it).
+them. For a lane clock the mean is that of the strip's registers. The tree's
+build target puts each of them within 15 ps of the partition's mean register
+arrival (review R10), and the clock script reports that balance without
+judging it, since the insertion and skew limits, signoff's port skew and slack
+and flat timing judge what it protects. Quad-13 misses the target on lanes 1
+and 2 (see the last section). The plain SDCs of the hand-off set state the
+same reference as the early and late arrival of one register near the mean
+(see Hand-off views).
 
 .. list-table:: Mean register arrival, port budget reference (run quad-13)
    :header-rows: 1
@@ -339,6 +365,19 @@ target (the last section gives the two lanes that miss it).
      - 258.1 ps
      - 192.2 ps
      - 154.4 ps
+
+Across the hierarchy a lane clock's mean also counts the partition's
+registers, over four fifths of its sinks, which arrive earlier than the
+strip's. At FF on quad-13 the strip arrived 7 to 9 ps after the whole lane
+clock's mean, so flat timing, whose reference register lies near that mean,
+read the hold of the lane-clock inputs 7.5 ps thinner than the quad's own
+timing did (the func hold under Port timing). The balance stage therefore now
+repairs the hold of those inputs as if they changed earlier by the strip's
+lead over the partition's mean, the largest over the three corners. The
+interface does not change. The fabric still holds each input until the
+strip's mean edge, as the budgets state, and the margin for the earlier mean
+lies inside the quad. No flat-timing figure of a quad built with this repair
+is in these notes yet.
 
 Note that the Liberty views give the lane clocks a ``max_clock_tree_path`` of
 only 82.9 to 111.8 ps at SS, below even the arrival at the partitions' clock
@@ -436,14 +475,97 @@ mode times capture with ``test_mode`` at 1.
 Power
 -----
 
-The quad has one supply, VDD at 0.7 V, and its ground VSS. Each has 12 M9 pins
-of 1.6 um width over the height of the core (y = 1.071 to 174.969 um) at a
-25 um pitch, VSS from x = 5.28 um and VDD from x = 8.48 um. Under them an M8
-mesh of the same pitch and M7 straps at 10.8 um feed the partitions' M6 pins
-and the top's own straps.
+The quad has one supply, VDD at 0.7 V, and its ground VSS. The top's grid has
+M1 and M2 rails, M5 straps every 5.4 um and M6 and M7 straps every 10.8 um,
+and the M7 straps feed the partitions' M6 pins. Each LLR SRAM has M5 to M7
+straps of its own over its outline, which land on the M8 stripes above. The
+M8 and M9 mesh carries a 1.6 um stripe of each rail every 5.6 um on both
+layers, 1.2 um apart, so that each rail covers 29% of each layer. The M9
+stripes are the quad's supply pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - M9 pins
+     - first pin, x (um)
+     - last pin, x (um)
+     - pitch
+   * - VSS
+     - 52
+     - 1.28 to 2.88
+     - 286.88 to 288.48
+     - 5.6 um
+   * - VDD
+     - 51
+     - 4.08 to 5.68
+     - 284.08 to 285.68
+     - 5.6 um
+
+Each pin is 1.6 um wide and spans the core's height, y = 1.08 to 174.96 um.
+The rails alternate from the west, VSS first, so the stripe of VDD at
+x = 4.08 um lies 1.2 um east of the VSS stripe at x = 1.28 um. These
+positions were read with OpenROAD's Python from a probe database of quad-13
+whose M8 and M9 mesh was rebuilt with the grid script's stripes. The quad of
+the current flow lays the same stripes from the same core, but its routed
+database and LEF had not been read when these notes were written. Quad-13's
+own LEF still has the old mesh, 12 pins per rail at a 25 um pitch.
 
 The specification allows a static drop of 3% per rail, shared as 1.0% inside a
 partition and 2.0% at the quad, since the drops add.
+
+Bumps
+~~~~~
+
+Signoff's IR analysis at the quad feeds each rail at the chip's bumps, 50 um
+apart for each rail with 16 um pads. A bump feeds each M9 stripe of its rail
+whose centre lies under the pad, at a point every micron along the 16 um that
+the pad covers. The VDD array starts on the first VDD stripe (x = 4.88 um) in
+rows at y = 25, 75, 125 and 175 um. The VSS array starts 25 um east of the
+first VSS stripe (x = 27.08 um) in rows at y = 50, 100 and 150 um, so the
+rows of the two rails alternate 25 um apart. On the new mesh that makes 24 VDD
+bumps with 1,003 feed points and 18 VSS bumps with 867, and each pad covers two
+or three stripes. For example, the VDD bump at (54.88, 75) um feeds the VDD
+stripes centred at x = 49.68, 55.28 and 60.88 um from y = 67 to 83 um. The
+bumps of the row at the north edge cover only 8 um of their stripes. A chip
+whose bumps stand elsewhere needs its own analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M8 and M9 mesh
+     - fed at
+     - VDD drop
+     - VSS drop
+   * - quad-13, signoff
+     - a stripe of each rail every 25 um
+     - whole M9 stripes
+     - 1.53% (10.7 mV)
+     - 1.53% (10.7 mV)
+   * - quad-13, probe with bumps
+     - a stripe of each rail every 25 um
+     - bumps
+     - 6.49% (45.4 mV)
+     - 6.07% (42.5 mV)
+   * - probe of quad-13 with a denser mesh
+     - a stripe of each rail every 5.2 um
+     - bumps
+     - 1.24% (8.7 mV)
+     - 0.97% (6.8 mV)
+
+Both bump figures come from ``signoff run --only ir``, on quad-13's routed
+database and on a copy of it with the denser mesh. On the old mesh a bump fed a
+16 um length of one stripe, and the strip's current then ran up to 25 um along
+thin M9 and M8 to the next bump's stripe. The worst drop lies in the strip
+along the north edge, where the top's logic and the four SRAMs draw their
+current, at LLR SRAM 3 on VDD and LLR SRAM 0 on VSS in both bump probes. On the
+old mesh the partitions' current entered at their pins with under 2 mV of drop.
+The denser probe rebuilt only the M8 and M9 stripes and their vias, at 1.6 um
+stripes every 5.2 um. The flow's mesh is 5.6 um, which keeps clear of the
+deck's 1 um spacing for wide metal. No routed quad with that mesh has an IR
+figure in these notes yet, so the 5.2 um probe's figures are the nearest we
+have.
 
 .. list-table::
    :header-rows: 1
@@ -454,67 +576,124 @@ partition and 2.0% at the quad, since the drops add.
      - power in the analysis
    * - lane partition (run lane-16)
      - 1.0%
-     - 0.70% (4.9 mV)
+     - 0.70% (4.9 mV), its M6 pins fed over their whole length
      - 25.2 mW, its SRAM 8.5 mW of it
-   * - quad (run quad-13)
+   * - quad (5.2 um probe of quad-13)
      - 2.0%
-     - 1.53% (10.7 mV), VDD and VSS alike
+     - 1.24% VDD, 0.97% VSS, fed at the bumps
      - 145.7 mW, of which 4 x 25.2 mW in the partitions and 4 x 8.5 mW in
        the LLR SRAMs
 
-Together the levels use 2.23% of the 3%, which leaves 0.77% (5.4 mV). Both
-analyses take their top pins as ideal sources along their whole length (the
-quad's M9 pins and the lane's M6 pins), so they assume no bump pitch or pad
-size at all. Any drop in the chip's grid above the quad's M9 pins comes on top
-of these figures, and a bump pattern (for example one bump per rail every
-50 um with 16 um pads on the M9 straps) has not been analysed. The worst drop
-lies in the middle of lane 2. The power is that of the bench's sustained
-four-lane workload at the typical corner, about 208 mA per rail. Each SRAM
-draws 5.5 mW from its typical-only Liberty plus the 3 mW estimate that the
-specification sets for it, and signoff adds the two.
+On the probe, the levels together use 1.94% of the 3% on VDD, which leaves
+1.06% (7.4 mV). The feed points are ideal sources, so any drop in the bumps,
+the package and the chip's grid above them comes on top of these figures. The
+power is that of the bench's sustained four-lane workload at the typical
+corner, about 208 mA per rail. Each SRAM draws 5.5 mW from its typical-only
+Liberty plus the 3 mW estimate that the specification sets for it, and signoff
+adds the two.
 
 Hand-off views
 --------------
 
-``make quad`` writes the quad's views beside its routed database in
-``build/sod_quad/``, after the lane's in ``build/sod_lane/``. The checkout has
-no ``make handoff`` target, so no ``build/handoff/`` folder, no manifest and
-no SDC with its port delays resolved to figures are written. The constraints
-are the project's file.
+``make handoff`` gathers the views of both routed levels in
+``build/handoff/sod_lane/`` and ``build/handoff/sod_quad/`` and writes
+``build/handoff/MANIFEST.rst`` beside them. It builds nothing of the layout.
+Most files are copies of what the flow wrote beside each level's routed
+database, and the netlist without physical cells and the two SDC files come
+from sessions on ``final.odb``. The quad's files are listed below, and the
+lane's follow the same names with ``sod_lane``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-     - notes
-   * - GDS
-     - ``final.gds``
-     - The kit's cell layouts and the lane's GDS are merged in. The SRAM cells
-       are empty, since the kit's ``fakeregfile_128x64`` has no layout.
-   * - LEF
-     - ``sod_quad.lef``
-     - Outline, pins and the M1 to M9 obstruction.
-   * - Liberty
-     - ``sod_quad_slow.lib``, ``sod_quad_typical.lib``, ``sod_quad_fast.lib``
-     - ``func`` mode, one corner a session, written without the port driving
-       cell and with the quad's final SPEF.
-   * - netlist
-     - ``final.v``, ``final_power.v``
-     - The second has supply connections. Both hold the taps, fill and decap,
-       and both instantiate ``sod_lane``, whose netlist is the lane's
-       ``final.v``.
-   * - SPEF
-     - ``final.spef``
-     - One file serves all corners, since the kit has one set of RC rules.
-   * - SDC
-     - ``constraints/sod_quad.sdc``
-     - Both modes, chosen by ``SIGNOFF_MODE``. Port delays refer to a
-       register's clock pin near the mean arrival, so reading the file needs
-       the routed database and propagated clocks.
+   * - file
+     - content
+     - rests on
+   * - ``sod_quad.gds``
+     - layout, with the kit's cell layouts and the lane's GDS merged in
+     - The flow's ``final.gds``. The SRAM cells are empty, since the kit's
+       ``fakeregfile_128x64`` has no layout.
+   * - ``sod_quad.lef``
+     - outline, pins and the M1 to M9 obstruction
+     - The routed database.
+   * - ``sod_quad_slow.lib``, ``sod_quad_typical.lib``, ``sod_quad_fast.lib``
+     - timing model at SS, TT and FF
+     - ``func`` mode and the final SPEF, one corner a session, written without
+       the port driving cell, with the pin limits given under Port timing.
+   * - ``sod_quad.v``
+     - netlist without fill, tap and decap cells
+     - It instantiates ``sod_lane``, whose netlist is ``sod_lane.v``.
+   * - ``sod_quad_physical.v``
+     - netlist of every placed cell, with supply pins
+     - The flow's ``final_power.v``.
+   * - ``sod_quad.spef``
+     - parasitics
+     - The flow's extraction. One file serves all corners, since the kit has
+       one set of RC rules.
+   * - ``sod_quad_func.sdc``, ``sod_quad_shift.sdc``
+     - constraints of one mode, with the port delays as plain figures
+     - The project's constraints, read on the routed database and SPEF at SS.
+   * - ``MANIFEST.rst`` (in ``build/handoff/``)
+     - each file's view and SHA-256, the commit and run, the estimates and the
+       reference arrivals at SS, TT and FF
+     - ``make handoff HANDOFF_RUN=NAME`` names the run, by default the short
+       commit.
 
-The Liberty's area field reads 24,161 um2, so the outline must be taken from
-the LEF. No check of the project reads the quad's views back.
+The Liberty's area field reads 24,161 um2 on quad-13, so the outline must be
+taken from the LEF.
+
+The project's constraints count each port budget from the clock's arrival at
+one register near the quad's mean register arrival, which ``at_mean_arrival``
+picks on the routed database with propagated clocks. The plain SDC states that
+arrival as a figure. OpenSTA counts a ``-max`` port delay from the late arrival
+at that register and a ``-min`` delay from the early one, so the late arrival
+is added to each ``-max`` input delay and taken off each ``-max`` output delay,
+and the early arrival likewise for ``-min``. The figures are those at SS, where
+setup is signed off and the budgets bind. Each SDC's header and the manifest
+list every clock's reference register with its early and late arrival at SS, TT
+and FF. To time another corner, we add that corner's arrival less the SS one to
+each input delay of the clock and take it off each output delay. This matters
+for hold at FF, where the early arrivals of quad-13 lie 79 to 95 ps before
+those at SS.
+
+For example, a session of ``flow/handoff_sdc.tcl`` on quad-13's routed
+database (run outside ``make`` for these notes) gave ``lane0_clk`` these
+reference arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - early / late arrival
+     - ``lane0_adc_sample`` input delay, ``-min`` / ``-max``
+     - ``lane0_pi_code`` output delay, ``-min`` / ``-max``
+   * - SS, as written
+     - 238.75 / 276.36 ps
+     - 238.75 / 626.36 ps
+     - -238.75 / 123.64 ps
+   * - FF, shifted by hand
+     - 152.01 / 175.84 ps
+     - 152.01 / 525.84 ps
+     - -152.01 / 224.16 ps
+
+Both rows carry the budgets of the port timing table (350 ps for the ADC
+inputs, 400 ps for the phase code and minimum delays of 0), counted from the
+reference register's arrival at that corner. The plain SDC keeps the BUFx2
+driver, the 5 fF loads and propagated clocks, so it times the netlist with the
+SPEF as signoff does and needs neither the project's scripts nor its variables.
+
+The last step of ``make handoff`` reads the set back
+(``scripts/check_handoff.tcl``). It checks each file against the manifest,
+reads each GDS with its level as the only top cell, compares the signal pins
+of the LEF and of each Liberty view, links both netlists, and reads the SPEF
+and each SDC without a warning or a new unconstrained endpoint. Each port's
+setup and hold slack at SS under the plain SDC must lie within 0.01 ps of its
+slack under the project's constraints. On the set written from quad-13's
+layout at commit 35f9f68 the check passed, with func setup +10.7 ps at the
+quad and its 345 port slacks within 0.005 ps. In ``shift`` on that set,
+1,872 of the quad's endpoints, behind clock gates that ``test_mode`` holds open, are
+unconstrained under both SDCs alike. No set has been written yet from a quad
+built with the current flow.
 
 Estimates and known weaknesses
 ------------------------------
@@ -525,31 +704,39 @@ These figures are estimates:
   constraints derate by 10% at every corner (the read is 218 ps typical and
   240 ps derated).
 - The IR drop and power, which add the specification's 3 mW estimate to each
-  SRAM's typical-only power and feed the quad's M9 pins as ideal sources.
+  SRAM's typical-only power and take the bumps' feed points as ideal sources.
+  The quad's figure with the new mesh comes from a probe with 5.2 um stripes,
+  not from the routed quad.
 - The quad's timing, which rests on the lane's Liberty views rather than its
   netlist (flat timing of both levels' netlists also passes on quad-13).
 
-The integrator should carry these weaknesses of quad-13:
+The integrator should carry these weaknesses of quad-13 until a routed quad of
+the current flow replaces its figures:
 
 - The strip's lane-clock registers of lanes 1 and 2 lie up to 17.1 ps (lane 1
   at SS), 15.9 ps (lane 1 at FF) and 15.8 ps (lane 2 at FF) from the
-  partition's mean register arrival, against the build's 15 ps target, after
-  three attempts. Lanes 0 and 3 stay within 9.8 ps. The south port budgets
-  count from the strip's mean, and the partition's own budgets allow 15 ps for
-  this, so the ADC and phase-code registers of lanes 1 and 2 can lose up to
-  2.1 ps more than planned. The quad's signoff, its port skew check and flat
-  timing all pass on the same layout.
-- Hold is thin at the scan inputs. The minimum delays are 0, so the fabric
-  must keep each input stable until the quad's mean register edge of its
-  clock. Flat timing reads +0.0 ps at FF from ``scan_in[33]`` in ``func``,
-  where the flops do not load their scan inputs, and its worst hold in
-  ``shift`` is +4.3 ps at FF.
-- The lane views that quad-13 was built on give the partitions' input pins no
-  transition limit, so signoff does not check the nets into the partitions.
-  The quad's last ECO stage buffered them to 304.4 ps at worst against the
-  kit's 320 ps.
+  partition's mean register arrival, against the tree's 15 ps build target,
+  after three attempts. Lanes 0 and 3 stay within 9.8 ps. The strip's path
+  carries about 30 ps of M7 trunk wire, which does not scale with the corner,
+  while the partition's is nearly all cells, and the balance stage's pads and
+  sizes move a branch's level but hardly its drift between SS and FF. The
+  south port budgets count from the strip's mean, and the partition's budgets
+  allow 15 ps for this, so the ADC and phase-code registers of lanes 1 and 2
+  can lose up to 2.1 ps more than planned. The insertion and skew limits, the
+  quad's signoff with its port skew check and flat timing all pass on the same
+  layout.
+- Hold is thin at the scan inputs. The minimum delays are 0, so the fabric must
+  keep each input stable until the quad's mean register edge of its clock. Flat
+  timing's worst func hold at FF, given under Port timing, lies on such an
+  input, where the flops do not load their scan inputs, and its worst hold in
+  ``shift`` is +4.3 ps at FF. The balance stage now repairs the lane-clock
+  inputs' hold against the whole lane clock's mean (see Clocks), and no flat
+  timing of a quad built with that repair is in yet.
+- Quad-13 has the old mesh, which fails the quad's 2.0% under the bumps and
+  has other M9 pins (see Power), so only a quad built with the 5.6 um mesh
+  goes with these notes.
 - The func-mode scan input paths into the partitions take half a period
   outside the quad and half inside the partition, so flat timing leaves them
-  only the strip's own slack.
+  only the strip's slack.
 - Both levels are over the specification's size estimates (the plan gives the
   built sizes under Levels and clocks).
