@@ -11,7 +11,8 @@ proc eco_net_pins {net} {
 
 # Cells and routed nets before the edits
 proc eco_snapshot {} {
-    global eco_cells eco_nets
+    global eco_cells eco_nets eco_rerouted
+    set eco_rerouted [dict create]
     set block [ord::get_db_block]
     set eco_cells [dict create]
     foreach inst [$block getInsts] {
@@ -68,9 +69,11 @@ proc eco_legalize {} {
 
 # Wires of the nets whose pins changed, and of the signal nets of every cell within
 # reach of a changed cell, since a new cell can take its neighbours' access points.
-# Clock nets keep their wires unless their own pins changed.
+# Clock nets keep their wires unless their own pins changed. A net rerouted in an
+# earlier round of the same ECO loses its wires again, since a router that stopped
+# leaves them half done.
 proc eco_destroy_wires {changed reach} {
-    global eco_nets
+    global eco_nets eco_rerouted
     set block [ord::get_db_block]
     set margin [ord::microns_to_dbu $reach]
     set boxes {}
@@ -100,7 +103,8 @@ proc eco_destroy_wires {changed reach} {
             continue
         }
         set name [$net getName]
-        set reroute [expr {![dict exists $eco_nets $name] || [dict get $eco_nets $name] ne [eco_net_pins $net]}]
+        set reroute [expr {![dict exists $eco_nets $name] || [dict get $eco_nets $name] ne [eco_net_pins $net]
+            || [dict exists $eco_rerouted $name]}]
         if {!$reroute && [$net getSigType] ne "CLOCK"} {
             foreach iterm [$net getITerms] {
                 if {[dict exists $near [[$iterm getInst] getName]]} {
@@ -111,6 +115,7 @@ proc eco_destroy_wires {changed reach} {
         }
         if {$reroute} {
             odb::dbWire_destroy $wire
+            dict set eco_rerouted $name 1
             incr count
         }
     }

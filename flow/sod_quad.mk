@@ -78,9 +78,10 @@ sod_quad_RESIZE_NEIGHBOUR_REACH = 3
 # Pins at which the router stopped with DRT-1231 (no access point) in an earlier
 # run, on nets that nothing near them had changed (quad-10, twice, the second
 # time after every net within 9 um of a changed cell had been rerouted; the
-# nearest changed cell stood 10.4 um away). Their nets and neighbours' nets are
-# routed again in the first round.
-sod_quad_RESIZE_ACCESS_PINS = u_llr_buffer1.read_address\[1\]_reg/D
+# nearest changed cell stood 10.4 um away; the run of commit df01c9d at the next
+# two). Their nets and neighbours' nets are routed again in the first round.
+sod_quad_RESIZE_ACCESS_PINS = u_llr_buffer1.read_address\[1\]_reg/D u_llr_buffer1.read_free\[4\]_reg/D \
+    u_llr_buffer0.g_word\[2\].word\[27\]_reg/SE
 
 # Hand-off views for chip integration
 # The quad routes M2 to M7 over its whole area; its M8 and M9 straps are occupied
