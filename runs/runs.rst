@@ -42,7 +42,11 @@ database (quad-12 and quad-13) in ``quad_closure.rst``. Row quad-12 gives the
 flow's own figures, since signoff was not run on it. Utilization at the
 quad counts the partitions and SRAMs as cells. The 31,206 instances of quad-13
 outside the partitions are broken down by kind and unit in the record Quad
-instances outside the partitions.
+instances outside the partitions. The quad's IR drop under the plan's bumps,
+and the denser M8 and M9 mesh that it needs, are in ``quad_bumps.rst``, and
+the views' pin limits in ``pin_limits.rst``. Row quad-14 is the first run of
+that flow from a clean checkout, which stopped at the sizing stage
+(``quad_14.rst``).
 
 .. image:: sod_lane_route.png
    :width: 200
