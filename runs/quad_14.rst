@@ -65,7 +65,7 @@ still to be run on the fixed flow, and nothing after the sizing stage of this
 flow has been signed off.
 
 On the same build's lane, ``signoff run --release signoff/sod_lane.toml``
-(its own ``--out``, checkout at commit 591a763) gave SIGNOFF PASS with 28
+(its own ``--out``, checkout at commit 980d2da) gave SIGNOFF PASS with 28
 checks, ``record`` included (17 of 17 figures within 2% of
 ``runs/signoff.csv``), so the release bars hold at the lane. Its ``lock``
 check was not applicable, since that clone had no locked limits beside it to
