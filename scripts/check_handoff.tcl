@@ -167,34 +167,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
                     lappend failures "$base.spef: $line"
                 }
             }
-            sta::redirect_string_begin
-            report_parasitic_annotation -report_unannotated
-            set annotation [sta::redirect_string_end]
-            if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-                error "can't read the parasitic annotation report"
-            }
-            set missing {}
-            foreach line [split $annotation \n] {
-                set name [string trim $line]
-                if {$name eq "" || [string match "Found *" $name]} {
-                    continue
-                }
-                set driver [get_pins -quiet $name]
-                if {$driver eq ""} {
-                    set driver [[sta::top_instance] find_pin $name]
-                }
-                if {$driver eq "NULL"} {
-                    error "can't find the unannotated driver $name"
-                }
-                set pins [$driver connected_pin_iterator]
-                while {[$pins has_next]} {
-                    if {[[$pins next] is_load]} {
-                        lappend missing $name
-                        break
-                    }
-                }
-                $pins finish
-            }
+            set missing [measure_unannotated_loads]
             if {[llength $missing]} {
                 lappend failures "$base.spef: [llength $missing] loaded nets carry no parasitics, such as the one [lindex $missing 0] drives"
             }

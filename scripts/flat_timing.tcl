@@ -135,36 +135,8 @@ if {[catch {
     set ::clock_tree_built 1
     read_sdc $measure_root/$sdc
 
-    # Every loaded net must carry parasitics, or its timing is optimistic. Drivers of
-    # unread nets (spare SRAM bits, unread address bits) need none.
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-        error "can't read the parasitic annotation report"
-    }
-    set missing {}
-    foreach line [split $annotation \n] {
-        set name [string trim $line]
-        if {$name eq "" || [string match "Found *" $name]} {
-            continue
-        }
-        set driver [get_pins -quiet $name]
-        if {$driver eq ""} {
-            set driver [[sta::top_instance] find_pin $name]
-        }
-        if {$driver eq "NULL"} {
-            error "can't find the unannotated driver $name"
-        }
-        set pins [$driver connected_pin_iterator]
-        while {[$pins has_next]} {
-            if {[[$pins next] is_load]} {
-                lappend missing $name
-                break
-            }
-        }
-        $pins finish
-    }
+    # Every loaded net must carry parasitics, or its timing is optimistic.
+    set missing [measure_unannotated_loads]
     if {[llength $missing]} {
         error "[llength $missing] loaded nets carry no parasitics, such as the one [lindex $missing 0] drives"
     }

@@ -13,12 +13,17 @@ for name in sorted(os.listdir(source)):
     with open(os.path.join(source, name)) as handle:
         text = handle.read()
 
+    # Names under the file's name map
+    names = dict(re.findall(r"^(\*\d+) (\S+)$", text.split("*PORTS", 1)[0], re.M))
+
     # The first net that a cell drives and another cell reads
     for match in re.finditer(r"^\*D_NET .*?^\*END\n", text, re.M | re.S):
         block = match.group(0)
         outputs = re.findall(r"^\*I (\S+) O ", block, re.M)
         if outputs and re.search(r"^\*I \S+ I ", block, re.M):
-            pin = outputs[0].replace(":", "/")
+            instance, _, terminal = outputs[0].rpartition(":")
+            # SPEF escapes the dots of flattened names, which OpenSTA prints bare.
+            pin = f"{names.get(instance, instance)}/{terminal}".replace("\\.", ".")
             if driver not in (None, pin):
                 sys.exit(f"{name} leaves out {pin}, the other files {driver}")
             driver = pin

@@ -9,7 +9,9 @@ lane_parasitics=${4:-build/signoff/sod_lane/parasitics}
 out=build/tests/measure
 mkdir -p $out
 
-# Partition parasitics without one net
+# Partition parasitics without one net, in a folder of their own, since the
+# flat run takes slow.spef before SS.spef
+rm -rf $out/lane_parasitics
 driver=$(python3 tests/measure/drop_net.py "$lane_parasitics" $out/lane_parasitics)
 echo "left out the net that $driver drives"
 
