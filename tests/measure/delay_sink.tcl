@@ -10,6 +10,9 @@ set inst [sta::sta_to_db_inst $register]
 lassign [$inst getLocation] x y
 set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 set pin [get_pins -of_objects $register -filter "name == CLK"]
+
+# Filler takes the room that the delay cells need on a routed database.
+remove_fillers
 for {set i 0} {$i < 4} {incr i} {
     insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -location $location \
         -buffer_name late_clock_$i -net_name late_clock_net_$i
