@@ -60,9 +60,14 @@ in an earlier round of the same ECO as well, so that it starts from the same
 state as the first attempt with one more cell's neighbourhood, and the two
 pins join ``RESIZE_ACCESS_PINS``, so that the next run routes their
 neighbourhoods in its first round. The same build was then resumed at the
-sizing stage with ``make quad``; ``make signoff`` from a clean checkout is
-still to be run on the fixed flow, and nothing after the sizing stage of this
-flow has been signed off.
+sizing stage with ``make quad`` at commit 980d2da, whose changes reach no
+stage before it, so the result is what a clean run of that commit gives. The
+sizing stage then routed its 17,902 nets in one round, without a stop, to
+zero violations in 44 minutes (flow's extraction: setup -2.7 ps, hold +4.5 ps,
+no slew violation; quad-13 had +3.7 and +4.9 ps at this stage). The stages
+after it were still running when this record was written. ``make signoff``
+from a clean checkout is still to be run on the fixed flow, and no quad of
+this flow has been signed off.
 
 On the same build's lane, ``signoff run --release signoff/sod_lane.toml``
 (its own ``--out``, checkout at commit 980d2da) gave SIGNOFF PASS with 28
