@@ -64,8 +64,10 @@ sod_quad_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.25 M6 0.1 M7 0.25
 # After the Vt swap, a sizing round on the extracted routed database reroutes the
 # nets that it touches, a round buffers the nets into the partitions' input pins
 # (5_5_pins.odb), and two stages balance the strip's lane-clock registers to the
-# partitions (5_6_rehang.odb, 5_7_balance.odb).
-sod_quad_LAST_ECO = 5_7_balance.odb
+# partitions (5_6_rehang.odb, 5_7_balance.odb). A last round splits leaf nets
+# whose reroute left clock pins over the slew limit and repairs hold on the
+# balanced wires (5_8_hold.odb).
+sod_quad_LAST_ECO = 5_8_hold.odb
 # Slew margin in percent, setup and hold margins in ps, and the reach in um around
 # a changed cell inside which the neighbours' nets are routed again. With a 2%
 # slew margin, three pins read up to 337 ps again once the new wires were
@@ -126,6 +128,22 @@ sod_quad_BALANCE_ROUNDS = 3
 sod_quad_BALANCE_SETUP_MARGIN = 0
 sod_quad_BALANCE_HOLD_MARGIN = 5
 sod_quad_BALANCE_NEIGHBOUR_REACH = 3
+
+# Clock slew and hold on the balanced layout
+# Register clock pins over 55 ps at typical get a copy of their leaf buffer, 5 ps
+# inside signoff's 60 ps for the reroute. The balance stage's pads get their
+# parasitics only once routed, so hold is repaired again on the extracted wires,
+# with the sizing stage's 5 ps, and the lane-clock inputs against the means of the
+# balance stage's checking round.
+sod_quad_ROUTED_CLOCK_SLEW = 55
+sod_quad_ROUTED_HOLD_MARGIN = 5
+sod_quad_ROUTED_NEIGHBOUR_REACH = 3
+sod_quad_ROUTED_LANE_CLOCKS = lane0_clk lane1_clk lane2_clk lane3_clk
+sod_quad_ROUTED_BALANCE_STAGE = 5_7_balance
+# The router stopped with DRT-1231 at this pin in both trials of this stage on
+# quad-14's build, a split alone and a split with hold buffers, and the first
+# trial's retry left 126 violations.
+sod_quad_ROUTED_ACCESS_PINS = u_llr_buffer3.g_slot\[14\].drops\[5\]_reg/D
 
 # Stream-out
 sod_quad_GDS_TOP = sod_quad
