@@ -38,7 +38,7 @@ Levels and clocks
      - ``sod_quad``
      -
      - ``lane0_clk`` to ``lane3_clk``, ``core_clk``, ``reg_clk``
-     - 31,206 instances outside the partitions and four SRAMs, 290 x 176.04 um (run quad-13)
+     - 31,297 instances outside the partitions and four SRAMs, 290 x 176.04 um (run quad-15)
 
 Both levels are over the specification's estimates of 22,000 placed instances
 for the lane and 12,000 for the top. The counts above are routed standard
