@@ -40,13 +40,15 @@ closed the quad (quad-10, SIGNOFF PASS), the buffers on the nets into the
 partitions (quad-11), and the strip's lane-clock balance on the routed
 database (quad-12 and quad-13) in ``quad_closure.rst``. Row quad-12 gives the
 flow's own figures, since signoff was not run on it. Utilization at the
-quad counts the partitions and SRAMs as cells. The 31,206 instances of quad-13
-outside the partitions are broken down by kind and unit in the record Quad
-instances outside the partitions. The quad's IR drop under the plan's bumps,
-and the denser M8 and M9 mesh that it needs, are in ``quad_bumps.rst``, and
-the views' pin limits in ``pin_limits.rst``. Row quad-14 is the first run of
-that flow from a clean checkout, which stopped at the sizing stage
-(``quad_14.rst``).
+quad counts the partitions and SRAMs as cells. The quad's IR drop under the
+plan's bumps, and the denser M8 and M9 mesh that it needs, are in
+``quad_bumps.rst``, and the views' pin limits in ``pin_limits.rst``. Row
+quad-14 is the first run of that flow from a clean checkout, which stopped at
+the sizing stage and, resumed, missed clock slew and hold after the balance
+stage (``quad_14.rst``). Row quad-15 is the closing run, from a clean checkout
+with the hold stage that followed (``quad_15.rst``), and its instances outside
+the partitions are broken down by kind and unit in the record Quad instances
+outside the partitions. The release run is in ``release.rst``.
 
 .. image:: sod_lane_route.png
    :width: 200
