@@ -10,14 +10,8 @@ Inside, four lane partitions (``sod_lane``) sit in a row along the south edge
 at the front end's 72 um lane pitch, under a 40 um strip with the four LLR
 buffer SRAMs and the top's logic.
 
-The figures here come from the routed quad of run quad-13 and the lane of run
-lane-16 (the same layout as lane-15), unless a figure names another run. The
-flow has changed three things since quad-13. The quad's M8 and M9 mesh is
-denser, so its M9 pins are new. Both levels' Liberty views carry pin limits.
-And the balance stage repairs the hold of the lane-clock inputs against the
-whole lane clock's mean. The routed quad with these changes had not finished
-when these notes were written, so where it will move a figure, the notes give
-quad-13's or that of a probe on quad-13's layout and say which. Layout figures
+The figures here come from the closing run: the routed quad of run quad-15 and
+the lane of run lane-16, unless a figure names another run. Layout figures
 were read from the quad's ``final.odb`` with OpenROAD's Python and from its
 LEF. Clock figures come from the project's clock script on the quad's final
 SPEF, and timing and IR figures from signoff at both levels (the bump figures
@@ -179,11 +173,11 @@ path from them is timed. They must settle before the clocks of a mode start.
 ``llr_tdata[63:60]``, ``csr_bresp[0]`` and ``csr_rresp[0]`` are tied low, and
 ``csr_awaddr[1:0]`` and ``csr_araddr[1:0]`` are not read.
 
-At quad-13 the quad's signoff passed all ports in both modes, with setup
-+10.7 ps (func, SS) and hold +4.0 ps (FF) over all paths. Flat timing of the
-quad with the four lanes' netlists passed too, with func setup +8.7 ps at SS
-and func hold +0.0 ps at FF (under 0.05 ps) on ``scan_in[33]`` into an LLR
-buffer register (see Clocks).
+In quad-15 the quad's signoff passed all ports in both modes, with setup
++7.2 ps (func, SS) and hold +3.3 ps (FF) over all paths. Flat timing of the
+quad with the four lanes' netlists passed too, with func setup +7.2 ps at SS
+and hold +3.3 ps at FF in both modes, on ``csr_wdata[2]`` into a lane bridge's
+register.
 
 The views of both levels now give every input pin a ``max_transition`` of
 320 ps and every output pin a ``max_capacitance`` of 92.16 fF. The chip must
@@ -192,10 +186,9 @@ no more than that capacitance. The 320 ps is the kit's transition limit, which
 the lane's signoff holds at its ports, and 92.16 fF is the largest load in the
 views' tables, so that no tool reads a delay that the tables extrapolate. At
 the quad the same limits on the partitions' pins let signoff's electrical check
-judge every net into a partition. On quad-13's layout, read with the lane's
-views rewritten that way, the check passed, and the slowest partition input was
-``u_lane2/scan_in[2]`` at 301.5 ps at SS (run record Pin limits in the
-partition's views).
+judge every net into a partition. In quad-15 the check passed; the pin stage
+read the slowest partition input at 242.2 ps at SS once its buffers were
+routed.
 
 Clocks
 ------
@@ -230,13 +223,12 @@ In ``func``, ``reg_clk`` is a generated clock at its own pin, with each
 rising edge on every other rising edge of ``core_clk``, and paths between the
 two are timed as synchronous. The constraints take no offset between the two
 pins, so the fabric must deliver ``reg_clk`` edge-aligned with ``core_clk`` at
-the quad. The worst paths between them read setup +21.0 ps at SS and hold
-+33.8 ps at FF from ``reg_clk`` to ``core_clk``, and setup +326.0 ps and hold
-+24.0 ps the other way. So ``reg_clk`` may arrive up to about 21 ps after
-``core_clk`` or 33 ps before it. These four figures come from one OpenSTA
-session outside the flow on quad-13's final database and SPEF with the
-``func`` constraints, which reads hold a few picoseconds lower than signoff's
-extraction. In ``shift`` the clocks are independent, and each runs at 200 MHz
+the quad. The worst paths between them read setup +20.6 ps at SS and hold
++29.5 ps at FF from ``reg_clk`` to ``core_clk``, and setup +319.7 ps and hold
++36.7 ps the other way. So ``reg_clk`` may arrive up to about 20 ps after
+``core_clk`` or 29 ps before it. These four figures come from one OpenSTA
+session outside the flow on the final database and SPEF of quad-15's layout
+with the ``func`` constraints. In ``shift`` the clocks are independent, and each runs at 200 MHz
 on its own pin.
 
 Insertion
@@ -247,7 +239,7 @@ sink, with the BUFx2 driver at the pin, measured at each corner on the final
 SPEF. Skew is the spread outside the nine scheduled offsets of ``core_clk``,
 which the skew schedule lists.
 
-.. list-table:: ``core_clk`` and ``reg_clk`` (run quad-13)
+.. list-table:: ``core_clk`` and ``reg_clk`` (run quad-15)
    :header-rows: 1
 
    * - clock
@@ -255,25 +247,25 @@ which the skew schedule lists.
      - TT
      - FF
    * - ``core_clk`` insertion
-     - 237.8 to 319.6 ps
-     - 175.3 to 235.6 ps
-     - 140.0 to 187.2 ps
+     - 242.1 to 321.8 ps
+     - 177.9 to 242.6 ps
+     - 141.3 to 197.3 ps
    * - ``core_clk`` skew
-     - 79.3 ps
-     - 56.7 ps
-     - 46.0 ps
+     - 75.0 ps
+     - 53.7 ps
+     - 46.2 ps
    * - ``reg_clk`` insertion
-     - 255.0 to 296.6 ps
-     - 185.8 to 224.7 ps
-     - 146.0 to 183.5 ps
+     - 235.4 to 277.3 ps
+     - 172.3 to 209.7 ps
+     - 136.0 to 171.5 ps
    * - ``reg_clk`` skew
-     - 41.6 ps
-     - 38.9 ps
+     - 41.9 ps
      - 37.5 ps
+     - 35.4 ps
    * - both together, skew
-     - 79.3 ps
-     - 56.7 ps
-     - 46.0 ps
+     - 81.6 ps
+     - 59.3 ps
+     - 51.4 ps
 
 Each lane clock feeds two trees. A root buffer beside the pin drives the
 partition's clock pin, and a trunk on M7 over the partition drives the
@@ -282,7 +274,7 @@ tree then adds its insertion behind its pin. The table gives the strip's
 sinks and the partition pin, then the latest register of either level and the
 skew across the two.
 
-.. list-table:: Lane clocks (run quad-13, partition from run lane-16)
+.. list-table:: Lane clocks (run quad-15, partition from run lane-16)
    :header-rows: 1
 
    * - clock
@@ -293,28 +285,28 @@ skew across the two.
      - skew across both levels
    * - ``lane0_clk``
      - SS / TT / FF
-     - 236.1 to 284.0 / 181.3 to 215.6 / 150.5 to 177.5 ps
-     - 116.7 / 84.1 / 65.2 ps
-     - 333.9 / 243.2 / 192.4 ps
-     - 76.3 / 51.6 / 37.9 ps
+     - 246.6 to 287.9 / 191.7 to 221.7 / 160.5 to 185.2 ps
+     - 120.2 / 87.0 / 67.4 ps
+     - 338.9 / 246.8 / 195.0 ps
+     - 70.8 / 44.9 / 34.0 ps
    * - ``lane1_clk``
      - SS / TT / FF
-     - 240.6 to 311.5 / 184.9 to 235.8 / 153.3 to 194.8 ps
-     - 135.8 / 98.0 / 76.0 ps
-     - 353.0 / 257.1 / 203.3 ps
-     - 90.9 / 62.0 / 45.9 ps
+     - 246.2 to 310.8 / 190.0 to 243.3 / 158.1 to 206.0 ps
+     - 128.8 / 93.6 / 72.8 ps
+     - 347.5 / 253.5 / 206.0 ps
+     - 79.8 / 53.4 / 47.9 ps
    * - ``lane2_clk``
      - SS / TT / FF
-     - 240.5 to 300.7 / 185.6 to 229.8 / 154.5 to 190.1 ps
-     - 125.2 / 91.2 / 71.0 ps
-     - 343.9 / 251.1 / 198.7 ps
-     - 81.9 / 55.4 / 40.0 ps
+     - 248.9 to 300.5 / 193.0 to 232.6 / 161.4 to 194.7 ps
+     - 125.2 / 90.9 / 70.7 ps
+     - 343.9 / 250.8 / 198.4 ps
+     - 73.5 / 47.6 / 34.4 ps
    * - ``lane3_clk``
      - SS / TT / FF
-     - 211.5 to 268.5 / 163.7 to 205.4 / 136.9 to 170.9 ps
+     - 222.4 to 268.3 / 173.2 to 205.1 / 145.2 to 171.2 ps
      - 103.2 / 74.8 / 58.3 ps
      - 320.5 / 233.9 / 185.5 ps
-     - 87.5 / 59.9 / 44.6 ps
+     - 76.6 / 50.5 / 36.3 ps
 
 The specification's limits are 350 ps for ``core_clk`` and ``reg_clk``, 595 ps
 for lane-clock sinks and 100 ps of skew across the hierarchy. The project's
@@ -329,12 +321,12 @@ them. For a lane clock the mean is that of the strip's registers. The tree's
 build target puts each of them within 15 ps of the partition's mean register
 arrival (review R10), and the clock script reports that balance without
 judging it, since the insertion and skew limits, signoff's port skew and slack
-and flat timing judge what it protects. Quad-13 misses the target on lanes 1
+and flat timing judge what it protects. Quad-15 misses the target on lanes 1
 and 2 (see the last section). The plain SDCs of the hand-off set state the
 same reference as the early and late arrival of one register near the mean
 (see Hand-off views).
 
-.. list-table:: Mean register arrival, port budget reference (run quad-13)
+.. list-table:: Mean register arrival, port budget reference (run quad-15)
    :header-rows: 1
 
    * - clock
@@ -342,49 +334,49 @@ same reference as the early and late arrival of one register near the mean
      - TT
      - FF
    * - ``lane0_clk``
-     - 257.6 ps
-     - 197.7 ps
-     - 163.9 ps
+     - 262.7 ps
+     - 203.0 ps
+     - 169.4 ps
    * - ``lane1_clk``
-     - 277.8 ps
-     - 212.0 ps
-     - 174.7 ps
+     - 272.2 ps
+     - 209.4 ps
+     - 174.1 ps
    * - ``lane2_clk``
-     - 269.0 ps
-     - 206.3 ps
-     - 171.1 ps
+     - 270.1 ps
+     - 208.8 ps
+     - 174.3 ps
    * - ``lane3_clk``
-     - 244.5 ps
-     - 188.6 ps
-     - 157.1 ps
+     - 244.1 ps
+     - 188.4 ps
+     - 157.0 ps
    * - ``core_clk``
-     - 248.3 ps
-     - 185.2 ps
-     - 149.7 ps
+     - 247.8 ps
+     - 184.6 ps
+     - 149.2 ps
    * - ``reg_clk``
-     - 258.1 ps
-     - 192.2 ps
-     - 154.4 ps
+     - 241.7 ps
+     - 180.7 ps
+     - 145.6 ps
 
 Across the hierarchy a lane clock's mean also counts the partition's
 registers, over four fifths of its sinks, which arrive earlier than the
 strip's. At FF on quad-13 the strip arrived 7 to 9 ps after the whole lane
 clock's mean, so flat timing, whose reference register lies near that mean,
 read the hold of the lane-clock inputs 7.5 ps thinner than the quad's own
-timing did (the func hold under Port timing). The balance stage therefore now
-repairs the hold of those inputs as if they changed earlier by the strip's
-lead over the partition's mean, the largest over the three corners. The
-interface does not change. The fabric still holds each input until the
+timing did. The balance and hold stages therefore repair the hold of those
+inputs as if they changed earlier by the strip's lead over the partition's
+mean, the largest over the three corners (6.8 to 11.7 ps in quad-15, at FF).
+The interface does not change. The fabric still holds each input until the
 strip's mean edge, as the budgets state, and the margin for the earlier mean
-lies inside the quad. No flat-timing figure of a quad built with this repair
-is in these notes yet.
+lies inside the quad. In quad-15 flat timing's worst hold lies on a register
+port input instead (see Port timing).
 
 Note that the Liberty views give the lane clocks a ``max_clock_tree_path`` of
-only 82.9 to 111.8 ps at SS, below even the arrival at the partitions' clock
-pins. They cover neither the strip's registers nor the partitions' trees, so
-the lane clocks' insertion should be taken from the tables above. For
-``core_clk`` and ``reg_clk`` the views give 186.3 to 272.0 ps and 226.3 to
-277.3 ps at SS.
+only 82.9 to 121.9 ps at SS (rise and fall), below even the arrival at the
+partitions' clock pins. They cover neither the strip's registers nor the
+partitions' trees, so the lane clocks' insertion should be taken from the
+tables above. For ``core_clk`` and ``reg_clk`` the views' clock-tree arcs give
+188.5 to 291.1 ps and 207.7 to 274.3 ps at SS.
 
 Resets
 ------
@@ -434,7 +426,7 @@ when it leaves reset, and each bridge sends the default configuration when
 register reset. The quad's bench runs each reset alone in mid-traffic and all
 of them together from a random state (tests ``lane_reset``, ``core_reset``,
 ``reg_reset`` and ``resets_together``), which signoff's bench check ran in
-quad-13's sign-off run.
+quad-15's sign-off run.
 
 Scan
 ----
@@ -469,7 +461,7 @@ That is 18,833 scan flops, and a load takes 564 shift cycles, 2.82 us at the
 200 MHz shift rate. In ``shift``, ``scan_en`` and ``test_mode`` are 1, all
 clocks run at 200 MHz on their own pins and the clock gates are held open. The
 scan flops (SDFH) have only an inverted output, so the netlist gives each
-chain's polarity. The scan shift check passed all 48 chains on quad-13. No
+chain's polarity. The scan shift check passed all 48 chains on quad-15. No
 mode times capture with ``test_mode`` at 1.
 
 Power
@@ -502,14 +494,9 @@ stripes are the quad's supply pins:
      - 284.08 to 285.68
      - 5.6 um
 
-Each pin is 1.6 um wide and spans the core's height, y = 1.08 to 174.96 um.
+Each pin is 1.6 um wide and spans the core's height, y = 1.071 to 174.969 um.
 The rails alternate from the west, VSS first, so the stripe of VDD at
-x = 4.08 um lies 1.2 um east of the VSS stripe at x = 1.28 um. These
-positions were read with OpenROAD's Python from a probe database of quad-13
-whose M8 and M9 mesh was rebuilt with the grid script's stripes. The quad of
-the current flow lays the same stripes from the same core, but its routed
-database and LEF had not been read when these notes were written. Quad-13's
-own LEF still has the old mesh, 12 pins per rail at a 25 um pitch.
+x = 4.08 um lies 1.2 um east of the VSS stripe at x = 1.28 um.
 
 The specification allows a static drop of 3% per rail, shared as 1.0% inside a
 partition and 2.0% at the quad, since the drops add.
@@ -523,49 +510,12 @@ whose centre lies under the pad, at a point every micron along the 16 um that
 the pad covers. The VDD array starts on the first VDD stripe (x = 4.88 um) in
 rows at y = 25, 75, 125 and 175 um. The VSS array starts 25 um east of the
 first VSS stripe (x = 27.08 um) in rows at y = 50, 100 and 150 um, so the
-rows of the two rails alternate 25 um apart. On the new mesh that makes 24 VDD
+rows of the two rails alternate 25 um apart. On the quad's mesh that makes 24 VDD
 bumps with 1,003 feed points and 18 VSS bumps with 867, and each pad covers two
 or three stripes. For example, the VDD bump at (54.88, 75) um feeds the VDD
 stripes centred at x = 49.68, 55.28 and 60.88 um from y = 67 to 83 um. The
 bumps of the row at the north edge cover only 8 um of their stripes. A chip
 whose bumps stand elsewhere needs its own analysis.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - M8 and M9 mesh
-     - fed at
-     - VDD drop
-     - VSS drop
-   * - quad-13, signoff
-     - a stripe of each rail every 25 um
-     - whole M9 stripes
-     - 1.53% (10.7 mV)
-     - 1.53% (10.7 mV)
-   * - quad-13, probe with bumps
-     - a stripe of each rail every 25 um
-     - bumps
-     - 6.49% (45.4 mV)
-     - 6.07% (42.5 mV)
-   * - probe of quad-13 with a denser mesh
-     - a stripe of each rail every 5.2 um
-     - bumps
-     - 1.24% (8.7 mV)
-     - 0.97% (6.8 mV)
-
-Both bump figures come from ``signoff run --only ir``, on quad-13's routed
-database and on a copy of it with the denser mesh. On the old mesh a bump fed a
-16 um length of one stripe, and the strip's current then ran up to 25 um along
-thin M9 and M8 to the next bump's stripe. The worst drop lies in the strip
-along the north edge, where the top's logic and the four SRAMs draw their
-current, at LLR SRAM 3 on VDD and LLR SRAM 0 on VSS in both bump probes. On the
-old mesh the partitions' current entered at their pins with under 2 mV of drop.
-The denser probe rebuilt only the M8 and M9 stripes and their vias, at 1.6 um
-stripes every 5.2 um. The flow's mesh is 5.6 um, which keeps clear of the
-deck's 1 um spacing for wide metal. No routed quad with that mesh has an IR
-figure in these notes yet, so the 5.2 um probe's figures are the nearest we
-have.
 
 .. list-table::
    :header-rows: 1
@@ -576,21 +526,22 @@ have.
      - power in the analysis
    * - lane partition (run lane-16)
      - 1.0%
-     - 0.70% (4.9 mV), its M6 pins fed over their whole length
+     - 0.70% (4.9 mV) on each rail, its M6 pins fed over their whole length
      - 25.2 mW, its SRAM 8.5 mW of it
-   * - quad (5.2 um probe of quad-13)
+   * - quad (run quad-15)
      - 2.0%
-     - 1.24% VDD, 0.97% VSS, fed at the bumps
-     - 145.7 mW, of which 4 x 25.2 mW in the partitions and 4 x 8.5 mW in
-       the LLR SRAMs
+     - 1.18% (8.25 mV) on VDD at LLR SRAM 3, 1.15% (8.04 mV) on VSS at LLR SRAM 0, fed at the bumps
+     - 145.8 mW, of which 4 x 25.2 mW in the partitions and 4 x 8.5 mW in the LLR SRAMs
 
-On the probe, the levels together use 1.94% of the 3% on VDD, which leaves
-1.06% (7.4 mV). The feed points are ideal sources, so any drop in the bumps,
-the package and the chip's grid above them comes on top of these figures. The
-power is that of the bench's sustained four-lane workload at the typical
-corner, about 208 mA per rail. Each SRAM draws 5.5 mW from its typical-only
-Liberty plus the 3 mW estimate that the specification sets for it, and signoff
-adds the two.
+The worst drop lies in the strip along the north edge, where the top's logic
+and the four SRAMs draw their current. The levels together use 1.88% of the
+3% on VDD and 1.85% on VSS. The feed points are ideal sources, so any drop
+in the bumps, the package and the chip's grid above them comes on top of these
+figures. The power is that of the bench's sustained four-lane workload at the
+typical corner. Each SRAM draws 5.5 mW from its typical-only Liberty plus the
+3 mW estimate that the specification sets for it, and signoff adds the two.
+An older mesh with one stripe of each rail every 25 um read 6.49% on VDD under
+the same bumps (run record Quad IR drop with the supply bumps).
 
 Hand-off views
 --------------
@@ -639,7 +590,7 @@ lane's follow the same names with ``sod_lane``.
      - ``make handoff HANDOFF_RUN=NAME`` names the run, by default the short
        commit.
 
-The Liberty's area field reads 24,161 um2 on quad-13, so the outline must be
+The Liberty's area field reads 24,175 um2 on quad-15, so the outline must be
 taken from the LEF.
 
 The project's constraints count each port budget from the clock's arrival at
@@ -653,12 +604,11 @@ setup is signed off and the budgets bind. Each SDC's header and the manifest
 list every clock's reference register with its early and late arrival at SS, TT
 and FF. To time another corner, we add that corner's arrival less the SS one to
 each input delay of the clock and take it off each output delay. This matters
-for hold at FF, where the early arrivals of quad-13 lie 79 to 95 ps before
+for hold at FF, where the early arrivals of quad-15 lie 78 to 90 ps before
 those at SS.
 
-For example, a session of ``flow/handoff_sdc.tcl`` on quad-13's routed
-database (run outside ``make`` for these notes) gave ``lane0_clk`` these
-reference arrivals:
+For example, the hand-off set of quad-15 gives ``lane0_clk`` these reference
+arrivals:
 
 .. list-table::
    :header-rows: 1
@@ -668,13 +618,13 @@ reference arrivals:
      - ``lane0_adc_sample`` input delay, ``-min`` / ``-max``
      - ``lane0_pi_code`` output delay, ``-min`` / ``-max``
    * - SS, as written
-     - 238.75 / 276.36 ps
-     - 238.75 / 626.36 ps
-     - -238.75 / 123.64 ps
+     - 242.83 / 282.62 ps
+     - 242.83 / 632.62 ps
+     - -242.83 / 117.38 ps
    * - FF, shifted by hand
-     - 152.01 / 175.84 ps
-     - 152.01 / 525.84 ps
-     - -152.01 / 224.16 ps
+     - 157.44 / 181.35 ps
+     - 157.44 / 531.35 ps
+     - -157.44 / 218.65 ps
 
 Both rows carry the budgets of the port timing table (350 ps for the ADC
 inputs, 400 ps for the phase code and minimum delays of 0), counted from the
@@ -688,12 +638,12 @@ reads each GDS with its level as the only top cell, compares the signal pins
 of the LEF and of each Liberty view, links both netlists, and reads the SPEF
 and each SDC without a warning or a new unconstrained endpoint. Each port's
 setup and hold slack at SS under the plain SDC must lie within 0.01 ps of its
-slack under the project's constraints. On the set written from quad-13's
-layout at commit 35f9f68 the check passed, with func setup +10.7 ps at the
-quad and its 345 port slacks within 0.005 ps. In ``shift`` on that set,
-1,872 of the quad's endpoints, behind clock gates that ``test_mode`` holds open, are
-unconstrained under both SDCs alike. No set has been written yet from a quad
-built with the current flow.
+slack under the project's constraints. On the set of the release run
+(quad-15, commit e5b259b) the check passed at both levels, with func setup
++7.2 ps at the quad and its 345 port slacks within 0.005 ps of the project's
+in ``func`` and within 0.004 ps in ``shift``. In ``shift``, 1,872 of the
+quad's endpoints, behind clock gates that ``test_mode`` holds open, are
+unconstrained under both SDCs alike (90 in the lane).
 
 Estimates and known weaknesses
 ------------------------------
@@ -705,36 +655,25 @@ These figures are estimates:
   240 ps derated).
 - The IR drop and power, which add the specification's 3 mW estimate to each
   SRAM's typical-only power and take the bumps' feed points as ideal sources.
-  The quad's figure with the new mesh comes from a probe with 5.2 um stripes,
-  not from the routed quad.
 - The quad's timing, which rests on the lane's Liberty views rather than its
-  netlist (flat timing of both levels' netlists also passes on quad-13).
+  netlist (flat timing of both levels' netlists also passes on quad-15).
 
-The integrator should carry these weaknesses of quad-13 until a routed quad of
-the current flow replaces its figures:
+The integrator should carry these weaknesses of quad-15:
 
-- The strip's lane-clock registers of lanes 1 and 2 lie up to 17.1 ps (lane 1
-  at SS), 15.9 ps (lane 1 at FF) and 15.8 ps (lane 2 at FF) from the
-  partition's mean register arrival, against the tree's 15 ps build target,
-  after three attempts. Lanes 0 and 3 stay within 9.8 ps. The strip's path
+- The strip's lane-clock registers of lanes 1 and 2 lie up to 29.9 ps (lane 1
+  at FF), 23.6 ps (lane 1 at TT) and 20.7 ps (lane 2 at FF) from the
+  partition's mean register arrival, against the tree's 15 ps build target.
+  Lanes 0 and 3 stay within 14.5 ps. Lane 1's worst is a single register, the
+  first stage of its LLR buffer's read-pointer synchronizer. The strip's path
   carries about 30 ps of M7 trunk wire, which does not scale with the corner,
   while the partition's is nearly all cells, and the balance stage's pads and
   sizes move a branch's level but hardly its drift between SS and FF. The
   south port budgets count from the strip's mean, and the partition's budgets
-  allow 15 ps for this, so the ADC and phase-code registers of lanes 1 and 2
-  can lose up to 2.1 ps more than planned. The insertion and skew limits, the
-  quad's signoff with its port skew check and flat timing all pass on the same
-  layout.
-- Hold is thin at the scan inputs. The minimum delays are 0, so the fabric must
-  keep each input stable until the quad's mean register edge of its clock. Flat
-  timing's worst func hold at FF, given under Port timing, lies on such an
-  input, where the flops do not load their scan inputs, and its worst hold in
-  ``shift`` is +4.3 ps at FF. The balance stage now repairs the lane-clock
-  inputs' hold against the whole lane clock's mean (see Clocks), and no flat
-  timing of a quad built with that repair is in yet.
-- Quad-13 has the old mesh, which fails the quad's 2.0% under the bumps and
-  has other M9 pins (see Power), so only a quad built with the 5.6 um mesh
-  goes with these notes.
+  allow 15 ps for this. The insertion and skew limits, the quad's signoff with
+  its port skew check and flat timing all pass on the same layout.
+- Hold is thin: +3.3 ps at FF over all of the quad's paths, on a register port
+  input. The minimum delays are 0, so the fabric must keep each input stable
+  until the quad's mean register edge of its clock.
 - The func-mode scan input paths into the partitions take half a period
   outside the quad and half inside the partition, so flat timing leaves them
   only the strip's slack.
