@@ -590,6 +590,12 @@ lane's follow the same names with ``sod_lane``.
      - ``make handoff HANDOFF_RUN=NAME`` names the run, by default the short
        commit.
 
+The GDS of both levels also holds the DEF's placement blockages on layer
+31/0, which the kit's layer map does not name. The halo round each SRAM
+reaches 0.92 um past the quad's north edge (and 0.90 um past the lane's east
+edge), so the GDS bounding box reads 290 x 176.96 um. That layer must be
+dropped before the quad is merged into the chip.
+
 The Liberty's area field reads 24,175 um2 on quad-15, so the outline must be
 taken from the LEF.
 
