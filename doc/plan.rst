@@ -291,8 +291,8 @@ Branch metrics (``sod_bmu``)
     BM(a, b) = min(511, (y - L(a, b))^2 >>> 4)
 
 for the current symbol a and the previous symbol b. The metric saturates
-whenever |y - L| is 91 or more, so the first stage registers, for each
-branch, the low seven bits of |y - L| and a flag for 91 or more, computed
+whenever ``|y - L|`` is 91 or more, so the first stage registers, for each
+branch, the low seven bits of ``|y - L|`` and a flag for 91 or more, computed
 from the level table as held just before that edge. The second stage squares
 the seven bits and registers the sixteen metrics.
 Three copies exist: one for the forward unit and one in each backward unit.
