@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 BUILD := build
 export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 
 include flow/config.mk
@@ -94,16 +95,16 @@ $(eval $(call level,sod_quad))
 
 # Lane views for the quad, one corner a session
 $(eval $(call stage,sod_lane,sod_lane.lef,$(BUILD)/sod_lane/final.odb,ABSTRACT,flow/abstract_lef.tcl,))
-$(eval $(call stage,sod_lane,sod_lane_slow.lib,$(BUILD)/sod_lane/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC)))
-$(eval $(call stage,sod_lane,sod_lane_typical.lib,$(BUILD)/sod_lane/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC)))
-$(eval $(call stage,sod_lane,sod_lane_fast.lib,$(BUILD)/sod_lane/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC)))
+$(eval $(call stage,sod_lane,sod_lane_slow.lib,$(BUILD)/sod_lane/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC) flow/tree_arcs.tcl flow/liberty_tree.tcl))
+$(eval $(call stage,sod_lane,sod_lane_typical.lib,$(BUILD)/sod_lane/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC) flow/tree_arcs.tcl flow/liberty_tree.tcl))
+$(eval $(call stage,sod_lane,sod_lane_fast.lib,$(BUILD)/sod_lane/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_lane_TIMING_SDC) flow/tree_arcs.tcl flow/liberty_tree.tcl))
 $(foreach corner,slow typical fast,$(eval $(BUILD)/sod_lane/sod_lane_$(corner).arrival: $(BUILD)/sod_lane/sod_lane_$(corner).lib))
 
 # Hand-off views of the quad for chip integration, one corner a session
 $(eval $(call stage,sod_quad,sod_quad.lef,$(BUILD)/sod_quad/final.odb,ABSTRACT,flow/abstract_lef.tcl,))
-$(eval $(call stage,sod_quad,sod_quad_slow.lib,$(BUILD)/sod_quad/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_TIMING_SDC)))
-$(eval $(call stage,sod_quad,sod_quad_typical.lib,$(BUILD)/sod_quad/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_TIMING_SDC)))
-$(eval $(call stage,sod_quad,sod_quad_fast.lib,$(BUILD)/sod_quad/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_TIMING_SDC)))
+$(eval $(call stage,sod_quad,sod_quad_slow.lib,$(BUILD)/sod_quad/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_TIMING_SDC) flow/tree_arcs.tcl flow/liberty_tree.tcl))
+$(eval $(call stage,sod_quad,sod_quad_typical.lib,$(BUILD)/sod_quad/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_TIMING_SDC) flow/tree_arcs.tcl flow/liberty_tree.tcl))
+$(eval $(call stage,sod_quad,sod_quad_fast.lib,$(BUILD)/sod_quad/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_TIMING_SDC) flow/tree_arcs.tcl flow/liberty_tree.tcl))
 
 # Targets
 .PHONY: lane-abstract quad-abstract lane quad lane-synth quad-synth lane-place quad-place lane-skew quad-skew lane-cts quad-cts lane-grt quad-grt lane-route quad-route ci-lane-place clean-lane clean-quad FORCE

@@ -140,3 +140,6 @@ proc write_arrival {corner} {
 if {[llength $::env(ABSTRACT_PIN_TRANSITIONS)]} {
     write_arrival $corner
 }
+
+# Clock-tree arcs
+source flow/tree_arcs.tcl

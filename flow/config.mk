@@ -116,6 +116,8 @@ FINAL_RCX_RULES = $(KIT_DIR)/rcx_patterns.rules
 # Input pins carry the kit's default transition limit, to which each level's own
 # sign-off holds the nets at its inputs (doc/plan.rst, boundary limits).
 ABSTRACT_INPUT_TRANSITION = 320
+# Transitions at a clock pin for the clock-tree arcs, up to that limit
+ABSTRACT_TREE_TRANSITIONS = 0 10 20 30 40 60 80 120 160 240 320
 
 # Stream-out
 GDS_LYT = $(KIT_DIR)/KLayout/asap7.lyt

@@ -16,6 +16,17 @@ options.lefdef_config.lef_files = [os.path.abspath(path) for path in
     os.environ["KIT_SRAM_LEF"].split() + os.environ["KIT_BLOCK_LEFS"].split()]
 options.lefdef_config.read_lef_with_def = False
 
+# Drawn geometry only
+# The platform's reader settings also stream placement blockages, macro halos and
+# regions, on layers that the kit's layer map does not name and partly outside the
+# die. We leave them out, and draw the die outline on BOUNDARY so that the top
+# cell's box is the LEF outline.
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
+options.lefdef_config.produce_blockages = False
+options.lefdef_config.produce_obstructions = False
+options.lefdef_config.cell_outline_layer = "BOUNDARY"
+
 layout = pya.Layout()
 layout.read(os.environ["INPUT"], options)
 top_name = os.environ["GDS_TOP"]

@@ -4,6 +4,7 @@
 exec tclsh "$0" "$@"
 
 source [file join [file dirname [file normalize [info script]]] measure_common.tcl]
+source $measure_root/flow/liberty_tree.tcl
 
 proc say {text} {
     puts "check_handoff: $text"
@@ -123,6 +124,67 @@ if {[info exists ::env(CHECK_SESSION)]} {
                     continue
                 }
                 say "$path reads, [llength $ports] pins as in the LEF"
+
+                # Clock-tree arcs of every clock pin against the measured figures
+                set file [open $path]
+                set clock_pins {}
+                set pin ""
+                foreach line [split [read $file] \n] {
+                    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+                    } elseif {$pin ne "" && [regexp {^\s*clock\s*:\s*true\s*;} $line]} {
+                        lappend clock_pins $pin
+                    }
+                }
+                close $file
+                if {![llength $clock_pins]} {
+                    lappend failures "$path has no clock pin"
+                    continue
+                }
+                if {$reference eq ""} {
+                    lappend failures "$path: no measured clock figures to hold its clock-tree arcs to (-reference)"
+                    continue
+                }
+                set measured [measure_read_figures $reference/measure/$level/clocks.txt]
+                set arcs [read_tree_arcs $path]
+                set worst 0.0
+                set compared 0
+                foreach pin $clock_pins {
+                    foreach kind {min max} {
+                        foreach edge {rise fall} {
+                            set key ${pin}_tree_${kind}_${edge}_ps_$corner
+                            if {![dict exists $arcs $pin $kind $edge]} {
+                                lappend failures "$path gives $pin no ${kind}_clock_tree_path arc on its $edge edge"
+                                continue
+                            }
+                            if {![dict exists $measured $key] || ![dict exists $measured tree_transitions_ps_$corner]} {
+                                lappend failures "$reference/measure/$level/clocks.txt has no $key"
+                                continue
+                            }
+                            lassign [dict get $arcs $pin $kind $edge] index values
+                            set transitions [split [dict get $measured tree_transitions_ps_$corner] ,]
+                            set expected [split [dict get $measured $key] ,]
+                            if {[llength $index] != [llength $transitions]} {
+                                lappend failures "$path: the $kind $edge clock-tree arc of $pin has [llength $index] transitions, the measured figures [llength $transitions]"
+                                continue
+                            }
+                            foreach transition $index value $values wanted_transition $transitions wanted $expected {
+                                if {abs($transition - $wanted_transition) > 0.001} {
+                                    lappend failures "$path: the $kind $edge clock-tree arc of $pin is indexed at $transition ps, the measured figures at $wanted_transition ps"
+                                    break
+                                }
+                                set gap [expr {abs($value - $wanted)}]
+                                set worst [expr {max($worst, $gap)}]
+                                if {$gap > 1.0} {
+                                    lappend failures [format "%s: the %s %s clock-tree arc of %s reads %.2f ps at a %g ps transition, measured %.2f ps" \
+                                        $path $kind $edge $pin $value $transition $wanted]
+                                }
+                                incr compared
+                            }
+                        }
+                    }
+                }
+                say [format "%s: clock-tree arcs of %s, %d points within %.2f ps of the measured arrivals" \
+                    $path [join $clock_pins {, }] $compared $worst]
             }
 
             # Netlist of every placed cell, linked against the LEF
@@ -270,18 +332,20 @@ if {[info exists ::env(CHECK_SESSION)]} {
 }
 
 # Arguments
-set usage "usage: check_handoff.tcl \[-reference BUILD\] \[-levels LEVELS\] HANDOFF_DIR"
+set usage "usage: check_handoff.tcl \[-reference BUILD\] \[-levels LEVELS\] -layer-map KIT_LAYER_MAP HANDOFF_DIR"
 set reference ""
 set levels {sod_lane sod_quad}
+set layer_map ""
 while {[string match -* [lindex $argv 0]]} {
     switch -- [lindex $argv 0] {
         -reference { set reference [file normalize [lindex $argv 1]] }
         -levels { set levels [lindex $argv 1] }
+        -layer-map { set layer_map [file normalize [lindex $argv 1]] }
         default { puts stderr $usage; exit 2 }
     }
     set argv [lrange $argv 2 end]
 }
-if {[llength $argv] != 1} {
+if {[llength $argv] != 1 || $layer_map eq ""} {
     puts stderr $usage
     exit 2
 }
@@ -338,7 +402,8 @@ foreach level $levels {
     if {![file isfile $gds]} {
         continue
     }
-    if {[catch {exec $::env(PYTHON_EXE) $measure_root/scripts/check_handoff_gds.py $gds $level 2>@1} output]} {
+    set command [list $::env(PYTHON_EXE) $measure_root/scripts/check_handoff_gds.py $gds $level $set/$level/$level.lef $layer_map]
+    if {[catch {exec {*}$command 2>@1} output]} {
         set status [expr {max($status, 1)}]
     }
     puts $output

@@ -4,6 +4,7 @@
 exec tclsh "$0" "$@"
 
 source [file join [file dirname [file normalize [info script]]] measure_common.tcl]
+source $measure_root/flow/liberty_tree.tcl
 
 set corners {slow typical fast}
 
@@ -61,6 +62,7 @@ if {![info exists ::env(MEASURE_CORNER)]} {
     set arrival_tables {}
     if {$lane_arrival ne ""} {
         set arrival_tables [lmap corner $corners { string cat ${lane_arrival}_$corner.arrival }]
+        lappend arrival_tables {*}[lmap corner $corners { string cat ${lane_arrival}_$corner.lib }]
     }
     set figures_path [dict get $options -figures]
     if {$figures_path eq ""} {
@@ -82,7 +84,9 @@ if {![info exists ::env(MEASURE_CORNER)]} {
         set job [dict create corner $corner level $level odb [file normalize $odb] sdc [file normalize $sdc] \
             spef [expr {$spef eq "" ? "" : [file normalize $spef]}] \
             lane [expr {$lane eq "" ? "" : [file normalize $lane]}] \
-            arrival_table [expr {$table eq "" ? "" : [file normalize $table]}] fragment $figures_path.$corner]
+            arrival_table [expr {$table eq "" ? "" : [file normalize $table]}] \
+            lane_view [expr {$lane_arrival eq "" ? "" : [file normalize ${lane_arrival}_$corner.lib]}] \
+            fragment $figures_path.$corner]
         lappend jobs $corner $job [file rootname $figures_path]_$corner.log $figures_path.$corner
     }
     set command [list openroad -no_init -no_splash -exit -threads 1 [file normalize [info script]]]
@@ -183,8 +187,44 @@ proc arrival {pin} {
     error "no clock reaches [get_full_name $pin]"
 }
 
+# Arrivals from the clock pin at a sink, for the views' clock-tree arcs: the latest in
+# the late analysis and the earliest in the early one, by source edge, in ps. A
+# partition's registers count through its view's arcs at the transition that its pin sees.
+proc tree_arrivals {pin partition_arcs} {
+    set vertex [lindex [$pin vertices] 0]
+    set found [dict create]
+    set port ""
+    foreach pin_edge {rise fall} {
+        foreach analysis {max min} {
+            set path [sta::vertex_worst_arrival_path_rf $vertex $pin_edge $analysis]
+            if {$path eq "NULL"} {
+                continue
+            }
+            set root [$path start_path]
+            set port [get_full_name [$root pin]]
+            set source_edge [expr {[$root edge] eq "^" ? "rise" : "fall"}]
+            set arrival [sta::time_sta_ui [expr {[$path arrival] - [$root arrival]}]]
+            if {[llength $partition_arcs]} {
+                set inner [lindex [split [get_full_name $pin] /] end]
+                if {![dict exists $partition_arcs $inner $analysis $pin_edge]} {
+                    error "the partition's view gives $inner no $analysis clock-tree arc"
+                }
+                set slew [get_property $pin slew_${analysis}_$pin_edge]
+                set arrival [expr {$arrival + [tree_arc_at [dict get $partition_arcs $inner $analysis $pin_edge] $slew]}]
+            }
+            set key [list $analysis $source_edge]
+            if {![dict exists $found $key]
+                    || ($analysis eq "max" && $arrival > [dict get $found $key])
+                    || ($analysis eq "min" && $arrival < [dict get $found $key])} {
+                dict set found $key $arrival
+            }
+        }
+    }
+    return [list $port $found]
+}
+
 if {[catch {
-    measure_settings $level CTS
+    measure_settings $level {CTS ABSTRACT}
     set ::env(KIT_THREADS) 1
     set corners [list $corner]
     set ::env(INPUT) [dict get $inputs odb]
@@ -205,7 +245,16 @@ if {[catch {
     # Functional constraints with the tree built
     set ::env(SIGNOFF_MODE) func
     set ::clock_tree_built 1
+    # The port drivers are held back until the clock-tree figures are measured, which
+    # count from each clock pin at a given transition, as the views' arcs do.
+    set held_drivers {}
+    rename set_driving_cell set_driving_cell_held
+    proc set_driving_cell {args} {
+        lappend ::held_drivers $args
+    }
     read_sdc [dict get $inputs sdc]
+    rename set_driving_cell {}
+    rename set_driving_cell_held set_driving_cell
     sta::find_timing 1
 
     # Clock ports
@@ -236,6 +285,67 @@ if {[catch {
             }
         }
     }
+
+    # Clock-tree figures at each transition at the clock pins, then the drivers
+    set partition_arcs {}
+    if {[dict get $inputs lane_view] ne ""} {
+        set partition_arcs [read_tree_arcs [dict get $inputs lane_view]]
+    }
+    set tree_sinks {}
+    set tree_seen [dict create]
+    foreach pin $sinks {
+        set name [get_full_name $pin]
+        if {![dict exists $tree_seen $name]} {
+            dict set tree_seen $name 1
+            set master [get_property [$pin instance] ref_name]
+            set partition [expr {[dict exists $kinds $master] && [dict get $kinds $master] eq "partition"}]
+            if {$partition && ![llength $partition_arcs]} {
+                error "the partition pin $name needs its view's clock-tree arcs (-lane-arrival)"
+            }
+            lappend tree_sinks $pin [expr {$partition ? $partition_arcs : {}}]
+        }
+    }
+    set clock_ports [get_ports [dict keys $clock_of_port]]
+    set tree [dict create]
+    foreach transition $::env(ABSTRACT_TREE_TRANSITIONS) {
+        set_input_transition $transition $clock_ports
+        sta::find_timing 1
+        set extremes [dict create]
+        foreach {pin arcs} $tree_sinks {
+            lassign [tree_arrivals $pin $arcs] port found
+            dict for {key arrival} $found {
+                set slot [list $port {*}$key]
+                lassign $key analysis
+                if {![dict exists $extremes $slot]
+                        || ($analysis eq "max" && $arrival > [dict get $extremes $slot])
+                        || ($analysis eq "min" && $arrival < [dict get $extremes $slot])} {
+                    dict set extremes $slot $arrival
+                }
+            }
+        }
+        dict for {slot arrival} $extremes {
+            dict lappend tree $slot [format %.2f $arrival]
+        }
+    }
+    dict set figures tree_transitions_ps_$corner [join $::env(ABSTRACT_TREE_TRANSITIONS) ,]
+    dict for {port clock} $clock_of_port {
+        foreach analysis {max min} {
+            foreach edge {rise fall} {
+                set slot [list $port $analysis $edge]
+                if {![dict exists $tree $slot] || [llength [dict get $tree $slot]] != [llength $::env(ABSTRACT_TREE_TRANSITIONS)]} {
+                    error "$clock reaches no sink on its $edge edge in the $analysis analysis"
+                }
+                dict set figures ${clock}_tree_${analysis}_${edge}_ps_$corner [join [dict get $tree $slot] ,]
+            }
+        }
+        say [format "%-7s %-10s from the pin, rise, at %s ps: earliest %s ps, latest %s ps" $corner $clock \
+            [lindex $::env(ABSTRACT_TREE_TRANSITIONS) 0] [lindex [dict get $tree [list $port min rise]] 0] \
+            [lindex [dict get $tree [list $port max rise]] 0]]
+    }
+    foreach arguments $held_drivers {
+        set_driving_cell {*}$arguments
+    }
+    sta::find_timing 1
 
     # Arrival at each sink, by clock
     set measured [dict create]

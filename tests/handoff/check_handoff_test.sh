@@ -1,9 +1,12 @@
 #!/bin/bash
 # check_handoff must refuse a lane set with an SDC that names missing objects, a
-# truncated Liberty view or a missing SPEF.
+# truncated Liberty view, a missing SPEF, a GDS with a shape outside the outline
+# on a layer that the kit's layer map does not name, or a clock-tree arc 2 ps off
+# the measured arrival.
 set -eo pipefail
 
 set=${1:-build/handoff}
+layer_map=${2:?usage: check_handoff_test.sh HANDOFF_DIR KIT_LAYER_MAP}
 out=build/tests/handoff
 cases=tests/cases/handoff
 rm -rf $out
@@ -30,23 +33,35 @@ cp $cases/truncated.lib $out/truncated_lib/sod_lane/sod_lane_slow.lib
 bad_set missing_spef
 rm $out/missing_spef/sod_lane/sod_lane.spef
 
+bad_set halo_gds
+rm $out/halo_gds/sod_lane/sod_lane.gds
+"$PYTHON_EXE" tests/handoff/add_halo.py $set/sod_lane/sod_lane.gds $out/halo_gds/sod_lane/sod_lane.gds
+
+bad_set shifted_arc
+rm $out/shifted_arc/sod_lane/sod_lane_slow.lib
+python3 tests/handoff/shift_arc.py $set/sod_lane/sod_lane_slow.lib $out/shifted_arc/sod_lane/sod_lane_slow.lib
+
 # Each set must fail, with the line that names its fault.
 failed=0
-for name in missing_port truncated_lib missing_spef; do
+for name in missing_port truncated_lib missing_spef halo_gds shifted_arc; do
+    also=
     case $name in
         missing_port) expected="sod_lane_func.sdc: \[WARNING STA-[0-9]*\] port 'adc_sample_msb' not found" ;;
         truncated_lib) expected="sod_lane_slow.lib can't be read" ;;
         missing_spef) expected="sod_lane/sod_lane.spef is missing or empty" ;;
+        halo_gds) expected="has the box 64.897 x 131.760 um from (0.000, 0.000), not its LEF outline"
+                  also="has shapes on layer 31/0, which the kit's layer map does not name" ;;
+        shifted_arc) expected="the max rise clock-tree arc of lane_clk reads [0-9.]* ps at a 0 ps transition" ;;
     esac
     echo "== $name"
-    if scripts/check_handoff.tcl -reference build -levels sod_lane $out/$name > $out/$name.log 2>&1; then
+    if scripts/check_handoff.tcl -reference build -levels sod_lane -layer-map $layer_map $out/$name > $out/$name.log 2>&1; then
         cat $out/$name.log
         echo "check_handoff_test: FAIL the check passed the $name set"
         failed=1
         continue
     fi
     grep "FAIL" $out/$name.log
-    if ! grep -q -e "$expected" $out/$name.log; then
+    if ! grep -q -e "$expected" $out/$name.log || { [ -n "$also" ] && ! grep -q -e "$also" $out/$name.log; }; then
         echo "check_handoff_test: FAIL the check did not name the fault of the $name set"
         failed=1
     fi
