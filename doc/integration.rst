@@ -371,12 +371,76 @@ strip's mean edge, as the budgets state, and the margin for the earlier mean
 lies inside the quad. In quad-15 flat timing's worst hold lies on a register
 port input instead (see Port timing).
 
-Note that the Liberty views give the lane clocks a ``max_clock_tree_path`` of
-only 82.9 to 121.9 ps at SS (rise and fall), below even the arrival at the
-partitions' clock pins. They cover neither the strip's registers nor the
-partitions' trees, so the lane clocks' insertion should be taken from the
-tables above. For ``core_clk`` and ``reg_clk`` the views' clock-tree arcs give
-188.5 to 291.1 ps and 207.7 to 274.3 ps at SS.
+Clock-tree arcs of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off Liberty views carry the same arrivals as clock-tree arcs, so that
+a chip clock tree and its timing tools can read them. Each clock pin has a
+``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, each a table by the
+transition at the pin from 0 to 320 ps. The max arc is the latest arrival of
+the late analysis and the min arc the earliest of the early analysis, both
+with the constraints' 5% derates, over every clock sink behind the pin:
+registers, SRAM clock pins and, at the quad, the partitions' registers and
+SRAMs, counted through the lane view's own arcs at the transition that the
+partition's clock pin sees. The arcs count from the pin with no driver, so the
+insertion tables above, which put the BUFx2 in front of the pin, read later.
+At the latest sink, against the arc read at the transition that the BUFx2
+gives, the difference is 13.5 to 28.1 ps at the lane's own pin and 1.2 to
+21.9 ps at the quad's, by clock and corner.
+
+.. list-table:: Clock-tree arcs, earliest to latest (views of commit 84355a0 on quad-15 and lane-16)
+   :header-rows: 1
+
+   * - clock pin
+     - transition
+     - SS
+     - TT
+     - FF
+   * - ``lane0_clk``
+     - 0 / 40 ps
+     - 203.6 to 322.4 / 213.0 to 333.4 ps
+     - 159.4 to 235.5 / 167.3 to 244.3 ps
+     - 130.0 to 186.9 / 136.1 to 193.7 ps
+   * - ``lane1_clk``
+     - 0 / 40 ps
+     - 203.7 to 331.3 / 213.1 to 343.7 ps
+     - 158.6 to 242.2 / 166.0 to 253.1 ps
+     - 133.5 to 198.3 / 139.0 to 204.4 ps
+   * - ``lane2_clk``
+     - 0 / 40 ps
+     - 205.7 to 327.3 / 215.1 to 339.5 ps
+     - 161.1 to 239.3 / 168.6 to 249.7 ps
+     - 132.8 to 190.0 / 140.3 to 198.3 ps
+   * - ``lane3_clk``
+     - 0 / 40 ps
+     - 182.1 to 303.4 / 191.5 to 315.7 ps
+     - 143.3 to 222.2 / 150.7 to 232.6 ps
+     - 120.9 to 177.2 / 127.1 to 185.5 ps
+   * - ``core_clk``
+     - 0 / 40 ps
+     - 179.1 to 287.5 / 188.6 to 298.0 ps
+     - 134.4 to 220.0 / 142.0 to 228.3 ps
+     - 109.5 to 181.6 / 115.2 to 187.8 ps
+   * - ``reg_clk``
+     - 0 / 40 ps
+     - 197.4 to 272.0 / 207.5 to 283.2 ps
+     - 145.7 to 206.0 / 154.0 to 215.2 ps
+     - 116.0 to 169.0 / 122.3 to 175.9 ps
+   * - ``lane_clk`` of ``sod_lane``
+     - 0 / 40 ps
+     - 114.5 to 211.2 / 122.0 to 221.1 ps
+     - 89.4 to 155.4 / 94.7 to 162.9 ps
+     - 75.7 to 125.9 / 79.3 to 129.8 ps
+
+The figures are the rising edge's, and the falling edge has its own tables.
+The earliest sink of each clock is an SRAM clock pin, which the skew schedule
+sets early, or at the quad a partition's SRAM. The views are written by
+``flow/tree_arcs.tcl`` in each view's session, and the project's clock script
+measures the same arrivals from the pins on the same database and SPEF. The
+hand-off check holds every point of every arc to those figures within 1 ps
+(see Hand-off views). The quad's timing does not read these arcs. With the lane
+views of 1.0, whose arcs were write_timing_model's scalars, every one of the
+quad's 18,832 endpoint slacks at SS and FF read the same as with these.
 
 Resets
 ------
@@ -590,11 +654,12 @@ lane's follow the same names with ``sod_lane``.
      - ``make handoff HANDOFF_RUN=NAME`` names the run, by default the short
        commit.
 
-The GDS of both levels also holds the DEF's placement blockages on layer
-31/0, which the kit's layer map does not name. The halo round each SRAM
-reaches 0.92 um past the quad's north edge (and 0.90 um past the lane's east
-edge), so the GDS bounding box reads 290 x 176.96 um. That layer must be
-dropped before the quad is merged into the chip.
+The GDS holds drawn geometry only, on layers that the kit's layer map names.
+The die outline is drawn on BOUNDARY (100/0), so each top cell's box is its LEF
+outline, 290 x 176.04 um for the quad and 64 x 131.76 um for the lane. The
+DEF's placement blockages and the SRAM halos are left out. Release 1.0 had
+streamed them on layer 31/0, past both outlines, and its quad GDS read 290 x
+176.96 um.
 
 The Liberty's area field reads 24,175 um2 on quad-15, so the outline must be
 taken from the LEF.
@@ -640,8 +705,10 @@ SPEF as signoff does and needs neither the project's scripts nor its variables.
 
 The last step of ``make handoff`` reads the set back
 (``scripts/check_handoff.tcl``). It checks each file against the manifest,
-reads each GDS with its level as the only top cell, compares the signal pins
-of the LEF and of each Liberty view, links both netlists, and reads the SPEF
+reads each GDS with its level as the only top cell, its box equal to the LEF
+outline and no layer that the kit's layer map does not name, compares the
+signal pins of the LEF and of each Liberty view, holds each view's clock-tree
+arcs to the clock script's figures, links both netlists, and reads the SPEF
 and each SDC without a warning or a new unconstrained endpoint. Each port's
 setup and hold slack at SS under the plain SDC must lie within 0.01 ps of its
 slack under the project's constraints. On the set of the release run
