@@ -9,8 +9,10 @@ db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
 swapped = 0
+# The routed levels hold their scheduled offsets and clock balance cells as
+# dont_touch, which OpenDB refuses to swap.
 lvt = [inst for inst in block.getInsts() if inst.getMaster().getName().endswith("_ASAP7_75t_L")
-       and inst.getMaster().getType() == "CORE"]
+       and inst.getMaster().getType() == "CORE" and not inst.isDoNotTouch()]
 for inst in lvt[::2]:
     twin = db.findMaster(inst.getMaster().getName()[:-1] + "SL")
     if twin is not None and inst.swapMaster(twin):
