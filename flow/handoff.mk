@@ -8,7 +8,7 @@ HANDOFF_RUN ?= $(shell git rev-parse --short HEAD)
 HANDOFF_LEVELS := sod_lane sod_quad
 
 # Layers that a GDS of the set may use
-HANDOFF_LAYER_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+HANDOFF_GDS_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 
 # One session on a level's routed database, as a stage of the flow: $(1) level, $(2) output,
 # $(3) setting prefixes, $(4) script, $(5) other inputs. The Makefile defines the stage
@@ -66,10 +66,10 @@ $(HANDOFF)/MANIFEST.rst: $(HANDOFF_FILES) FORCE
 # The set, read back as the last step
 .PHONY: handoff handoff-check-fails
 handoff: $(HANDOFF)/MANIFEST.rst
-	scripts/check_handoff.tcl -reference $(BUILD) -layer-map $(HANDOFF_LAYER_MAP) $(HANDOFF)
+	scripts/check_handoff.tcl -reference $(BUILD) -layer-map $(HANDOFF_GDS_MAP) $(HANDOFF)
 
 # The check on bad inputs, each of which it must refuse
 handoff-check-fails: handoff
-	tests/handoff/check_handoff_test.sh $(HANDOFF) $(HANDOFF_LAYER_MAP)
+	tests/handoff/check_handoff_test.sh $(HANDOFF) $(HANDOFF_GDS_MAP)
 
 .DEFAULT_GOAL := $(handoff_default_goal)
