@@ -775,14 +775,28 @@ module sod_quad_tb;
     endcase
   endfunction
 
-  // The lane takes samples from the bench alone and follows no case file
+  // The lane takes samples from the bench alone and follows no case file.
+  // Samples planned before a lane reset are dropped, since the edge count
+  // starts again at the reset.
   task automatic reference_start(int lane);
     lane_reference[lane] = new(taps_used);
     case (lane)
-      0: u_lane0.direct = 1;
-      1: u_lane1.direct = 1;
-      2: u_lane2.direct = 1;
-      default: u_lane3.direct = 1;
+      0: begin
+        u_lane0.direct = 1;
+        u_lane0.direct_value.delete();
+      end
+      1: begin
+        u_lane1.direct = 1;
+        u_lane1.direct_value.delete();
+      end
+      2: begin
+        u_lane2.direct = 1;
+        u_lane2.direct_value.delete();
+      end
+      default: begin
+        u_lane3.direct = 1;
+        u_lane3.direct_value.delete();
+      end
     endcase
     lane_unchecked(lane);
     lane_check[lane].record = 1;
@@ -1042,6 +1056,45 @@ module sod_quad_tb;
     reference_wait(lane, 2700);
   endtask
 
+  // Saturated branch metrics against unsaturated ones at LLR_SHIFT = 0. With
+  // the adapted taps at zero, h0 = 12 and h1 = 0, samples of 3 and 31 give
+  // y = 12 and 124. A symbol at 124 after one at 12 lies 88 from level 36, a
+  // metric of 484, and 112 or more from every other level, which saturate at
+  // 511. The previous symbol is most likely the one at level 12, so the best
+  // path on the saturated side of b0 stays at level 12 for both symbols, and
+  // the LLR of b0 is 511 against 484, inside the clamp. Samples of -3 and -31
+  // do the same below zero.
+  task automatic directed_saturation(int lane);
+    int first;
+    reference_wait(lane, 2800);
+    reference_write(lane, LANE_CTRL, lane_ctrl_value(0, 0, 1, 2, 4, 12, 0, 0), 0);
+    for (int tap = 3; tap < taps_used; tap++) reference_write(lane, TAP_LOAD, {12'd0, 4'(tap), 16'd0}, 1);
+    reference_write(lane, LEVEL_LOAD, {16'd0, 8'd0, 8'd12}, 1);
+
+    // four windows of each sign, after the last load has settled
+    first = edge_index[lane] + 240;
+    for (int k = first; k < first + 128; k++) set_direct(lane, k, k % 2 == 0 ? 3 : 31);
+    for (int k = first + 128; k < first + 256; k++) set_direct(lane, k, k % 2 == 0 ? -3 : -31);
+    reference_wait(lane, first + 600);
+    reference_status(lane);
+  endtask
+
+  // A lane that has finished its own case starts again from a reset and runs
+  // the combiner case, with a second and longer stretch of doubtful symbols.
+  // The bridge resends the held LANE_CTRL after the reset at a time we only
+  // bound, so the register goes back to its default first.
+  task automatic combiner_after_reset(int lane);
+    csr_write(addr_lane(lane, LANE_CTRL), LANE_CTRL_DEFAULT);
+    wait_reg(40);
+    lane_reset(lane, 8);
+    reference_start(lane);
+    directed_combiner(lane);
+    for (int k = 2800; k < 7000; k++) set_direct(lane, k, int'($urandom % 13) - 6);
+    reference_wait(lane, 5000);
+    reference_status(lane);
+    reference_wait(lane, 7200);
+  endtask
+
   //--------------------------------------------------------------------------
   // ADC pin to phase-code pin latency (R3)
 
@@ -1107,7 +1160,8 @@ module sod_quad_tb;
   endtask
 
   // Lane 0 measures the loop latency while the other lanes run their
-  // directed cases against the reference
+  // directed cases against the reference, and then runs the combiner case
+  // on its own combiner
   task automatic test_latency();
     int last;
     boot(1);
@@ -1117,16 +1171,22 @@ module sod_quad_tb;
     for (int lane = 1; lane < 4; lane++) reference_start(lane);
     release_lanes();
     fork
-      latency_lane0();
+      begin
+        latency_lane0();
+        combiner_after_reset(0);
+      end
       directed_levels(1);
       directed_loop(2);
-      directed_combiner(3);
+      begin
+        directed_combiner(3);
+        directed_saturation(3);
+      end
     join
     last = 0;
     for (int lane = 1; lane < 4; lane++) if (edge_index[lane] > last) last = edge_index[lane];
     for (int lane = 0; lane < 4; lane++) wait_lane_edge(lane, last + 300);
     wait_core(200);
-    for (int lane = 1; lane < 4; lane++) begin
+    for (int lane = 0; lane < 4; lane++) begin
       reference_on[lane] = 0;
       reference_check(lane);
     end
@@ -1259,6 +1319,11 @@ module sod_quad_tb;
   task automatic test_drops();
     logic [31:0] value;
     int gaps_before[4];
+    int dropped_before[4];
+    int erasures_before[4];
+    int skipped_before[4];
+    int stall_end[4];
+    int dropped;
     boot(1);
     csr_write(ADDR_STREAM_CTRL, 3);
     for (int lane = 0; lane < 4; lane++) lane_check[lane].cw_beats = 3;
@@ -1303,6 +1368,44 @@ module sod_quad_tb;
       check_lqm(lane);
       csr_write(addr_drop(lane), 0);
       csr_expect(addr_drop(lane), 0, 32'h8000_FFFF);
+    end
+
+    // CW_BEATS goes from 3 to 5 while the port is stopped, and a stall of 38
+    // windows on empty buffers then drops about twenty in a row: more than 5
+    // of the old CW_BEATS but fewer than 5 of the new, so each of them comes
+    // back as an erasure window and none is skipped. The buffers then drain
+    // in short gaps of the same kind.
+    set_cw_beats_idle(5);
+    for (int lane = 0; lane < 4; lane++) begin
+      dropped_before[lane] = lane_check[lane].dropped;
+      erasures_before[lane] = lane_check[lane].erasure_windows;
+      skipped_before[lane] = lane_check[lane].skipped_windows;
+      lane_check[lane].longest_gap = 0;
+      stall_end[lane] = edge_index[lane] + 32 * 38;
+    end
+    u_stream.ready_low = 1;
+    for (int lane = 0; lane < 4; lane++) wait_lane_edge(lane, stall_end[lane]);
+    u_stream.ready_low = 0;
+    wait_all_lanes(stall_end[0] + 5600);
+    for (int lane = 0; lane < 4; lane++) begin
+      dropped = lane_check[lane].dropped - dropped_before[lane];
+      $display("lane %0d: %0d dropped after the second stall, %0d in a row, %0d erasure windows, %0d skipped", lane,
+               dropped, lane_check[lane].longest_gap, lane_check[lane].erasure_windows - erasures_before[lane],
+               lane_check[lane].skipped_windows - skipped_before[lane]);
+      checks++;
+      if (lane_check[lane].longest_gap < 15 || lane_check[lane].longest_gap >= lane_check[lane].stride())
+        fail($sformatf("lane %0d: the second stall dropped %0d windows in a row", lane,
+                       lane_check[lane].longest_gap));
+      if (lane_check[lane].last_window < (edge_index[lane] - 300) / 32)
+        fail($sformatf("lane %0d: stream still behind at window %0d after the second stall", lane,
+                       lane_check[lane].last_window));
+      expect_equal($sformatf("lane %0d erasure windows after the second stall", lane),
+                   lane_check[lane].erasure_windows - erasures_before[lane], dropped);
+      expect_equal($sformatf("lane %0d windows skipped after the second stall", lane),
+                   lane_check[lane].skipped_windows - skipped_before[lane], 0);
+      csr_read(addr_drop(lane), value);
+      expect_equal($sformatf("lane %0d DROP count after the second stall", lane), value[15:0], dropped);
+      expect_equal($sformatf("lane %0d drop flag after the second stall", lane), value[31], 1);
     end
   endtask
 

@@ -152,10 +152,12 @@ package sod_tb_pkg;
     bit alternate;
     int alternate_symbols;
 
+    // symbols of the current stream, from its symbol 0
     bit record;
     bit [11:0] recorded[$];
     int first_erasure_slot;
     int gaps;
+    int longest_gap;
 
     function new(int lane_number);
       lane = lane_number;
@@ -184,6 +186,7 @@ package sod_tb_pkg;
       broken = 0;
       first_erasure_slot = -1;
       gaps = 0;
+      longest_gap = 0;
     endfunction
 
     function int stride();
@@ -208,6 +211,7 @@ package sod_tb_pkg;
       slip_pending = 0;
       in_reset_tail = 0;
       completion_seen = 0;
+      recorded.delete();
       if (slip > 0) begin
         previous_window = slip / 32 - 1;
         slot_pos = slip % 32;
@@ -318,6 +322,7 @@ package sod_tb_pkg;
       if (previous_window >= 0 || first_window >= 0) begin
         dropped += w - previous_window - 1;
         if (w - previous_window - 1 > 0) gaps++;
+        if (w - previous_window - 1 > longest_gap) longest_gap = w - previous_window - 1;
         skipped_windows += w - previous_window - 1 - zero_run;
       end
       if (first_window < 0) first_window = w;
