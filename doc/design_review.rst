@@ -165,7 +165,8 @@ The review also named hazards without a failing case. Each has a check.
        modulo sums.
      - Metrics saturate at 511, so the sums stay within 1533 of each other,
        inside the half-range of 2048.
-     - assertion on the metric spread in ``sod_acs_fwd``
+     - assertion on the metric spread in ``sod_acs_fwd``; bench ``latency``
+       (lane 3's LLRs where a saturated branch metric meets an unsaturated one)
    * - A codeword length written below its running count.
      - The codeword ends with the lane's next beat out of its buffer.
      - bench ``slip``
