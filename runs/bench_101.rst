@@ -93,6 +93,10 @@ each level with its own ``--out``:
      - 6.8 s
      - 8.7 s
 
+``signoff run --only gatesim`` then ran the new bench on both levels'
+synthesized and routed netlists of lane-16 and quad-15 (three random starts
+and all ones each): 24 of 24 items passed at each level.
+
 Survivor 99
 -----------
 
