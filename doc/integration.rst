@@ -634,7 +634,8 @@ lane's follow the same names with ``sod_lane``.
    * - ``sod_quad_slow.lib``, ``sod_quad_typical.lib``, ``sod_quad_fast.lib``
      - timing model at SS, TT and FF
      - ``func`` mode and the final SPEF, one corner a session, written without
-       the port driving cell, with the pin limits given under Port timing.
+       the port driving cell, with the pin limits given under Port timing and
+       the clock-tree arcs given under Clocks.
    * - ``sod_quad.v``
      - netlist without fill, tap and decap cells
      - It instantiates ``sod_lane``, whose netlist is ``sod_lane.v``.
@@ -716,7 +717,11 @@ slack under the project's constraints. On the set of the release run
 +7.2 ps at the quad and its 345 port slacks within 0.005 ps of the project's
 in ``func`` and within 0.004 ps in ``shift``. In ``shift``, 1,872 of the
 quad's endpoints, behind clock gates that ``test_mode`` holds open, are
-unconstrained under both SDCs alike (90 in the lane).
+unconstrained under both SDCs alike (90 in the lane). On the set of commit
+84355a0, the same layout with the GDS and views of 1.0.1, the check passed
+with the same port slacks, both GDS boxes equal to their LEF outlines, and
+every point of every clock-tree arc within 0.01 ps of the clock script's
+figures.
 
 Estimates and known weaknesses
 ------------------------------
