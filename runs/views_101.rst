@@ -155,3 +155,32 @@ the new lane views reads setup +7.2 ps and hold +3.3 ps, as in 1.0::
 These runs were made in a copy of 1.0's build with ``signoff run -j 8``,
 beside the locked limits, so ``lock`` passed at both levels. They are not the
 release run of 1.0.1, which starts from a fresh clone.
+
+Release candidate build
+-----------------------
+
+To find out early whether the new lane views move the quad's layout, we ran
+``make signoff`` from a fresh clone of commit 84355a0 with an empty
+``build/``, beside the locked limits, while the work above went on. The quad's
+flow reads the lane's views in every stage, and its clock tree, repair and
+ECO stages act on slacks, which the timing comparison above found unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - built
+     - ``final.odb`` against release 1.0
+   * - lane
+     - 07:58 to 08:21
+     - byte for byte the same (``bd9dd41d...``)
+   * - quad
+     - 08:24 to 12:07, every stage byte for byte 1.0's on the way
+     - byte for byte the same (``89775b17...``)
+
+The quad's stages took 3 h 41 min of stage time, against 3.4 h in quad-15,
+since the machine also ran the signoff, mutant and CI runs of this record
+beside it. The rest of that run (signoff at both levels, the project's
+checks, the hand-off set and the release runs) had not ended when this record
+was written. This build is not the release run of 1.0.1, which starts from a
+fresh clone of the release commit.
