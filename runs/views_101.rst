@@ -180,7 +180,15 @@ ECO stages act on slacks, which the timing comparison above found unchanged.
 
 The quad's stages took 3 h 41 min of stage time, against 3.4 h in quad-15,
 since the machine also ran the signoff, mutant and CI runs of this record
-beside it. The rest of that run (signoff at both levels, the project's
-checks, the hand-off set and the release runs) had not ended when this record
-was written. This build is not the release run of 1.0.1, which starts from a
-fresh clone of the release commit.
+beside it. ``make signoff`` then passed all 16 steps at 12:35, 4 h 37 min
+after its start, with ``lock`` passing at both levels::
+
+    SIGNOFF PASS sod_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sod_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: 16 passed, 0 failed
+
+The skew schedule it wrote differs from the committed one only in the commit
+that it names. The hand-off set and the release runs of that clone had not
+ended when this record was written. This build is not the release run of
+1.0.1, which starts from a fresh clone of the release commit, whose bench
+also holds the phases of ``runs/bench_101.rst``.
