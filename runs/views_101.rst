@@ -188,7 +188,51 @@ after its start, with ``lock`` passing at both levels::
     signoff: 16 passed, 0 failed
 
 The skew schedule it wrote differs from the committed one only in the commit
-that it names. The hand-off set and the release runs of that clone had not
-ended when this record was written. This build is not the release run of
-1.0.1, which starts from a fresh clone of the release commit, whose bench
-also holds the phases of ``runs/bench_101.rst``.
+that it names. The hand-off set and the release runs of that clone were
+stopped at the end of a session, before they ended.
+
+Rehearsal of the release steps
+------------------------------
+
+The clone was then moved to commit 2b8d616, which changes only documents and
+the bench phases of ``runs/bench_101.rst`` against 84355a0. Every stage stamp
+up to both views was unchanged, so no layout or view stage ran again. In that
+build, ``make handoff`` (``HANDOFF_RUN=rc-1.0.1``), ``make
+handoff-check-fails`` and ``signoff run --release`` at each level, each with
+its own ``--out`` and at ``-j 4`` beside the release run of 1.0.1, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make handoff``
+     - 4 min
+     - ``check_handoff: PASS``: both GDS top cells as their LEF outlines, with
+       33 and 41 layers that the kit's layer map names; every clock-tree arc
+       point (44 at the lane, 264 at the quad, each corner) within 0.00 ps of
+       the clock script's figures; 205 and 345 port slacks within 0.002 to
+       0.005 ps of the project's constraints
+   * - ``make handoff-check-fails``
+     - 2 min
+     - each of the five bad sets refused (missing port, truncated Liberty,
+       missing SPEF, 1.0's halo in the GDS, an arc 2 ps late):
+       ``check_handoff_test: PASS``
+   * - ``signoff run --release signoff/sod_lane.toml``
+     - 17 min
+     - SIGNOFF PASS, 29 checks, ``lock``, ``goals`` and ``record`` (17 of 17
+       figures) among them
+   * - ``signoff run --release signoff/sod_quad.toml``
+     - 37 min
+     - SIGNOFF PASS, 30 checks, ``lock``, ``goals``, ``levels`` and
+       ``record`` (17 of 17) among them; the one surviving quad mutant is 99
+
+::
+
+    SIGNOFF PASS sod_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sod_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+This is a rehearsal in a reused build, not the release run of 1.0.1, which
+starts from a fresh clone of the release commit with an empty ``build/``
+(``release.rst``).
