@@ -1,5 +1,154 @@
+Release runs
+============
+
+Each release is built by a release run from a fresh clone of its commit with
+an empty ``build/``: ``make signoff``, ``make skew-schedule``, ``make
+handoff`` and ``signoff run --release`` at both levels, each with its own
+``--out``.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 2b8d616. The release run built it from a fresh clone
+with an empty ``build/``, beside the locked limits, so that signoff's ``lock`` check compared them (the 1.0 release run read N/A
+there). Against 1.0 it changes the GDS stream-out, the views' clock-tree arcs,
+the hand-off check and its tests, and adds bench phases (``views_101.rst``,
+``bench_101.rst``); the RTL, constraints and layout stages are those of 1.0.
+Commits after 2b8d616 change documents and run records only.
+
+Steps and times
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - result
+   * - ``make signoff``, started at 12:52
+     - 17:27
+     - 16 of 16 steps passed in 4 h 36 min: both levels to GDS (lane
+       26 min, quad 3 h 43 min of step time), the skew schedule, SIGNOFF PASS
+       at the lane (29 checks) and the quad (30 checks), ``lock`` passing at
+       both, and the project's checks (below)
+   * - ``make skew-schedule``
+     - 17:27
+     - ``doc/skew_schedule.rst``, which differs from the committed file
+       only in the commit that it names
+   * - ``make handoff`` (``HANDOFF_RUN="lane-17, quad-16"``)
+     - 17:33
+     - 20 files and the manifest (run lane-17, quad-16, commit 2b8d616,
+       clean working tree), read back: ``check_handoff: PASS``
+   * - ``make handoff-check-fails``
+     - 17:35
+     - the five bad sets refused, each for its fault:
+       ``check_handoff_test: PASS``
+   * - ``signoff run --release signoff/sod_lane.toml`` (its own ``--out``)
+     - 17:45
+     - SIGNOFF PASS, 29 checks, ``lock``, ``goals`` and ``record`` (17 of
+       17 figures within 2% of ``runs/signoff.csv``) among them
+   * - ``signoff run --release signoff/sod_quad.toml`` (its own ``--out``,
+       beside the lane's)
+     - 18:08
+     - SIGNOFF PASS, 30 checks, ``lock``, ``goals``, ``levels`` (the
+       lane's new GDS judged by a run of its own) and ``record`` (17 of 17)
+       among them
+
+The whole run took 5 h 16 min. Neither release run failed an item, and
+``signoff/pending`` is empty (``sod_lane_release_101.txt``,
+``sod_quad_release_101.txt``)::
+
+    SIGNOFF PASS sod_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sod_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``lock`` passed at both levels, since the clone stood beside the locked
+limits. The quad's ``mutants`` check names one survivor, 99 (LLR buffer 0's
+``codeword_request`` inverted), whose argument is in ``bench_101.rst``;
+survivors 11 and 25 of 1.0 are caught. The lane's three survivors are those
+of 1.0. ``record`` compared each level's 17 figures with the committed
+``runs/signoff.csv`` and found all within 2%, so the file was not renewed
+with ``--record``.
+
+Project checks
+~~~~~~~~~~~~~~
+
+Each ran in ``make signoff`` on the routed databases and passed, with the
+figures of the closing run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - lane
+     - quad
+   * - ``scripts/scan_shift.py``
+     - 8 of 8 chains, 3,305 flops
+     - 48 of 48 chains, 18,833 flops
+   * - ``scripts/four_state.py``
+     - 12 outputs, 0 problems
+     - 22 outputs, 0 problems
+   * - ``scripts/measure_cells.py``
+     - SLVT 0.39%, hold buffers 0.74% (438)
+     - SLVT 1.48%, hold buffers 4.58% (2,972)
+   * - ``scripts/measure_clocks.tcl``
+     - insertion 175.4 to 253.8 ps at SS, skew outside offsets 56.9 ps
+     - lane-clock sinks up to 347.5 ps at SS, skew across the hierarchy
+       70.8 to 79.8 ps; strip balance over its 15 ps build target on lanes 1
+       and 2 (up to 29.9 ps at FF), reported as before
+   * - ``scripts/flat_timing.tcl``
+     - \-
+     - func setup +7.2 ps at SS, hold +16.1 ps at SS and +3.3 ps at FF;
+       shift hold +3.3 ps at FF
+
+Hand-off set
+~~~~~~~~~~~~
+
+``build/handoff/MANIFEST.rst`` names run lane-17, quad-16 at commit 2b8d616
+with a clean working tree (the script sets aside the skew schedule's new
+commit line while ``make handoff`` runs). The read-back check gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - GDS top cell
+     - Liberty: pins and clock-tree arcs
+     - ``func`` at SS under the plain SDC
+     - ``shift`` at SS
+   * - ``sod_lane``
+     - 64.000 x 131.760 um as its LEF outline, 129 cells, 33 layers, each
+       named in the kit's layer map
+     - 205 pins as in the LEF; 44 arc points of ``lane_clk`` for each
+       corner within 0.00 ps of the clock script's figures
+     - setup +8.7 ps, hold +16.3 ps, 205 port slacks within 0.002 ps
+     - 205 port slacks within 0.004 ps, 90 endpoints unconstrained as under
+       the project's constraints
+   * - ``sod_quad``
+     - 290.000 x 176.040 um as its LEF outline, 185 cells, 41 layers, each
+       named in the kit's layer map
+     - 345 pins as in the LEF; 264 arc points of its six clocks for each
+       corner within 0.00 ps
+     - setup +7.2 ps, hold +16.1 ps, 345 port slacks within 0.005 ps
+     - 345 port slacks within 0.004 ps, 1,872 endpoints unconstrained as
+       under the project's constraints
+
+``make handoff-check-fails`` built the five bad sets of ``tests/handoff``
+from this set (a missing port, a truncated Liberty view, a missing SPEF,
+1.0's SRAM halo put back on layer 31/0 of the lane's GDS, and a clock-tree
+arc 2 ps late), and the check refused each with its fault.
+
+Layout against 1.0
+~~~~~~~~~~~~~~~~~~
+
+Both levels' routed databases came out byte for byte as release 1.0's
+(SHA-256 of ``final.odb``: lane ``bd9dd41d655a...``, quad
+``89775b173f13...``). Every quad stage that was compared on the way
+(``5_route`` to ``5_7_balance``) matched 1.0's release build too. So every
+layout figure of the README holds for 1.0.1 as measured on 1.0's run, and
+the release runs read the same databases.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit e5b259b. The release run built it from a fresh clone
 with an empty ``build/``: ``make signoff`` (both levels to GDS, the skew
@@ -11,7 +160,7 @@ any stage that the move changed. Commits after e5b259b change documents and
 run records only.
 
 Steps and times
----------------
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +197,7 @@ passes. Neither release run failed an item, and ``signoff/pending`` is empty::
     SIGNOFF PASS sod_quad: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 ``build/handoff/MANIFEST.rst`` names run lane-16, quad-15 at commit e5b259b
 with a clean working tree, and lists for each level its GDS, LEF, Liberty at
@@ -87,7 +236,7 @@ Hold at SS is what the check compares; the quad's hold at FF is the +3.3 ps
 of its signoff run.
 
 Figures against the README
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure in the README's targets table names run lane-16 or quad-15, and
 each was read from this run's reports: signoff's own at both levels, the

@@ -32,3 +32,5 @@ quad-13,sod_quad,signoff (PASS),8,10.7,0.0,4.0,0,"0 (router), DRC passes",31206,
 quad-14,sod_quad,"balance ECO (resumed after the sizing stop), signoff FAIL: hold, clock slew",8,7.0,0.0,-15.1,0,"0 (router), DRC passes",31272,4725.9,79.2,290 x 176.04,quad_14.rst
 quad-15,sod_quad,signoff (PASS),8,7.2,0.0,3.3,0,"0 (router), DRC passes",31297,4727.9,79.2,290 x 176.04,quad_15.rst
 rc-1.0.1,sod_quad,"signoff (PASS) from a fresh clone of 84355a0 with its lane; final.odb byte for byte quad-15 (lane: lane-16)",8,7.2,0.0,3.3,0,"0 (router), DRC passes",31297,4727.9,79.2,290 x 176.04,views_101.rst
+lane-17,sod_lane,"signoff (PASS), the release run of 1.0.1 from a fresh clone of 2b8d616; final.odb byte for byte lane-16",8,8.7,0.0,6.1,0,"0 (router, signoff router check and deck)",30462,4312,57.3,64 x 131.76,release.rst
+quad-16,sod_quad,"signoff (PASS), the release run of 1.0.1 from a fresh clone of 2b8d616; final.odb byte for byte quad-15",8,7.2,0.0,3.3,0,"0 (router), DRC passes",31297,4727.9,79.2,290 x 176.04,release.rst

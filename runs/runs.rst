@@ -48,7 +48,10 @@ the sizing stage and, resumed, missed clock slew and hold after the balance
 stage (``quad_14.rst``). Row quad-15 is the closing run, from a clean checkout
 with the hold stage that followed (``quad_15.rst``), and its instances outside
 the partitions are broken down by kind and unit in the record Quad instances
-outside the partitions. The release run is in ``release.rst``.
+outside the partitions. The release runs are in ``release.rst``: 1.0's reused
+the closing run, and 1.0.1's (rows lane-17 and quad-16) rebuilt both levels
+from a fresh clone of 2b8d616, byte for byte as lane-16 and quad-15. Row
+rc-1.0.1 is the release candidate of ``views_101.rst``.
 
 .. image:: sod_lane_route.png
    :width: 200
