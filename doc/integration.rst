@@ -721,7 +721,12 @@ unconstrained under both SDCs alike (90 in the lane). On the set of commit
 84355a0, the same layout with the GDS and views of 1.0.1, the check passed
 with the same port slacks, both GDS boxes equal to their LEF outlines, and
 every point of every clock-tree arc within 0.01 ps of the clock script's
-figures.
+figures. On the set of release 1.0.1's release run (runs lane-17 and
+quad-16, commit 2b8d616) it passed again with the same figures: both GDS top
+cells equal to their LEF outlines (64 x 131.76 um with 33 layers, 290 x
+176.04 um with 41), every layer named in the kit's layer map, 44 arc points
+for each corner at the lane and 264 at the quad within 0.00 ps, and the port
+slacks as above.
 
 Estimates and known weaknesses
 ------------------------------
