@@ -762,3 +762,40 @@ The integrator should carry these weaknesses of quad-15:
   only the strip's slack.
 - Both levels are over the specification's size estimates (the plan gives the
   built sizes under Levels and clocks).
+
+Weaknesses of the flow and of verification, which do not change what the
+integrator receives but limit what has been shown:
+
+- The balance stage times its new and changed clock wires without their
+  parasitics. In quad-14's build its reroute took one leaf net round an LLR
+  SRAM, which broke clock slew and hold (``runs/quad_14.rst``); the
+  stage after it (``5_8_hold.odb``) now splits such nets and repairs hold on the
+  extracted wires, but the balance itself is still planned on the wires
+  before the reroute.
+- The partition's views give each input's setup and hold as a single figure,
+  written at the BUFx2 edge of the partition's own sign-off, so the quad's
+  timing does not see a slower edge at a partition pin. The views limit every
+  input to 320 ps, which the quad's repair and signoff's ``electrical`` check
+  hold, and flat timing reads the true edge inside the partition.
+- The router can stop with DRT-1231 (no access point) at a pin that no ECO
+  change is near. The quad's sizing and hold stages list such pins
+  (``RESIZE_ACCESS_PINS``, ``ROUTED_ACCESS_PINS``) so that their nets are
+  routed in the first round; a new layout can stop at another pin.
+- The hand-off set's SDC files are exact at SS; the other corners' shifts in
+  its manifest are given for the integrator and have not been timed.
+- The views' clock-tree arcs are checked against the clock script, which
+  measures them the same way on the same database (from the pin at the
+  table's transitions, before the port drivers are applied), so the check
+  catches a stale or altered view, not a fault of that way of measuring. The
+  falling-edge arcs are written and checked but no register uses that edge.
+- Three lane mutants survive (window SRAM read enable stuck on, sample buffer
+  start-up enable, FFE sign history reset), each showing only outside the
+  specified reset length or on data that no output uses.
+- One quad mutant survives the bench of commit 9218954: LLR buffer 0's
+  codeword-length request toggle inverted (a control mutant, survivor 99).
+  Its one effect at a port is that a new ``CW_BEATS`` reaches lane 0's drop
+  counter a few cycles sooner, a time that the interface leaves open, so no
+  bench built from the specification can see it (the argument in full is in
+  ``runs/bench_101.rst``). The other two survivors of 1.0 (lane 0's combiner
+  comparison, a backward unit's saturated branch metric) are now caught by
+  new phases of the ``latency`` run.

@@ -310,6 +310,16 @@ decides the response.
      - RW
      - core
      - [15:0] ``LQM_BEATS`` per period, 0 acts as 1 (1000); [20:16] ``LQM_THRESH`` (4)
+   * - 0x108
+     - ``LQM_ALARM_LIMIT``
+     - RW
+     - core
+     - [19:0] limit on a period's low-confidence count (0xFFFFF), from release 1.1
+   * - 0x10C
+     - ``LQM_ALARM``
+     - RO, write 1 clears
+     - core
+     - [3:0] lane N has ended a period above the limit (0), from release 1.1
    * - 0x110 + 4N
      - ``SLIP_N``
      - RW
@@ -387,7 +397,8 @@ Access rules
 The register file takes one transaction at a time. A write needs both
 ``csr_awvalid`` and ``csr_wvalid``; ``csr_awready`` and ``csr_wready`` rise
 together for one cycle. When a write and a read are both presented in the same
-cycle, the write is done first and the read returns the written value.
+cycle, the write is done first and the read returns the register's value
+after it, which for ``LQM_ALARM`` is the value after the clear.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -458,6 +469,64 @@ in reset its ports accept no transfer: ``adc_sample`` is ignored, the AXI4-Lite
 readies stay low during the register reset, and the stream port holds
 ``llr_tvalid`` low during the core reset. The first access after any reset
 ends is served normally.
+
+Link-quality alarm
+------------------
+
+From release 1.1 the monitor also keeps an alarm bit per lane, so that a
+slow poll still sees a short fade that the next period has already
+overwritten in ``LQM_LOW_N``. When a period of lane N ends, its low-confidence
+count (the value that ``LQM_LOW_N`` takes at that edge) is compared with
+``LQM_ALARM_LIMIT``, and ``LQM_ALARM[N]`` is set if the count is above the
+limit. The bit stays set until software writes 1 to it. The reset value of
+the limit is above any count that a period can reach (65,535 beats of ten
+LLRs give at most 655,350), so no alarm is raised until software lowers it.
+A limit of 0 raises the alarm for any period with one low LLR.
+
+Both registers are in the core domain. A core reset returns them to their
+reset values, and while it lasts they answer SLVERR like the other core
+registers. A lane reset or a register reset leaves them as they are. The
+erasure beats that complete a lane's codeword after a lane reset are counted
+like any other beat, so their zero LLRs can raise that lane's alarm.
+
+Two latencies place these events on ``core_clk`` edges. A write to a core
+register takes effect at the core edge one core cycle after the ``reg_clk``
+edge at which ``csr_bvalid`` rises. A lane's period ends, and ``LQM_LOW_N``
+and the alarm change, at the second core edge after the edge that transfers
+the period's last beat on the stream port. A write of 1 to ``LQM_ALARM[N]``
+therefore meets a period end of lane N when that period's last beat is
+transferred one core cycle before ``csr_bvalid`` rises.
+
+.. list-table:: Alarm outcomes where requests meet
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a period of lane N ends in the core cycle of a write of 1 to ``LQM_ALARM[N]``
+     - the bit is set after that cycle: the new alarm is kept, the clear is lost
+   * - a write of 1 to ``LQM_ALARM[N]`` with no period end of lane N
+     - the bit is cleared; bits written with 0 keep their value
+   * - a write to ``LQM_ALARM`` with ``csr_wstrb[0]`` = 0
+     - nothing changes
+   * - ``LQM_ALARM_LIMIT`` written in the core cycle in which a period ends
+     - that period is compared with the old limit; the new one applies from
+       the next period end
+   * - ``LQM_ALARM_LIMIT`` changed in the middle of a period
+     - the period is compared at its end with the limit in force then; no
+       limit is captured at the start of a period
+   * - ``LQM_BEATS`` written below the running count
+     - the period ends with the next beat, as above, and that shorter period
+       is compared with the limit
+   * - periods of two lanes ending one after the other
+     - each lane's bit is decided by its own count; one beat is counted per
+       core cycle, so no two periods end in the same cycle
+   * - first access after a core reset
+     - ``LQM_ALARM_LIMIT`` reads 0xFFFFF and ``LQM_ALARM`` reads 0
+   * - first access after a register or lane reset
+     - both registers read as before the reset
+
+Byte strobes apply to the limit as to any RW register, so bits 19:16 are
+written with ``csr_wstrb[2]``.
 
 Further rules
 -------------

@@ -5,14 +5,18 @@ handoff_default_goal := $(.DEFAULT_GOAL)
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN ?= $(shell git rev-parse --short HEAD)
-HANDOFF_LEVELS := sod_lane sod_quad
+HANDOFF_LEVELS := sod_lane sod_quad sod_quad_eco
 
 # Layers that a GDS of the set may use
 HANDOFF_GDS_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 
+# Files are named by the cell that they hold, which is not the level's name for
+# the ECO: its build folder and its folder in the set are sod_quad_eco, its cell
+# sod_quad. $(1) level
+handoff_cell = $($(1)_ABSTRACT_TOP)
+
 # One session on a level's routed database, as a stage of the flow: $(1) level, $(2) output,
-# $(3) setting prefixes, $(4) script, $(5) other inputs. The Makefile defines the stage
-# macros after this file is read, so the recipes take them when they run.
+# $(3) setting prefixes, $(4) script, $(5) other inputs
 define handoff_session
 $(BUILD)/$(1)/$(2): $(BUILD)/$(1)/$(2).stamp $(BUILD)/$(1)/final.odb $(filter $(BUILD)/%,$(5)) $($(1)_KIT_BLOCK_LEFS) \
     $($(1)_KIT_BLOCK_SLOW_LIBS) $($(1)_KIT_BLOCK_TYPICAL_LIBS) $($(1)_KIT_BLOCK_FAST_LIBS)
@@ -22,14 +26,14 @@ $(BUILD)/$(1)/$(2).stamp: FORCE | $(BUILD)/$(1)
 endef
 
 # The netlist without physical-only cells, the reference arrivals at TT and FF, and
-# at SS the plain constraints of each mode: $(1) level
+# at SS the plain constraints of each mode: $(1) level, $(2) cell
 define handoff_sessions
-$(call handoff_session,$(1),$(1).v,,flow/handoff_netlist.tcl,)
+$(call handoff_session,$(1),$(2).v,,flow/handoff_netlist.tcl,)
 $(foreach mode,func shift,
-$(call handoff_session,$(1),$(1)_$(mode)_typical.reference,TIMING,flow/handoff_sdc.tcl,$($(1)_TIMING_SDC) $(BUILD)/$(1)/final.spef)
-$(call handoff_session,$(1),$(1)_$(mode)_fast.reference,TIMING,flow/handoff_sdc.tcl,$($(1)_TIMING_SDC) $(BUILD)/$(1)/final.spef)
-$(call handoff_session,$(1),$(1)_$(mode).sdc,TIMING,flow/handoff_sdc.tcl,$($(1)_TIMING_SDC) $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/$(1)_$(mode)_typical.reference $(BUILD)/$(1)/$(1)_$(mode)_fast.reference)
-$(BUILD)/$(1)/$(1)_$(mode)_slow.reference $(BUILD)/$(1)/$(1)_$(mode).slack $(BUILD)/$(1)/$(1)_$(mode).unconstrained: $(BUILD)/$(1)/$(1)_$(mode).sdc
+$(call handoff_session,$(1),$(2)_$(mode)_typical.reference,TIMING,flow/handoff_sdc.tcl,$($(1)_TIMING_SDC) $(BUILD)/$(1)/final.spef)
+$(call handoff_session,$(1),$(2)_$(mode)_fast.reference,TIMING,flow/handoff_sdc.tcl,$($(1)_TIMING_SDC) $(BUILD)/$(1)/final.spef)
+$(call handoff_session,$(1),$(2)_$(mode).sdc,TIMING,flow/handoff_sdc.tcl,$($(1)_TIMING_SDC) $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/$(2)_$(mode)_typical.reference $(BUILD)/$(1)/$(2)_$(mode)_fast.reference)
+$(BUILD)/$(1)/$(2)_$(mode)_slow.reference $(BUILD)/$(1)/$(2)_$(mode).slack $(BUILD)/$(1)/$(2)_$(mode).unconstrained: $(BUILD)/$(1)/$(2)_$(mode).sdc
 )
 $(BUILD)/$(1)/final_power.v: $(BUILD)/$(1)/final.odb
 endef
@@ -41,22 +45,23 @@ $(HANDOFF)/$(1)/$(2): $(BUILD)/$(1)/$(3) | $(HANDOFF)/$(1)
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(2)
 endef
 
+# $(1) level, $(2) cell
 define handoff_level
-$(call handoff_sessions,$(1))
-$(call handoff_file,$(1),$(1).gds,final.gds)
-$(call handoff_file,$(1),$(1).lef,$(1).lef)
-$(foreach corner,slow typical fast,$(call handoff_file,$(1),$(1)_$(corner).lib,$(1)_$(corner).lib)
+$(call handoff_sessions,$(1),$(2))
+$(call handoff_file,$(1),$(2).gds,final.gds)
+$(call handoff_file,$(1),$(2).lef,$(2).lef)
+$(foreach corner,slow typical fast,$(call handoff_file,$(1),$(2)_$(corner).lib,$(2)_$(corner).lib)
 )
-$(call handoff_file,$(1),$(1).v,$(1).v)
-$(call handoff_file,$(1),$(1)_physical.v,final_power.v)
-$(call handoff_file,$(1),$(1).spef,final.spef)
-$(foreach mode,func shift,$(call handoff_file,$(1),$(1)_$(mode).sdc,$(1)_$(mode).sdc)
+$(call handoff_file,$(1),$(2).v,$(2).v)
+$(call handoff_file,$(1),$(2)_physical.v,final_power.v)
+$(call handoff_file,$(1),$(2).spef,final.spef)
+$(foreach mode,func shift,$(call handoff_file,$(1),$(2)_$(mode).sdc,$(2)_$(mode).sdc)
 )
 $(HANDOFF)/$(1):
 	mkdir -p $$@
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(call handoff_cell,$(level)))))
 
 # The manifest names the commit and the run, so it is written on every call.
 $(HANDOFF)/MANIFEST.rst: $(HANDOFF_FILES) FORCE
@@ -66,7 +71,7 @@ $(HANDOFF)/MANIFEST.rst: $(HANDOFF_FILES) FORCE
 # The set, read back as the last step
 .PHONY: handoff handoff-check-fails
 handoff: $(HANDOFF)/MANIFEST.rst
-	scripts/check_handoff.tcl -reference $(BUILD) -layer-map $(HANDOFF_GDS_MAP) $(HANDOFF)
+	scripts/check_handoff.tcl -reference $(BUILD) -layer-map $(HANDOFF_GDS_MAP) -levels "$(HANDOFF_LEVELS)" $(HANDOFF)
 
 # The check on bad inputs, each of which it must refuse
 handoff-check-fails: handoff

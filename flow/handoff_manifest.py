@@ -20,9 +20,12 @@ VIEWS = [
     (r"_shift\.sdc$", "constraints, scan shift mode, port delays at SS"),
 ]
 
+# Levels built as an ECO on the routed layout of the level whose cell they keep
+ECO_LEVELS = {"sod_quad_eco": "release 1.1's link-quality alarm"}
+
 
 def git(*args):
-    return subprocess.run(["git", *args], check=True, capture_output=True, text=True).stdout.strip()
+    return subprocess.run(["git", *args], check=True, capture_output=True, text=True).stdout.rstrip()
 
 
 def sha256(path):
@@ -40,11 +43,11 @@ def view(name):
     sys.exit(f"handoff_manifest: no view is known for {name}")
 
 
-def references(build, level, mode):
+def references(build, level, cell, mode):
     """{clock: {corner: (early, late)}} from the SDC sessions' reference files."""
     found = {}
     for corner in ("slow", "typical", "fast"):
-        path = os.path.join(build, level, f"{level}_{mode}_{corner}.reference")
+        path = os.path.join(build, level, f"{cell}_{mode}_{corner}.reference")
         with open(path) as file:
             for line in file:
                 if line.startswith("#") or not line.strip():
@@ -86,16 +89,39 @@ def main():
     with open(args.limits, "rb") as file:
         power = tomllib.load(file)["power"]["macro_mw"]["fakeregfile_128x64"]
 
-    levels = sorted({name.split("/")[0] for name in args.files}, key=["sod_lane", "sod_quad"].index)
+    # Each level's folder holds the files of one cell, named after it.
+    levels = list(dict.fromkeys(name.split("/")[0] for name in args.files))
+    cell_of = {}
+    for name in args.files:
+        level, file_name = name.split("/")
+        if file_name.endswith(".lef"):
+            cell_of[level] = file_name[:-len(".lef")]
+    for level in levels:
+        if level not in cell_of:
+            sys.exit(f"handoff_manifest: the set gives {level} no LEF")
+    named = [f"``{level}``" for level in levels]
+    level_names = named[0] if len(named) == 1 else f"{', '.join(named[:-1])} and {named[-1]}"
     lines = [
         "Bzura-SOD hand-off set",
         "======================",
         "",
-        f"This set holds the views of {' and '.join(f'``{level}``' for level in levels)} for chip",
+        f"This set holds the views of {level_names} for chip",
         f"integration, from run {args.run} at commit {commit}. {tree}",
         "``make handoff`` wrote it from each level's routed database (``flow/handoff.mk``) and this",
         "manifest with ``flow/handoff_manifest.py``. Do not edit it.",
         "",
+    ]
+    for level in levels:
+        if level in ECO_LEVELS:
+            cell = cell_of[level]
+            lines += [
+                f"``{level}`` is ``{cell}`` with {ECO_LEVELS[level]} added as an ECO on the routed",
+                f"``{cell}`` of this set, with the same ports, pins and outline. Its files take the name of",
+                f"the cell that they hold, ``{cell}``, so that the folder can stand in for ``{cell}/``",
+                "without a rename.",
+                "",
+            ]
+    lines += [
         "Files",
         "-----",
         "",
@@ -119,7 +145,7 @@ def main():
         "timing figure of a path through an SRAM, in the Liberty views and under these",
         "constraints, is an estimate.",
         "",
-        f"The power and static IR drop that sign-off measured at both levels add {power:g} mW, an",
+        f"The power and static IR drop that sign-off measured at each level add {power:g} mW, an",
         "estimate from the limits files, to each SRAM's typical-only Liberty power. The quad's drop",
         "is fed from the chip's bumps, 50 um apart for each rail with 16 um pads, at points on the",
         "M9 stripes under each pad; the partition's is fed at its own M6 supply pins.",
@@ -147,7 +173,7 @@ def main():
     rows = []
     for level in levels:
         for mode in ("func", "shift"):
-            for clock, corners in sorted(references(args.build, level, mode).items()):
+            for clock, corners in sorted(references(args.build, level, cell_of[level], mode).items()):
                 cells = [f"{corners[corner][0]:.2f} / {corners[corner][1]:.2f}" for corner in ("slow", "typical", "fast")]
                 rows.append([f"``{level}``", mode, f"``{clock}``", *cells])
     lines += table(["level", "mode", "clock", "SS", "TT", "FF"], rows)

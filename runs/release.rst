@@ -6,6 +6,84 @@ an empty ``build/``: ``make signoff``, ``make skew-schedule``, ``make
 handoff`` and ``signoff run --release`` at both levels, each with its own
 ``--out``.
 
+Release history
+---------------
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit 5ac939a. One change has followed, at commit
+d125bf1, for a failing test: the quad's gate-level runs start the lanes' RTL
+from random states, and three modules' assertions now wait for the first reset
+(simulation only). Both levels' synthesized netlists are byte for byte those of
+5ac939a, so every layout of the release runs stands. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+Release 1.0.1
+~~~~~~~~~~~~~
+
+Release 1.0.1 is commit 2b8d616 (run below). Against release 1.0,
+commit 84355a0 fixes two faults of 1.0's hand-off set at their cause, with
+the RTL and the layout databases unchanged (``views_101.rst``). The GDS
+of both levels holds drawn geometry only: 1.0's placement blockages and SRAM
+halos on layer 31/0, which reached past both outlines, are gone, and the die
+outline is on BOUNDARY, so each top cell's box is its LEF outline
+(64 x 131.76 um and 290 x 176.04 um). The Liberty views' clock-tree arcs are
+now tables by the transition at the pin that hold the earliest and latest
+clock arrival over every sink, the partitions' registers included at the
+quad: ``lane0_clk`` reads 203.6 to 322.4 ps at SS from a 0 ps transition,
+where 1.0 gave it 96.7 to 99.3 ps. ``make handoff`` fails on a GDS box other
+than the LEF outline, on a layer that the kit's layer map does not name and
+on an arc more than 1 ps from the clock script's figure, and its test shows
+each. On the unchanged layout both levels pass signoff on the new GDS and
+views (SIGNOFF PASS with 29 checks at the lane and 30 at the quad; no timing,
+power or IR figure moved). Commit 9218954 adds bench phases that catch two of the three quad mutants
+that survived 1.0's bench (``bench_101.rst``): quad mutants 30 of 30 and
+control 19 of 20, with coverage unchanged. The RTL, the constraints and
+every layout stage are those of 1.0, and the commits after 9218954 up to
+2b8d616 change documents and run records only.
+
+The release run of 1.0.1 (run below), from a fresh clone of
+2b8d616 with an empty ``build/`` beside the locked limits, took 5 h 16 min:
+``make signoff`` passed all 16 steps, ``make skew-schedule`` changed only
+the commit that the schedule names, ``make handoff`` wrote the 20 files and
+read them back (``check_handoff: PASS``: both GDS boxes equal to their LEF
+outlines, every layer named in the kit's layer map, every clock-tree arc
+point within 0.00 ps of the clock script, 345 quad port slacks within
+0.005 ps), its five bad sets were refused, and ``signoff run --release`` gave
+SIGNOFF PASS at the lane (29 checks) and the quad (30), with ``lock``
+passing at both. Both levels' ``final.odb`` are byte for byte 1.0's, so
+every layout figure of 1.0 holds for 1.0.1, and ``record`` found all 17
+figures at each level within 2% of ``runs/signoff.csv``, which was therefore
+not renewed.
+
+Closed at 1.0.1: both levels signed off, every project check, the hand-off
+set with its stricter read-back (GDS box and layers, clock-tree arcs), the
+integration notes and the review table. Open: ``signoff/pending`` is empty;
+the known weaknesses of the integration notes stand, of which the integrator
+must carry the strip balance of lanes 1 and 2, the thin hold margins, the estimates and the
+untimed SDC corners other than SS; quad survivor 99 stays, with its argument
+written out.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit e5b259b, built by the release run from a fresh clone
+with an empty ``build/`` (run below). Commits after it up to 5c06aeb
+change documents and run records only; later ones hold the fixes for 1.0.1
+(see Release 1.0.1).
+
+The release run gave SIGNOFF PASS with ``--release`` at the lane (28 checks)
+and the quad (29 checks, ``levels`` and ``record`` among them), after
+``make signoff`` had passed all 16 steps, and ``make handoff`` wrote the
+hand-off set and read it back (``check_handoff: PASS``). Closed: both levels
+signed off, every project check, the hand-off set, the integration notes
+(``doc/integration.rst``) and the review table (``doc/design_review.rst``).
+Open at 1.0: ``signoff/pending`` was empty, and the known weaknesses of the integration notes
+stood, of which the integrator had to carry the strip balance, the thin hold
+margin, the estimates and the blockage layer in the GDS; 1.0.1 removes the
+last, and its views' clock-tree arcs replace 1.0's, which were too short.
+
 Release 1.0.1
 -------------
 
@@ -144,7 +222,7 @@ Both levels' routed databases came out byte for byte as release 1.0's
 (SHA-256 of ``final.odb``: lane ``bd9dd41d655a...``, quad
 ``89775b173f13...``). Every quad stage that was compared on the way
 (``5_route`` to ``5_7_balance``) matched 1.0's release build too. So every
-layout figure of the README holds for 1.0.1 as measured on 1.0's run, and
+layout figure of release 1.0 holds for 1.0.1 as measured on 1.0's run, and
 the release runs read the same databases.
 
 Release 1.0
@@ -231,14 +309,14 @@ The GDS top cells reach past the LEF outlines (64 x 131.76 um and
 DEF's placement blockages there, and the halo round each SRAM reaches 0.90 um
 past the lane's east edge and 0.92 um past the quad's north edge. Signoff's
 DRC and LVS pass with them, since no rule reads that layer, but an integrator
-must drop layer 31/0 before merging; the README lists this as a weakness.
+must drop layer 31/0 before merging, a weakness of 1.0 that 1.0.1 removes.
 Hold at SS is what the check compares; the quad's hold at FF is the +3.3 ps
 of its signoff run.
 
 Figures against the README
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure in the README's targets table names run lane-16 or quad-15, and
+Every figure in release 1.0's targets table named run lane-16 or quad-15, and
 each was read from this run's reports: signoff's own at both levels, the
 project's checks in ``build/signoff_checks``, and the hand-off check. The
 figures that ``record`` compares (slack, power, area, wire length, cells and

@@ -13,14 +13,24 @@ proc say {text} {
 set modes {func shift}
 set corners {slow typical fast}
 
+# Cell of a level, whose name its files take: the ECO's folder sod_quad_eco holds sod_quad.
+proc level_cell {level} {
+    unset -nocomplain ::env(ABSTRACT_TOP)
+    measure_settings $level ABSTRACT
+    if {![info exists ::env(ABSTRACT_TOP)]} {
+        error "the Makefile gives $level no ABSTRACT_TOP"
+    }
+    return $::env(ABSTRACT_TOP)
+}
+
 # Files of one level in the set
-proc level_files {level} {
-    set names [list $level.gds $level.lef $level.v ${level}_physical.v $level.spef]
+proc level_files {level cell} {
+    set names [list $cell.gds $cell.lef $cell.v ${cell}_physical.v $cell.spef]
     foreach corner $::corners {
-        lappend names ${level}_$corner.lib
+        lappend names ${cell}_$corner.lib
     }
     foreach mode $::modes {
-        lappend names ${level}_$mode.sdc
+        lappend names ${cell}_$mode.sdc
     }
     return [lmap name $names { string cat $level/ $name }]
 }
@@ -31,7 +41,7 @@ proc read_kit_lefs {set} {
     foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_SRAM_LEF)] {
         read_lef $lef
     }
-    if {$::level eq "sod_quad"} {
+    if {$::cell eq "sod_quad"} {
         read_lef $set/sod_lane/sod_lane.lef
     }
 }
@@ -68,15 +78,15 @@ if {[info exists ::env(CHECK_SESSION)]} {
     set failures {}
     if {[catch {
         measure_settings $level {}
-        set base $set/$level/$level
+        set base $set/$level/$cell
 
         if {$kind eq "views"} {
             # LEF abstract and its signal pins
             read_kit_lefs $set
             set lef_log [capture { read_lef $base.lef }]
-            set master [[ord::get_db] findMaster $level]
+            set master [[ord::get_db] findMaster $cell]
             if {$master eq "NULL" || ![$master isBlock]} {
-                error "$base.lef defines no block $level"
+                error "$base.lef defines no block $cell"
             }
             set pins [lsort [lmap term [$master getMTerms] {
                 expr {[$term getSigType] in {POWER GROUND} ? [continue] : [$term getName]}
@@ -95,13 +105,13 @@ if {[info exists ::env(CHECK_SESSION)]} {
                     lappend failures "$path can't be read: $message"
                     continue
                 }
-                set library [sta::find_liberty ${level}_$corner]
-                if {$library eq "NULL" || [set cell [$library find_liberty_cell $level]] eq "NULL"} {
-                    lappend failures "$path holds no cell $level in a library ${level}_$corner"
+                set library [sta::find_liberty ${cell}_$corner]
+                if {$library eq "NULL" || [set liberty_cell [$library find_liberty_cell $cell]] eq "NULL"} {
+                    lappend failures "$path holds no cell $cell in a library ${cell}_$corner"
                     continue
                 }
                 set ports {}
-                set iterator [$cell liberty_port_iterator]
+                set iterator [$liberty_cell liberty_port_iterator]
                 while {[$iterator has_next]} {
                     set port [$iterator next]
                     if {[$port is_pwr_gnd]} {
@@ -189,7 +199,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
 
             # Netlist of every placed cell, linked against the LEF
             read_verilog ${base}_physical.v
-            link_design $level
+            link_design $cell
             set block [ord::get_db_block]
             set physical 0
             foreach inst [$block getInsts] {
@@ -215,11 +225,11 @@ if {[info exists ::env(CHECK_SESSION)]} {
             foreach lib [concat $::env(KIT_SLOW_LIBS) $::env(KIT_SRAM_LIB)] {
                 read_liberty $lib
             }
-            if {$level eq "sod_quad"} {
+            if {$cell eq "sod_quad"} {
                 read_liberty $set/sod_lane/sod_lane_slow.lib
             }
             read_verilog $base.v
-            link_design $level
+            link_design $cell
             set instances [llength [get_cells *]]
 
             # Parasitics: every net of the netlist found, and every loaded net annotated
@@ -252,7 +262,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
             # constraints on the database passes too, and is counted.
             set untimed {}
             if {$reference ne ""} {
-                set file [open $reference/$level/${level}_$mode.unconstrained]
+                set file [open $reference/$level/${cell}_$mode.unconstrained]
                 set untimed [split [string trim [read $file]] \n]
                 close $file
             }
@@ -287,11 +297,11 @@ if {[info exists ::env(CHECK_SESSION)]} {
             # Port slacks at SS against the project's constraints on the routed database
             set compared 0
             if {$reference ne ""} {
-                set file [open $reference/$level/${level}_$mode.slack]
+                set file [open $reference/$level/${cell}_$mode.slack]
                 set worst 0.0
                 foreach line [split [string trim [read $file]] \n] {
                     if {![regexp {^(\S+) (\S+) (\S+)$} $line -> name setup hold]} {
-                        error "can't read the line '$line' of $reference/$level/${level}_$mode.slack"
+                        error "can't read the line '$line' of $reference/$level/${cell}_$mode.slack"
                     }
                     set port [get_ports $name]
                     foreach expected [list $setup $hold] found [list [get_property $port slack_max] [get_property $port slack_min]] {
@@ -334,7 +344,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
 # Arguments
 set usage "usage: check_handoff.tcl \[-reference BUILD\] \[-levels LEVELS\] -layer-map KIT_LAYER_MAP HANDOFF_DIR"
 set reference ""
-set levels {sod_lane sod_quad}
+set levels {sod_lane sod_quad sod_quad_eco}
 set layer_map ""
 while {[string match -* [lindex $argv 0]]} {
     switch -- [lindex $argv 0] {
@@ -371,8 +381,15 @@ if {[catch {
 if {![dict size $listed]} {
     fail 2 "the manifest lists no file"
 }
+set cells [dict create]
 foreach level $levels {
-    foreach name [level_files $level] {
+    if {[catch {dict set cells $level [level_cell $level]} message]} {
+        fail 2 "can't tell the cell of $level: $message"
+        dict set cells $level $level
+    }
+}
+foreach level $levels {
+    foreach name [level_files $level [dict get $cells $level]] {
         if {![dict exists $listed $name]} {
             fail 1 "the manifest does not list $name"
         }
@@ -398,11 +415,12 @@ dict for {name sum} $listed {
 
 # Layout
 foreach level $levels {
-    set gds $set/$level/$level.gds
+    set cell [dict get $cells $level]
+    set gds $set/$level/$cell.gds
     if {![file isfile $gds]} {
         continue
     }
-    set command [list $::env(PYTHON_EXE) $measure_root/scripts/check_handoff_gds.py $gds $level $set/$level/$level.lef $layer_map]
+    set command [list $::env(PYTHON_EXE) $measure_root/scripts/check_handoff_gds.py $gds $cell $set/$level/$cell.lef $layer_map]
     if {[catch {exec {*}$command 2>@1} output]} {
         set status [expr {max($status, 1)}]
     }
@@ -416,9 +434,10 @@ foreach level $levels {
 set jobs {}
 foreach level $levels {
     set log $measure_root/build/check_handoff/$level
-    lappend jobs [dict create level $level kind views mode - set $set reference $reference] ${log}_views.log
+    set cell [dict get $cells $level]
+    lappend jobs [dict create level $level cell $cell kind views mode - set $set reference $reference] ${log}_views.log
     foreach mode $modes {
-        lappend jobs [dict create level $level kind timing mode $mode set $set reference $reference] ${log}_$mode.log
+        lappend jobs [dict create level $level cell $cell kind timing mode $mode set $set reference $reference] ${log}_$mode.log
     }
 }
 file mkdir $measure_root/build/check_handoff

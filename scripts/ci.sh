@@ -25,9 +25,11 @@ step() {
   tail -n 3 "$out/$name.log"
 }
 
-# Sign-off of the sources, both levels
+# Sign-off of the sources, both levels and the ECO's patched copy
 step lock signoff lock
 step quad_function signoff run signoff/sod_quad.toml --only lock,design,bench,mutants,coverage --out "$out/sod_quad.function"
+step eco_sources make eco-src
+step eco_function signoff run signoff/sod_quad_eco.toml --only lock,design,bench,mutants,coverage --out "$out/sod_quad_eco.function"
 step lane_function signoff run signoff/sod_lane.toml --only lock,design,bench,mutants,coverage --out "$out/sod_lane.function"
 
 # Own checks of the model and the lane against it

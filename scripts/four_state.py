@@ -80,6 +80,8 @@ def cell_models(files, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
+    parser.add_argument("--design", help="design file whose RTL list is simulated, such as an ECO's patched copy "
+                        "(default the level's own)")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                         help="simulate COPY in place of the RTL file RTL")
     parser.add_argument("--out", help="work folder (default build/four_state/LEVEL)")
@@ -91,11 +93,14 @@ def main():
     os.makedirs(out, exist_ok=True)
 
     # Sources: the level's RTL as the design file lists it
+    design = args.design or settings["design"]
     try:
-        with open(settings["design"]) as file:
+        with open(design) as file:
             files = json.load(file)["files"]
     except (OSError, ValueError, KeyError) as error:
-        raise CheckError(f"cannot read the file list of {settings['design']}: {error}")
+        raise CheckError(f"cannot read the file list of {design}: {error}")
+    if args.design:
+        print(f"four_state: the RTL of {design}, {len(files)} files")
     replacements = dict(item.split("=", 1) for item in args.replace)
     for original in replacements:
         if original not in files:

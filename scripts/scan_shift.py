@@ -110,6 +110,45 @@ def read_chains(path):
     return chains
 
 
+def read_insertions(path):
+    """An ECO's stitching: 'before FLOP', then the flops that it put ahead of FLOP, in chain order."""
+    groups = []
+    try:
+        with open(path) as file:
+            for line in file:
+                match = re.fullmatch(r"before (\S+)", line.strip())
+                if match:
+                    groups.append((match.group(1).replace("\\", ""), []))
+                elif line.strip() and groups and line.startswith("  "):
+                    groups[-1][1].append(line.strip().replace("\\", ""))
+                elif line.strip():
+                    raise CheckError(f"{path}: cannot read line '{line.strip()}'")
+    except OSError as error:
+        raise CheckError(f"cannot read the ECO's chain list {path}: {error}")
+    if not groups or not all(flops for _, flops in groups):
+        raise CheckError(f"{path} stitches no flop")
+    return groups
+
+
+def insert_flops(chains, groups, source):
+    """The chain list as the ECO left it."""
+    listed = {flop for entry in chains.values() for flop in entry["flops"]}
+    for before, flops in groups:
+        for flop in flops:
+            if flop in listed:
+                raise CheckError(f"{source} stitches {flop} in again")
+            listed.add(flop)
+        found = [number for number, entry in chains.items() if before in entry["flops"]]
+        if len(found) != 1:
+            raise CheckError(f"{source} stitches before {before}, which is on {len(found)} chains of the chain list")
+        entry = chains[found[0]]
+        position = entry["flops"].index(before)
+        entry["flops"][position:position] = flops
+        entry["count"] += len(flops)
+        print(f"scan_shift: {source} puts {len(flops)} flops into chain {found[0]} before {before}, "
+              f"{entry['count']} flops")
+
+
 class Chain:
     def __init__(self, number):
         self.number = number
@@ -575,6 +614,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--odb", required=True, help="any database from chain stitching on")
     parser.add_argument("--chains", help="the flow's chain list (default build/LEVEL/3_2_chains.chains)")
+    parser.add_argument("--eco-chains", help="an ECO's list of the flops that it stitched into the chains of --chains")
     parser.add_argument("--lane-odb", help="the partition's database (quad; default build/sod_lane/ and the quad's file name)")
     parser.add_argument("--lane-chains", help="the partition's chain list (default build/sod_lane/3_2_chains.chains)")
     parser.add_argument("--out", help="work folder (default build/scan_shift/LEVEL.STAGE)")
@@ -618,7 +658,10 @@ def main():
     netlists.insert(0, netlist)
     level = Level(args.level, module, masters, cells, partition)
     level.trace_all()
-    compare_with_list(level, read_chains(chains_file), "the chain list")
+    chains = read_chains(chains_file)
+    if args.eco_chains:
+        insert_flops(chains, read_insertions(args.eco_chains), args.eco_chains)
+    compare_with_list(level, chains, "the chain list")
 
     # Partition chains pass straight through the quad.
     if partition is not None:

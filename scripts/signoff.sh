@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Both levels from a clean checkout to GDS, signoff at each level, then the
-# project's own checks; the last line counts them
+# Both levels and the ECO on the quad from a clean checkout to GDS, signoff at
+# each, then the project's own checks; the last line counts them
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,13 +32,15 @@ verdict() {
   tail -n 1 "$out/$1.log" | grep -q "^SIGNOFF PASS"
 }
 
-# Layout of both levels, the partition first
+# Layout of both levels, the partition first, then release 1.1's ECO on the
+# routed quad, which the skew schedule covers too
 step lane_layout make lane
 step quad_layout make quad
+step eco_layout make eco eco-abstract
 step skew_schedule make skew-schedule
 
 # Signoff, the partition before the quad, whose levels check reads its run.
-# SIGNOFF_RECORD=1 writes both runs' figures to runs/signoff.csv.
+# SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv.
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
@@ -69,7 +71,28 @@ step quad_clocks scripts/measure_clocks.tcl -lane build/measure/sod_lane/clocks.
 step flat_timing scripts/flat_timing.tcl build/signoff/sod_quad/layout/final.v build/signoff/sod_quad/parasitics \
   build/signoff/sod_lane/layout/final.v build/signoff/sod_lane/parasitics
 
-for level in lane quad; do
+# Signoff of the ECO
+step eco_signoff signoff run "${record[@]}" signoff/sod_quad_eco.toml
+step eco_verdict verdict eco_signoff
+
+# Project checks on the ECO's layout
+# The ECO's cell is still sod_quad, so each check runs at that level on the ECO's
+# files and writes to a folder of its own, beside the quad's.
+step eco_scan python3 scripts/scan_shift.py --level sod_quad --odb build/sod_quad_eco/final.odb \
+  --lane-odb build/sod_lane/final.odb --eco-chains build/sod_quad_eco/6_1_alarm.chains \
+  --out build/scan_shift/sod_quad_eco.final
+step eco_four_state python3 scripts/four_state.py --level sod_quad --design build/sod_quad_eco/src/design.json \
+  --out build/four_state/sod_quad_eco
+step eco_cells openroad -python -no_splash -exit scripts/measure_cells.py --figures build/measure/sod_quad_eco/cells.txt \
+  sod_quad build/sod_quad_eco/final.odb
+step eco_clocks scripts/measure_clocks.tcl -figures build/measure/sod_quad_eco/clocks.txt \
+  -lane build/measure/sod_lane/clocks.txt -lane-arrival build/sod_lane/sod_lane \
+  sod_quad build/sod_quad_eco/final.odb constraints/sod_quad.sdc build/sod_quad_eco/final.spef
+step eco_flat_timing scripts/flat_timing.tcl -figures build/measure/sod_quad_eco/flat_timing.txt \
+  build/signoff/sod_quad_eco/layout/final.v build/signoff/sod_quad_eco/parasitics \
+  build/signoff/sod_lane/layout/final.v build/signoff/sod_lane/parasitics
+
+for level in lane quad eco; do
   echo "$level: $(tail -n 1 "$out/${level}_signoff.log")"
 done
 if [ ${#missed[@]} -gt 0 ]; then

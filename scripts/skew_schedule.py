@@ -11,7 +11,8 @@ KINDS = {
 
 out_path = sys.argv[1]
 commit = sys.argv[2]
-levels = sys.argv[3:]
+# LEVEL=BASE: an ECO on BASE's routed layout, with BASE's offsets
+levels = [argument.partition("=")[::2] for argument in sys.argv[3:]]
 
 lines = [
     "..",
@@ -34,7 +35,7 @@ lines = [
     "",
 ]
 total = 0
-for level in levels:
+for level, base in levels:
     path = f"build/{level}/skew_schedule.tsv"
     try:
         with open(path) as handle:
@@ -46,6 +47,12 @@ for level in levels:
             sys.exit(f"skew_schedule.py: unreadable row in {path}: {row}")
     title = f"{level}"
     lines += [title, "-" * len(title), ""]
+    if base:
+        lines += [
+            f"This ECO on the routed ``{base}`` schedules no offset of its own. Its rows are",
+            f"``{base}``'s offsets, with the routed figures and slacks of the ECO's layout.",
+            "",
+        ]
     if not rows:
         lines += ["No offsets were scheduled at this level.", ""]
         continue

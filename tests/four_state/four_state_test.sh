@@ -1,5 +1,6 @@
 #!/bin/bash
-# The four-state check must reject a lane whose phase code lost its reset, and a missing source.
+# The four-state check must reject a lane whose phase code lost its reset, a missing source
+# and a missing patched copy of the sources.
 set -eo pipefail
 
 out=build/tests/four_state
@@ -37,4 +38,6 @@ expect_failure lost_reset "FAIL pi_code is unknown" \
     --level sod_lane --replace rtl/sod_loop_filter.sv=$out/sod_loop_filter.sv --out $out/lost_reset
 expect_failure missing "FAIL cannot run: no source" \
     --level sod_lane --replace rtl/sod_loop_filter.sv=$out/missing.sv --out $out/missing
+expect_failure missing_copy "FAIL cannot run: cannot read the file list of $out/missing_copy/design.json" \
+    --level sod_quad --design $out/missing_copy/design.json --out $out/missing_copy
 echo "four_state_test: PASS"

@@ -2,7 +2,8 @@
 # check_handoff must refuse a lane set with an SDC that names missing objects, a
 # truncated Liberty view, a missing SPEF, a GDS with a shape outside the outline
 # on a layer that the kit's layer map does not name, or a clock-tree arc 2 ps off
-# the measured arrival.
+# the measured arrival. It must refuse an ECO set too that holds the netlist of the
+# quad that the ECO was built on, whose file name it shares.
 set -eo pipefail
 
 set=${1:-build/handoff}
@@ -12,13 +13,18 @@ cases=tests/cases/handoff
 rm -rf $out
 mkdir -p $out
 
-# A copy of the good set's lane files and manifest, as links, with one file replaced
+# A copy of the good set's manifest and of its lane files, or of the levels named,
+# as links, with one file replaced
 bad_set() {
     local name=$1
-    mkdir -p $out/$name/sod_lane
+    shift
+    mkdir -p $out/$name
     ln -s "$(realpath $set/MANIFEST.rst)" $out/$name/MANIFEST.rst
-    for path in $set/sod_lane/*; do
-        ln -s "$(realpath $path)" $out/$name/sod_lane/
+    for level in "${@:-sod_lane}"; do
+        mkdir -p $out/$name/$level
+        for path in $set/$level/*; do
+            ln -s "$(realpath $path)" $out/$name/$level/
+        done
     done
 }
 
@@ -41,10 +47,14 @@ bad_set shifted_arc
 rm $out/shifted_arc/sod_lane/sod_lane_slow.lib
 python3 tests/handoff/shift_arc.py $set/sod_lane/sod_lane_slow.lib $out/shifted_arc/sod_lane/sod_lane_slow.lib
 
+bad_set stale_eco_netlist sod_lane sod_quad_eco
+ln -sf "$(realpath $set/sod_quad/sod_quad.v)" $out/stale_eco_netlist/sod_quad_eco/sod_quad.v
+
 # Each set must fail, with the line that names its fault.
 failed=0
-for name in missing_port truncated_lib missing_spef halo_gds shifted_arc; do
+for name in missing_port truncated_lib missing_spef halo_gds shifted_arc stale_eco_netlist; do
     also=
+    levels=sod_lane
     case $name in
         missing_port) expected="sod_lane_func.sdc: \[WARNING STA-[0-9]*\] port 'adc_sample_msb' not found" ;;
         truncated_lib) expected="sod_lane_slow.lib can't be read" ;;
@@ -52,9 +62,11 @@ for name in missing_port truncated_lib missing_spef halo_gds shifted_arc; do
         halo_gds) expected="has the box 64.897 x 131.760 um from (0.000, 0.000), not its LEF outline"
                   also="has shapes on layer 31/0, which the kit's layer map does not name" ;;
         shifted_arc) expected="the max rise clock-tree arc of lane_clk reads [0-9.]* ps at a 0 ps transition" ;;
+        stale_eco_netlist) levels=sod_quad_eco
+                           expected="sod_quad_eco/sod_quad.spef: \[WARNING STA-[0-9]*\] .* net eco_alarm[^ ]* not found" ;;
     esac
     echo "== $name"
-    if scripts/check_handoff.tcl -reference build -levels sod_lane -layer-map $layer_map $out/$name > $out/$name.log 2>&1; then
+    if scripts/check_handoff.tcl -reference build -levels $levels -layer-map $layer_map $out/$name > $out/$name.log 2>&1; then
         cat $out/$name.log
         echo "check_handoff_test: FAIL the check passed the $name set"
         failed=1
