@@ -43,7 +43,10 @@ sod_quad_eco_ALARM_NEIGHBOUR_REACH = 3
 sod_quad_eco_ALARM_ACCESS_PINS = u_llr_buffer3.g_slot\[14\].drops\[5\]_reg/D
 # The ECO's routing rounds run on 12 threads, the machine's free cores.
 sod_quad_eco_DETAIL_THREADS = 12
-# Repair margins in ps, those of the quad's routed stages
+# Repair margins in ps, those of the quad's routed stages. Hold is repaired only
+# where it fails (eco_alarm_repair.tcl): in eco-3 the one hold buffer that the
+# 5 ps margin asked for, on a scan input at +4.5 ps, took 465 nets into a
+# reroute that left 214 violations by the supply rails after three passes.
 sod_quad_eco_ALARM_SETUP_MARGIN = 5
 sod_quad_eco_ALARM_HOLD_MARGIN = 5
 sod_quad_eco_LAST_ECO = 6_2_repair.odb
