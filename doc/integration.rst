@@ -18,6 +18,23 @@ SPEF, and timing and IR figures from signoff at both levels (the bump figures
 from its IR check alone). The ports and registers are specified in the
 interface specification, and the numerics in the implementation plan.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the link-quality alarm (``LQM_ALARM_LIMIT`` at 0x108 and
+``LQM_ALARM`` at 0x10C, see the interface specification) as an ECO on the
+routed quad of 1.0.1. The ports, their pins, their order on each edge and the
+outline are those of 1.0.1, the lane partition is unchanged, and so is
+everything in the sections below except the figures that name the ECO's run.
+The ECO adds 985 cells in free sites of the strip, 24 of them flops on
+``core_clk``, stitched into scan chain 42 (now 383 flops), and moves or
+removes none. ``make handoff`` writes the ECO's quad set to
+``build/handoff/sod_quad_eco/``, with the same file names as the quad's set
+(the cell is still ``sod_quad``), beside the 1.0.1 sets of the lane and the
+quad. Release 1.1 is not yet signed off: its sign-off run is open on 15 nets
+that the ECO's repair stage left without wires (``runs/eco_alarm.rst``), and
+its hand-off set has not been read back on a final layout.
+
 Outline and layers
 ------------------
 

@@ -9,6 +9,19 @@ handoff`` and ``signoff run --release`` at both levels, each with its own
 Release history
 ---------------
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is not made yet. It adds the link-quality alarm registers
+``LQM_ALARM_LIMIT`` and ``LQM_ALARM`` to the top as an ECO on the routed
+1.0.1 quad, with the RTL, bench and model changes as patches in ``eco/`` and
+the lane unchanged (``eco_alarm.rst``). Its release run, from a fresh clone
+with an empty ``build/``, is to run ``make signoff`` (which now runs the ECO
+and its sign-off after both levels), ``make skew-schedule``, ``make handoff``
+and ``signoff run --release`` at the lane, the quad and the ECO, each with its
+own ``--out``, and to show 1.0.1's two ``final.odb`` files rebuilt byte for
+byte (lane bd9dd41d655a..., quad 89775b173f13...).
+
 RTL freeze
 ~~~~~~~~~~
 

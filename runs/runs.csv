@@ -34,3 +34,6 @@ quad-15,sod_quad,signoff (PASS),8,7.2,0.0,3.3,0,"0 (router), DRC passes",31297,4
 rc-1.0.1,sod_quad,"signoff (PASS) from a fresh clone of 84355a0 with its lane; final.odb byte for byte quad-15 (lane: lane-16)",8,7.2,0.0,3.3,0,"0 (router), DRC passes",31297,4727.9,79.2,290 x 176.04,views_101.rst
 lane-17,sod_lane,"signoff (PASS), the release run of 1.0.1 from a fresh clone of 2b8d616; final.odb byte for byte lane-16",8,8.7,0.0,6.1,0,"0 (router, signoff router check and deck)",30462,4312,57.3,64 x 131.76,release.rst
 quad-16,sod_quad,"signoff (PASS), the release run of 1.0.1 from a fresh clone of 2b8d616; final.odb byte for byte quad-15",8,7.2,0.0,3.3,0,"0 (router), DRC passes",31297,4727.9,79.2,290 x 176.04,release.rst
+eco-1,sod_quad_eco,"ECO edit and route (6_1_alarm) on quad-16's final.odb, cells straight on the registers' nets",8,-31.8,-2895.3,4.5,0,0 (router),32074,,,290 x 176.04,eco_alarm.rst
+eco-2,sod_quad_eco,"ECO edit and route with 208 tap buffers; repair stage stopped (tap nets named like their buffers)",8,-14.1,-445.5,4.5,0,0 (router),32282,,,290 x 176.04,eco_alarm.rst
+eco-3,sod_quad_eco,"ECO to GDS and signoff: 27 of 31 checks pass, routing, lvs and parasitics fail on 15 open nets of seven Vt swaps; record has no row yet",8,10.2,0.0,4.5,0,"0 (router), 15 open nets (signoff), DRC passes",32282,4827.0,79.3,290 x 176.04,eco_alarm.rst
