@@ -195,3 +195,31 @@ without bit 0 and the mutant changes no output; signoff's proof did not
 decide it within its minute on the quad. No test can catch it. The bench's
 own draws on the ECO's lines (seeds 1 to 3, with every other module kept
 unmutated) caught all nine mutants there.
+
+The fix, tried once
+-------------------
+
+The repair stage as committed routes the swapped cells' own nets and those of
+the cells that they touch again (144 nets, with the listed access pin's). Its
+run on eco-3's routed database was stopped at the session's end, after three
+router passes that stood at 618, 292 and 270 violations::
+
+    Viol/Layer          M1     M2     M3     M4     M5
+    Metal Spacing       57    150      7      3      0
+    Short                0      7      6      1      1
+
+About 210 of them are M1 and M2 spacing markers that are there from the
+router's first pass on, the same kind (signal wires by the VDD and VSS rails
+along rows 150 to 170 um) that stopped the first repair run at 515. They
+were not in the edit stage's route, which ended with none, and signoff's
+routing check found none on the layout that kept its wires (only the 15 open
+nets). So the router sees them on the repair stage's reload of
+``6_1_alarm.odb``, on nets that it does not route again, and cannot clear
+them. Not yet found: whether the fill that the stage takes out and puts back
+differs from the edit stage's (seven fillers next to the swapped cells turned
+SLVT), or whether these are markers of the router's own check that signoff
+does not share. Until then the ECO's sign-off stays open, and
+``build/sod_quad_eco/final.odb`` is the layout of the sign-off above.
+
+What was not run on the ECO: ``make handoff`` and its read-back, the skew
+schedule and flat timing (on the open nets it refused), and the release run.
