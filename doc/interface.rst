@@ -317,7 +317,7 @@ decides the response.
      - [19:0] limit on a period's low-confidence count (0xFFFFF), from release 1.1
    * - 0x10C
      - ``LQM_ALARM``
-     - RO, write 1 clears
+     - W1C
      - core
      - [3:0] lane N has ended a period above the limit (0), from release 1.1
    * - 0x110 + 4N
@@ -398,7 +398,8 @@ The register file takes one transaction at a time. A write needs both
 ``csr_awvalid`` and ``csr_wvalid``; ``csr_awready`` and ``csr_wready`` rise
 together for one cycle. When a write and a read are both presented in the same
 cycle, the write is done first and the read returns the register's value
-after it, which for ``LQM_ALARM`` is the value after the clear.
+after it, which for ``LQM_ALARM`` is the value after the clear and after any
+period end in the same core cycle.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -497,13 +498,26 @@ the period's last beat on the stream port. A write of 1 to ``LQM_ALARM[N]``
 therefore meets a period end of lane N when that period's last beat is
 transferred one core cycle before ``csr_bvalid`` rises.
 
+The monitor's own settings are read at fixed points of the same pipeline. A
+beat transferred at core edge E is compared with the ``LQM_THRESH`` in force
+before edge E, and its lane's period length is tested against the
+``LQM_BEATS`` in force before edge E + 2. For a write whose ``csr_bvalid``
+rises at edge B, a new threshold therefore applies to beats transferred from
+edge B + 2 on, and a new length to beats transferred from edge B on.
+
+A driver tells release 1.1 from 1.0 by writing a nonzero value to
+``LQM_ALARM_LIMIT`` and reading it back. Release 1.0 has no register at 0x108,
+so it reads zero there, and ``ID`` is the same in both releases.
+
 .. list-table:: Alarm outcomes where requests meet
    :header-rows: 1
 
    * - case
      - outcome
-   * - a period of lane N ends in the core cycle of a write of 1 to ``LQM_ALARM[N]``
+   * - a period of lane N ends above the limit in the core cycle of a write of 1 to ``LQM_ALARM[N]``
      - the bit is set after that cycle: the new alarm is kept, the clear is lost
+   * - a period of lane N ends at or below the limit in the core cycle of a write of 1 to ``LQM_ALARM[N]``
+     - the bit is cleared
    * - a write of 1 to ``LQM_ALARM[N]`` with no period end of lane N
      - the bit is cleared; bits written with 0 keep their value
    * - a write to ``LQM_ALARM`` with ``csr_wstrb[0]`` = 0
@@ -514,16 +528,18 @@ transferred one core cycle before ``csr_bvalid`` rises.
    * - ``LQM_ALARM_LIMIT`` changed in the middle of a period
      - the period is compared at its end with the limit in force then; no
        limit is captured at the start of a period
-   * - ``LQM_BEATS`` written below the running count
+   * - ``LQM_BEATS`` written at or below the running count
      - the period ends with the next beat, as above, and that shorter period
        is compared with the limit
    * - periods of two lanes ending one after the other
      - each lane's bit is decided by its own count; one beat is counted per
        core cycle, so no two periods end in the same cycle
-   * - first access after a core reset
+   * - first access with an OKAY response after a core reset
      - ``LQM_ALARM_LIMIT`` reads 0xFFFFF and ``LQM_ALARM`` reads 0
-   * - first access after a register or lane reset
-     - both registers read as before the reset
+   * - a register or lane reset
+     - neither register changes; periods that end during or after the reset
+       set bits as usual, so the erasure beats after a lane reset can set
+       that lane's bit
 
 Byte strobes apply to the limit as to any RW register, so bits 19:16 are
 written with ``csr_wstrb[2]``.
@@ -550,7 +566,8 @@ These settle the cases that the tables above leave open.
   clear and no load. Any other write to ``DROP_N`` clears it, whatever the
   data. A clear in the same core cycle as a drop leaves the count at 1 with
   the flag set.
-- Writes to read-only registers are ignored. The domain's reset state still
+- Writes to read-only registers are ignored. ``LQM_ALARM`` is not read-only:
+  a write of 1 to a bit clears it. The domain's reset state still
   decides the response. Address bits 1:0 are ignored, and bits outside the
   listed fields read as zero. Only ``TAP_STATUS_N`` is sign-extended.
 - A slip counts erasure symbols like any other symbol. Only a core reset
@@ -560,4 +577,5 @@ These settle the cases that the tables above leave open.
   no drop event and no erasure.
 - The monitor counts an LLR of -32 as magnitude 32 (the lanes never send
   it), counts nothing when ``LQM_THRESH`` is 0, and ends a period with the
-  next beat when ``LQM_BEATS`` is written below the running count.
+  next beat when ``LQM_BEATS`` is written at or below the running count, so no
+period is longer than 65,535 beats.
