@@ -191,3 +191,75 @@ The review also named hazards without a failing case. Each has a check.
      - signoff's ``ir`` at both levels (lane-16: 0.70% on each rail; quad-15:
        1.18% VDD and 1.15% VSS fed at the bumps; 1.88% and
        1.85% together, estimates)
+
+Release 1.1: the link-quality alarm
+-----------------------------------
+
+The alarm registers of release 1.1 change the top, so the change had its own
+review against the specification and the plan, by a reader who had not seen
+the RTL, the bench or the model. Each row below is a fault shown with a case.
+The fixes are all in ``doc/interface.rst``; the RTL already behaved as the
+corrected rows say. Where the ECO bench does not run the case, the last
+column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A1
+     - A clear of ``LQM_ALARM[0]`` meets the end of a period with 3 low LLRs
+       under a limit of 100. The table said the bit is set after that cycle,
+       whatever the count.
+     - medium
+     - The row is split by the period's count, and a read in the cycle of
+       the write returns the bit after the clear and the period end.
+     - bench ``registers`` and ``workload`` (every alarm read against old
+       bits, clears and raised bits); the meeting cycle itself is run only
+       with alarming periods
+   * - A2
+     - After a lane reset in mid-codeword, 60 erasure beats carry 600 zero
+       LLRs and set the lane's bit. The table said both registers read as
+       before the reset.
+     - medium
+     - A lane or register reset changes neither register, and periods that
+       end during or after it set bits as usual.
+     - bench ``lane_reset`` and ``reg_reset``
+   * - A3
+     - ``LQM_BEATS`` written equal to the running count had no outcome, and
+       the 655,350 bound rests on periods of at most 65,535 beats.
+     - medium
+     - The rows say "at or below the running count", as the monitor compares
+       the count with ``LQM_BEATS`` by "greater or equal", and the further
+       rules give the 65,535-beat bound.
+     - bench ``workload`` for a length below the count; the equal case is
+       not in the bench
+   * - A4
+     - A new ``LQM_BEATS`` or ``LQM_THRESH`` written near a period's last beat
+       could leave it 1000 or 2000 beats long.
+     - low
+     - The interface gives the core edges at which the monitor reads both.
+     - not in the bench
+   * - A5
+     - A read of ``LQM_ALARM_LIMIT`` in the first ``reg_clk`` cycle after a
+       core reset gets SLVERR and zero, not 0xFFFFF.
+     - low
+     - The row names the first access with an OKAY response.
+     - bench ``core_reset``
+   * - A6
+     - The map called ``LQM_ALARM`` read-only, and writes to read-only
+       registers are ignored.
+     - low
+     - The access is W1C, and the further rules say so.
+     - bench ``registers``
+   * - A7
+     - A 1.1 driver on a 1.0 quad reads zero alarms for ever, since ``ID``
+       is unchanged.
+     - low
+     - The interface gives the probe: write a nonzero limit and read it back.
+       ``ID`` stays, since the ECO leaves the ID read path of 1.0.1 alone.
+     - bench ``registers`` (limit written and read back)
