@@ -6,21 +6,20 @@ cd "$(dirname "$0")/.."
 
 out=build/signoff_checks
 mkdir -p "$out"
-passed=0
-failed=0
-missed=()
+rm -f "$out"/*.result "$out"/*.log "$out"/*.out
 
+# Each step leaves its result in a file, since a level's checks run in the
+# background beside the next level's layout.
 step() {
   local name=$1
   shift
   echo "== $name: $*"
   local start=$SECONDS
   if "$@" >"$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo passed >"$out/$name.result"
     echo "-- $name passed ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    missed+=("$name")
+    echo FAILED >"$out/$name.result"
     echo "-- $name FAILED ($((SECONDS - start)) s)"
   fi
   tail -n 3 "$out/$name.log"
@@ -32,71 +31,107 @@ verdict() {
   tail -n 1 "$out/$1.log" | grep -q "^SIGNOFF PASS"
 }
 
-# Layout of both levels, the partition first, then release 1.1's ECO on the
-# routed quad, which the skew schedule covers too
-step lane_layout make lane
-step quad_layout make quad
-step eco_layout make eco eco-abstract
-step skew_schedule make skew-schedule
-
-# Signoff, the partition before the quad, whose levels check reads its run.
 # SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv.
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
-step lane_signoff signoff run "${record[@]}" signoff/sod_lane.toml
-step lane_verdict verdict lane_signoff
-step quad_signoff signoff run "${record[@]}" signoff/sod_quad.toml
-step quad_verdict verdict quad_signoff
 
-# Scan shift through every chain, and the four-state reset simulation
-step lane_scan python3 scripts/scan_shift.py --level sod_lane --odb build/sod_lane/final.odb
-step quad_scan python3 scripts/scan_shift.py --level sod_quad --odb build/sod_quad/final.odb \
-  --lane-odb build/sod_lane/final.odb
-step lane_four_state python3 scripts/four_state.py --level sod_lane
-step quad_four_state python3 scripts/four_state.py --level sod_quad
+# Checks of the lane
+# They use three cores beside the quad's layout, whose router takes eight.
+lane_checks() {
+  step lane_signoff signoff run -j 3 "${record[@]}" signoff/sod_lane.toml
+  step lane_verdict verdict lane_signoff
+  step lane_scan python3 scripts/scan_shift.py --level sod_lane --odb build/sod_lane/final.odb
+  step lane_four_state python3 scripts/four_state.py --level sod_lane
+  step lane_cells openroad -python -no_splash -exit scripts/measure_cells.py sod_lane build/sod_lane/final.odb
+  step lane_clocks scripts/measure_clocks.tcl sod_lane build/sod_lane/final.odb constraints/sod_lane.sdc \
+    build/sod_lane/final.spef
+}
 
-# Cell mix, hold buffers, utilization and channels
-step lane_cells openroad -python -no_splash -exit scripts/measure_cells.py sod_lane build/sod_lane/final.odb
-step quad_cells openroad -python -no_splash -exit scripts/measure_cells.py sod_quad build/sod_quad/final.odb
+# Checks of the quad
+# They read the lane's signoff run and clock figures, and use three cores beside
+# the ECO's layout, whose router takes twelve.
+quad_checks() {
+  step quad_signoff signoff run -j 3 "${record[@]}" signoff/sod_quad.toml
+  step quad_verdict verdict quad_signoff
+  step quad_scan python3 scripts/scan_shift.py --level sod_quad --odb build/sod_quad/final.odb \
+    --lane-odb build/sod_lane/final.odb
+  step quad_four_state python3 scripts/four_state.py --level sod_quad
+  step quad_cells openroad -python -no_splash -exit scripts/measure_cells.py sod_quad build/sod_quad/final.odb
+  step quad_clocks scripts/measure_clocks.tcl -lane build/measure/sod_lane/clocks.txt \
+    -lane-arrival build/sod_lane/sod_lane sod_quad build/sod_quad/final.odb constraints/sod_quad.sdc \
+    build/sod_quad/final.spef
+  step flat_timing scripts/flat_timing.tcl build/signoff/sod_quad/layout/final.v build/signoff/sod_quad/parasitics \
+    build/signoff/sod_lane/layout/final.v build/signoff/sod_lane/parasitics
+}
 
-# Insertion delay, skew and the partition balance, on the extracted layout
-step lane_clocks scripts/measure_clocks.tcl sod_lane build/sod_lane/final.odb constraints/sod_lane.sdc \
-  build/sod_lane/final.spef
-step quad_clocks scripts/measure_clocks.tcl -lane build/measure/sod_lane/clocks.txt -lane-arrival build/sod_lane/sod_lane \
-  sod_quad build/sod_quad/final.odb constraints/sod_quad.sdc build/sod_quad/final.spef
-
-# Flat timing across the hierarchy, on signoff's netlists and parasitics
-step flat_timing scripts/flat_timing.tcl build/signoff/sod_quad/layout/final.v build/signoff/sod_quad/parasitics \
-  build/signoff/sod_lane/layout/final.v build/signoff/sod_lane/parasitics
-
-# Signoff of the ECO
-step eco_signoff signoff run "${record[@]}" signoff/sod_quad_eco.toml
-step eco_verdict verdict eco_signoff
-
-# Project checks on the ECO's layout
+# Checks of the ECO
 # The ECO's cell is still sod_quad, so each check runs at that level on the ECO's
 # files and writes to a folder of its own, beside the quad's.
-step eco_scan python3 scripts/scan_shift.py --level sod_quad --odb build/sod_quad_eco/final.odb \
-  --lane-odb build/sod_lane/final.odb --eco-chains build/sod_quad_eco/6_1_alarm.chains \
-  --out build/scan_shift/sod_quad_eco.final
-step eco_four_state python3 scripts/four_state.py --level sod_quad --design build/sod_quad_eco/src/design.json \
-  --out build/four_state/sod_quad_eco
-step eco_cells openroad -python -no_splash -exit scripts/measure_cells.py --figures build/measure/sod_quad_eco/cells.txt \
-  sod_quad build/sod_quad_eco/final.odb
-step eco_clocks scripts/measure_clocks.tcl -figures build/measure/sod_quad_eco/clocks.txt \
-  -lane build/measure/sod_lane/clocks.txt -lane-arrival build/sod_lane/sod_lane \
-  sod_quad build/sod_quad_eco/final.odb constraints/sod_quad.sdc build/sod_quad_eco/final.spef
-step eco_flat_timing scripts/flat_timing.tcl -figures build/measure/sod_quad_eco/flat_timing.txt \
-  build/signoff/sod_quad_eco/layout/final.v build/signoff/sod_quad_eco/parasitics \
-  build/signoff/sod_lane/layout/final.v build/signoff/sod_lane/parasitics
+eco_checks() {
+  step eco_signoff signoff run "${record[@]}" signoff/sod_quad_eco.toml
+  step eco_verdict verdict eco_signoff
+  step eco_scan python3 scripts/scan_shift.py --level sod_quad --odb build/sod_quad_eco/final.odb \
+    --lane-odb build/sod_lane/final.odb --eco-chains build/sod_quad_eco/6_1_alarm.chains \
+    --out build/scan_shift/sod_quad_eco.final
+  step eco_four_state python3 scripts/four_state.py --level sod_quad --design build/sod_quad_eco/src/design.json \
+    --out build/four_state/sod_quad_eco
+  step eco_cells openroad -python -no_splash -exit scripts/measure_cells.py \
+    --figures build/measure/sod_quad_eco/cells.txt sod_quad build/sod_quad_eco/final.odb
+  step eco_clocks scripts/measure_clocks.tcl -figures build/measure/sod_quad_eco/clocks.txt \
+    -lane build/measure/sod_lane/clocks.txt -lane-arrival build/sod_lane/sod_lane \
+    sod_quad build/sod_quad_eco/final.odb constraints/sod_quad.sdc build/sod_quad_eco/final.spef
+  step eco_flat_timing scripts/flat_timing.tcl -figures build/measure/sod_quad_eco/flat_timing.txt \
+    build/signoff/sod_quad_eco/layout/final.v build/signoff/sod_quad_eco/parasitics \
+    build/signoff/sod_lane/layout/final.v build/signoff/sod_lane/parasitics
+}
 
+# Layout of each level, with the level before's checks beside it
+# A level whose layout failed gets no checks, which count as failed below.
+step lane_layout make lane
+lane_pid=
+if [ "$(cat "$out/lane_layout.result")" = passed ]; then
+  lane_checks >"$out/lane_checks.out" 2>&1 &
+  lane_pid=$!
+fi
+step quad_layout make quad
+[ -n "$lane_pid" ] && wait "$lane_pid"
+cat "$out/lane_checks.out" 2>/dev/null
+quad_pid=
+if [ "$(cat "$out/quad_layout.result")" = passed ]; then
+  quad_checks >"$out/quad_checks.out" 2>&1 &
+  quad_pid=$!
+fi
+
+# Release 1.1's ECO on the routed quad, which the skew schedule covers too
+step eco_layout make eco eco-abstract
+[ -n "$quad_pid" ] && wait "$quad_pid"
+cat "$out/quad_checks.out" 2>/dev/null
+step skew_schedule make skew-schedule
+if [ "$(cat "$out/eco_layout.result")" = passed ]; then
+  eco_checks
+fi
+
+# Every step must have passed, and every step must have run.
+expected=(lane_layout quad_layout eco_layout skew_schedule
+  lane_signoff lane_verdict lane_scan lane_four_state lane_cells lane_clocks
+  quad_signoff quad_verdict quad_scan quad_four_state quad_cells quad_clocks flat_timing
+  eco_signoff eco_verdict eco_scan eco_four_state eco_cells eco_clocks eco_flat_timing)
+passed=0
+missed=()
+for name in "${expected[@]}"; do
+  if [ "$(cat "$out/$name.result" 2>/dev/null)" = passed ]; then
+    passed=$((passed + 1))
+  else
+    missed+=("$name")
+  fi
+done
 for level in lane quad eco; do
-  echo "$level: $(tail -n 1 "$out/${level}_signoff.log")"
+  echo "$level: $(tail -n 1 "$out/${level}_signoff.log" 2>/dev/null)"
 done
 if [ ${#missed[@]} -gt 0 ]; then
-  echo "signoff: failed steps: ${missed[*]}"
+  echo "signoff: failed or not run: ${missed[*]}"
 fi
-echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "signoff: ${#expected[@]} steps, $passed passed, ${#missed[@]} failed or not run"
+[ ${#missed[@]} -eq 0 ]
