@@ -29,3 +29,18 @@ sod_quad,setup_slack_ns,0.007242
 sod_quad,synth_cells,28299
 sod_quad,timed_endpoints,24978
 sod_quad,wire_length_um,211177
+sod_quad_eco,bench_lane_symbols_per_cycle,0.9988
+sod_quad_eco,bench_loop_latency_cycles,11
+sod_quad_eco,cell_area_um2,4827
+sod_quad_eco,core_area_um2,50046.1
+sod_quad_eco,die_area_um2,51051.6
+sod_quad_eco,excepted_endpoints,3336
+sod_quad_eco,exceptions,26
+sod_quad_eco,hold_slack_ns,0.004518
+sod_quad_eco,max_delays_ns,8
+sod_quad_eco,period_ns,1
+sod_quad_eco,power_mw,145.869
+sod_quad_eco,setup_slack_ns,0.007966
+sod_quad_eco,synth_cells,28605
+sod_quad_eco,timed_endpoints,25074
+sod_quad_eco,wire_length_um,221664
