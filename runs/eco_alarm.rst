@@ -120,32 +120,71 @@ Sign-off of the third repair run
 --------------------------------
 
 ``signoff run signoff/sod_quad_eco.toml`` on that layout (the swapped cells
-with their old wires) passed 27 checks and failed four::
+with their old wires) passed 27 checks, among them ``equiv``, ``frozen``,
+``slack``, ``goals``, ``gatesim``, ``mutants``, ``coverage`` and ``drc``, and
+failed ``routing``, ``lvs`` and ``parasitics``::
 
-    PASS  equiv        6 of 6 items passed
-    PASS  frozen       5 of 5 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  goals        5 of 5 items passed
     FAIL  routing      5 of 6 items passed
             fail opens: 15 of 32837 signal nets open: _23537_ (_45004_/A on M1 ...
-    FAIL  lvs          6 of 7 items passed
-    FAIL  parasitics   0 of 3 items passed
-    ERROR record       runs/signoff.csv has no row for sod_quad_eco
     SIGNOFF FAIL sod_quad_eco (not signed off): 27 passed; failed: routing, lvs, parasitics, record
 
-Every open net is a net of one of the seven swapped cells, so the three
-layout failures are the one fault of the repair stage described above. The
-``record`` error is the first run of a new configuration. Its figures:
+Every open net belonged to one of the seven swapped cells. The ``record``
+error was the first run of a new configuration.
+
+eco-4: the swapped cells' nets routed again
+-------------------------------------------
+
+The repair stage as committed routes the swapped cells' own nets and those of
+the cells that they touch again (144 nets, with the listed access pin's
+cell). Its first run was stopped after three router passes that stood at 618,
+292 and 270 violations, about 210 of them M1 and M2 spacing markers between
+clock wires (``delaynet_*``, ``clknet_0_u_llr_buffer1.g_slot[*].slot_clk``)
+and the VDD and VSS rails along rows 150 to 170 um. We took them for markers
+that the router could not clear. They are not: the edit stage's route shows
+the same kind in the same passes (81, 65 and 61 on M1, 280, 178 and 172 on M2)
+and clears them in its fourth pass, the first with the router's stricter
+costs. The run had been stopped just before that pass.
+
+Run again unchanged (same commit, 12 threads), the stage repeated the first
+three passes exactly and then ended clean::
+
+    [INFO DRT-0199]   Number of violations = 270.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    worst slack max 7.97
+    worst slack min 4.52
+
+The stage took 23 min. Setup came out at +8.0 ps, 2.2 ps below the repair's
+estimate on the old wires, since the swapped cells' new wires are slightly
+longer.
+
+Sign-off
+--------
+
+``signoff run --record signoff/sod_quad_eco.toml`` on eco-4 gave SIGNOFF PASS
+with 30 checks (``runs/sod_quad_eco_signoff.txt``), and wrote the ECO's row
+to ``runs/signoff.csv``::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS sod_quad_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.0.1 (quad-16)
-     - ECO (eco-3, open nets as above)
+     - ECO (eco-4)
    * - setup slack, func at SS
      - +7.2 ps
-     - +10.2 ps
+     - +8.0 ps
    * - hold slack, FF
      - +3.3 ps
      - +4.5 ps
@@ -155,37 +194,60 @@ layout failures are the one fault of the repair stage described above. The
    * - cell area
      - 4,727.9 um2
      - 4,827.0 um2
+   * - utilization (signoff)
+     - 79.2%
+     - 79.4%
    * - SLVT share
      - 1.48%
      - 1.46%
    * - hold-buffer share of cell area
      - 4.58%
      - 4.49%
-   * - power at the workload
+   * - power at the workload (estimate)
      - 145.8 mW
      - 145.9 mW
-   * - static IR drop, quad's share
+   * - static IR drop, quad's share (estimate)
      - 1.18% VDD
      - 1.18%
    * - wire length
      - 211,177 um
-     - 221,448 um
+     - 221,664 um
    * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
      -
      - 985, 0, 0, 7
+   * - nets routed again
+     -
+     - 5,635
    * - mutants, all and control
      - 30 of 30, 19 of 20
      - 29 of 30, 19 of 20
+   * - line and branch coverage
+     -
+     - 99.8%, 99.3%
 
 The ECO's estimate, made before the first trial, was 824 cells (777 of its
-synthesis and one hold buffer for each of the 47 D pins that it drives); it
+synthesis and one hold buffer for each of the 47 D pins that it drives). It
 added 985, the 777 and 208 tap buffers, within the goal of twice the
-estimate (1,648). The cell share figures, SLVT and hold buffers, are the
-project's ``scripts/measure_cells.py`` on this layout, and its scan shift
-(48 of 48 chains, 18,857 flops, chain 42 with the 24 new flops), four-state
-(patched RTL, 22 outputs) and clock script passed on it. The clock figures at
-SS: ``core_clk`` 244.3 to 323.6 ps with 73.3 ps of skew outside its offsets,
-skew across the hierarchy 70.6 to 82.1 ps, every limit met.
+estimate (1,648). No hold buffer was needed.
+
+The project's checks on eco-4 (``build/signoff_checks_eco``) all passed:
+
+- scan shift, 48 of 48 chains, 18,857 flops, chain 42 with the 24 new flops;
+- four-state on the patched RTL;
+- cells, SLVT 1.46% and hold buffers 4.49%;
+- clocks at SS, ``core_clk`` 244.4 to 323.7 ps with 73.3 ps of skew outside
+  its offsets, hierarchy insertion 320.5 to 347.5 ps and skew 70.8 to 82.2 ps
+  across the lane clocks, every limit met;
+- flat timing with the lane's signoff netlist and parasitics, func setup
+  +8.0 ps at SS (``u_lqm.sum_lane[1]`` to ``u_lqm.low_count[1][11]``),
+  hold +16.1 ps at SS and +4.5 ps at FF, shift hold +4.5 ps at FF.
+
+``make skew-schedule`` gave the ECO's section of ``doc/skew_schedule.rst``
+(the quad's 87 offsets with eco-4's routed figures), and ``make handoff``
+wrote the ECO's views in ``build/handoff/sod_quad_eco`` beside the lane's and
+the quad's and read them back (``check_handoff: PASS``, the ECO's GDS box
+equal to its LEF outline, 345 port slacks within 0.004 ps in shift), with
+its bad sets refused (``check_handoff_test: PASS``).
 
 Mutants. Survivor 99 is 1.0.1's (``runs/bench_101.rst``). Survivor 13 is new
 to this draw, which the RTL patch's text moved: ``slicer_sign[1]`` stuck at
@@ -196,30 +258,7 @@ decide it within its minute on the quad. No test can catch it. The bench's
 own draws on the ECO's lines (seeds 1 to 3, with every other module kept
 unmutated) caught all nine mutants there.
 
-The fix, tried once
--------------------
-
-The repair stage as committed routes the swapped cells' own nets and those of
-the cells that they touch again (144 nets, with the listed access pin's). Its
-run on eco-3's routed database was stopped at the session's end, after three
-router passes that stood at 618, 292 and 270 violations::
-
-    Viol/Layer          M1     M2     M3     M4     M5
-    Metal Spacing       57    150      7      3      0
-    Short                0      7      6      1      1
-
-About 210 of them are M1 and M2 spacing markers that are there from the
-router's first pass on, the same kind (signal wires by the VDD and VSS rails
-along rows 150 to 170 um) that stopped the first repair run at 515. They
-were not in the edit stage's route, which ended with none, and signoff's
-routing check found none on the layout that kept its wires (only the 15 open
-nets). So the router sees them on the repair stage's reload of
-``6_1_alarm.odb``, on nets that it does not route again, and cannot clear
-them. Not yet found: whether the fill that the stage takes out and puts back
-differs from the edit stage's (seven fillers next to the swapped cells turned
-SLVT), or whether these are markers of the router's own check that signoff
-does not share. Until then the ECO's sign-off stays open, and
-``build/sod_quad_eco/final.odb`` is the layout of the sign-off above.
-
-What was not run on the ECO: ``make handoff`` and its read-back, the skew
-schedule and flat timing (on the open nets it refused), and the release run.
+Not checked by the bench: a write of 1 to ``LQM_ALARM`` meeting a period
+end at or below the limit, ``LQM_BEATS`` written equal to the running count,
+and the edges at which the monitor reads ``LQM_BEATS`` and ``LQM_THRESH``
+(design review rows A1, A3 and A4). The release run of 1.1 is not made yet.

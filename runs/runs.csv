@@ -37,3 +37,4 @@ quad-16,sod_quad,"signoff (PASS), the release run of 1.0.1 from a fresh clone of
 eco-1,sod_quad_eco,"ECO edit and route (6_1_alarm) on quad-16's final.odb, cells straight on the registers' nets",8,-31.8,-2895.3,4.5,0,0 (router),32074,,,290 x 176.04,eco_alarm.rst
 eco-2,sod_quad_eco,"ECO edit and route with 208 tap buffers; repair stage stopped (tap nets named like their buffers)",8,-14.1,-445.5,4.5,0,0 (router),32282,,,290 x 176.04,eco_alarm.rst
 eco-3,sod_quad_eco,"ECO to GDS and signoff: 27 of 31 checks pass, routing, lvs and parasitics fail on 15 open nets of seven Vt swaps; record has no row yet",8,10.2,0.0,4.5,0,"0 (router), 15 open nets (signoff), DRC passes",32282,4827.0,79.3,290 x 176.04,eco_alarm.rst
+eco-4,sod_quad_eco,"ECO repair stage with the swapped cells' nets routed again, to GDS and signoff (PASS, 30 checks); eco-3's edit",8,8.0,0.0,4.5,0,"0 (router), DRC passes",32282,4827.0,79.4,290 x 176.04,eco_alarm.rst

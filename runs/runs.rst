@@ -51,10 +51,11 @@ the partitions are broken down by kind and unit in the record Quad instances
 outside the partitions. The release runs are in ``release.rst``: 1.0's reused
 the closing run, and 1.0.1's (rows lane-17 and quad-16) rebuilt both levels
 from a fresh clone of 2b8d616, byte for byte as lane-16 and quad-15. Row
-rc-1.0.1 is the release candidate of ``views_101.rst``. Rows eco-1 to eco-3
-are release 1.1's ECO on the routed quad of 1.0.1 (``eco_alarm.rst``); eco-1
-and eco-2 give the flow's figures after the edit stage's route, and eco-3
-signoff's.
+rc-1.0.1 is the release candidate of ``views_101.rst``. Rows eco-1 to eco-4
+are release 1.1's ECO on the routed quad of 1.0.1 (``eco_alarm.rst``). Rows
+eco-1 and eco-2 give the flow's figures after the edit stage's route, eco-3
+signoff's on a layout with 15 open nets, and eco-4 those of the signed-off
+ECO.
 
 .. image:: sod_lane_route.png
    :width: 200
