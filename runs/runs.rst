@@ -62,3 +62,6 @@ ECO.
 
 .. image:: sod_quad_route.png
    :width: 450
+
+.. image:: sod_quad_eco_route.png
+   :width: 450
