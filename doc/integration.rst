@@ -31,9 +31,10 @@ The ECO adds 985 cells in free sites of the strip, 24 of them flops on
 removes none. ``make handoff`` writes the ECO's quad set to
 ``build/handoff/sod_quad_eco/``, with the same file names as the quad's set
 (the cell is still ``sod_quad``), beside the 1.0.1 sets of the lane and the
-quad. Release 1.1 is not yet signed off: its sign-off run is open on 15 nets
-that the ECO's repair stage left without wires (``runs/eco_alarm.rst``), and
-its hand-off set has not been read back on a final layout.
+quad. The ECO is signed off (run eco-4, ``runs/eco_alarm.rst``), and its
+hand-off set reads back under the same checks as the quad's. Its timing
+figures moved little: setup +8.0 ps at SS and hold +4.5 ps at FF, against
+1.0.1's +7.2 and +3.3 ps.
 
 Outline and layers
 ------------------
