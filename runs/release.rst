@@ -3,8 +3,8 @@ Release runs
 
 Each release is built by a release run from a fresh clone of its commit with
 an empty ``build/``: ``make signoff``, ``make skew-schedule``, ``make
-handoff`` and ``signoff run --release`` at both levels, each with its own
-``--out``.
+handoff`` and ``signoff run --release`` at every level (from 1.1, the ECO
+too), each with its own ``--out``.
 
 Release history
 ---------------
@@ -15,12 +15,17 @@ Release 1.1
 Release 1.1 is not made yet. It adds the link-quality alarm registers
 ``LQM_ALARM_LIMIT`` and ``LQM_ALARM`` to the top as an ECO on the routed
 1.0.1 quad, with the RTL, bench and model changes as patches in ``eco/`` and
-the lane unchanged (``eco_alarm.rst``). Its release run, from a fresh clone
-with an empty ``build/``, is to run ``make signoff`` (which now runs the ECO
-and its sign-off after both levels), ``make skew-schedule``, ``make handoff``
-and ``signoff run --release`` at the lane, the quad and the ECO, each with its
-own ``--out``, and to show 1.0.1's two ``final.odb`` files rebuilt byte for
-byte (lane bd9dd41d655a..., quad 89775b173f13...).
+the lane unchanged (``eco_alarm.rst``). The ECO's layout of run eco-4 is
+signed off (SIGNOFF PASS with 30 checks at commit f6edd27), every project
+check passed on it, and its hand-off set reads back.
+
+Its release run started from a fresh clone of 4983731 with an empty
+``build/``: ``make signoff`` (which now runs the ECO and its sign-off after
+both levels, each level's checks beside the next level's layout), ``make
+skew-schedule``, ``make handoff`` and ``signoff run --release`` at the lane,
+the quad and the ECO, each with its own ``--out``. It is to show 1.0.1's two
+``final.odb`` files rebuilt byte for byte (lane bd9dd41d655a..., quad
+89775b173f13...). It had not finished at this commit.
 
 RTL freeze
 ~~~~~~~~~~
