@@ -15,7 +15,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
    task automatic core_reset(int cycles);
      @(posedge core_clk);
      #0.3;
-@@ -495,6 +502,571 @@
+@@ -495,6 +502,721 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -191,7 +191,11 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
 +  endtask
 +
 +  function automatic int held_period_low(int lane);
-+    return u_stream.lqm_low[lane] + u_stream.lqm_low_count(llr_tdata);
++    return u_stream.lqm_low[lane] + u_stream.lqm_low_count(llr_tdata, u_stream.lqm_thresh);
++  endfunction
++
++  function automatic longint held_period_magnitude(int lane);
++    return u_stream.lqm_mag[lane] + u_stream.lqm_magnitude(llr_tdata);
 +  endfunction
 +
 +  // One beat through
@@ -233,6 +237,26 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
 +    if (u_stream.lqm_end_edge[lane] != u_stream.ready_edge)
 +      fail($sformatf("lane %0d: the beat let through at edge %0d ended no period", lane, u_stream.ready_edge));
 +    seen = int'(u_stream.lqm_end_edge[lane] + 2 - write_edge);
++  endtask
++
++  // The beat that waits on the port is transferred shift edges after the
++  // write takes effect. Distance is the number that the edges showed.
++  task automatic write_around_beat(int lane, logic [11:0] address, logic [31:0] data, int shift,
++                                   output int distance);
++    longint start;
++    int beats;
++    beats = u_stream.beats_seen[lane];
++    aligned_start(start);
++    u_stream.ready_edge = start + write_latency + shift;
++    csr_write(address, data);
++    wait_core(8);
++    distance = int'(u_stream.ready_edge - write_edge);
++    checks++;
++    if (u_stream.beats_seen[lane] != beats + 1)
++      fail($sformatf("lane %0d: no beat taken at edge %0d", lane, u_stream.ready_edge));
++    checks++;
++    if (distance != shift)
++      fail($sformatf("write took effect %0d edges before the beat, planned %0d", distance, shift));
 +  endtask
 +
 +  //--------------------------------------------------------------------------
@@ -342,6 +366,28 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
 +    csr_expect(addr_lqm_low(lane), low);
 +  endtask
 +
++  // A clear meeting a period end at or below the limit leaves the bit clear
++  // at every offset.
++  task automatic quiet_clear_meet(int lane, int offset, bit was_set, bit at_limit);
++    int seen;
++    int low;
++    if (was_set) begin
++      csr_write(ADDR_LQM_ALARM_LIMIT, 0);
++      step_to_count(lane, u_stream.lqm_length() - 1);
++      pass_beat();
++    end
++    alarm_expect(4'(was_set) << lane);
++    step_to_count(lane, u_stream.lqm_length() - 1);
++    low = held_period_low(lane);
++    csr_write(ADDR_LQM_ALARM_LIMIT, at_limit ? low : low + 1);
++    meet_write(lane, ADDR_LQM_ALARM, 32'(1 << lane), offset, seen);
++    offsets_seen[seen] = 1;
++    $display("lane %0d: clear %0d edges before the end of a period of %0d at limit %0d, bit %0d before", lane,
++             seen, low, at_limit ? low : low + 1, was_set);
++    alarm_expect(0);
++    csr_expect(addr_lqm_low(lane), low);
++  endtask
++
 +  task automatic limit_meet(int lane, int offset, bit new_raises);
 +    int seen;
 +    int low;
@@ -367,6 +413,8 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
 +    logic [31:0] value;
 +    int low;
 +    int previous_low;
++    longint magnitude;
++    longint previous_magnitude;
 +
 +    // clear against the period end, from a set and a clear bit
 +    csr_write(ADDR_LQM_ALARM_LIMIT, 0);
@@ -379,6 +427,12 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
 +      clear_meet(lane, offset);
 +      csr_write(ADDR_LQM_ALARM, 32'hF);
 +      alarm_expect(0);
++    end
++
++    // clear against a period end that raises nothing
++    for (int offset = -3; offset <= 3; offset++) begin
++      quiet_clear_meet(lane, offset, 1, 1);
++      quiet_clear_meet(lane, offset, offset % 2 == 0, 0);
 +    end
 +
 +    // limit against the period end
@@ -428,6 +482,27 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
 +    csr_expect(addr_lqm_low(lane), low);
 +    alarm_expect(0);
 +
++    // LQM_BEATS at the running count, over the limit and at it
++    for (int raise = 1; raise >= 0; raise--) begin
++      set_lqm_idle(6, 31);
++      step_to_count(lane, raise ? 3 : 1);
++      low = held_period_low(lane);
++      magnitude = held_period_magnitude(lane);
++      previous_low = u_stream.lqm_last_low[lane][0];
++      previous_magnitude = u_stream.lqm_last_mag[lane][0];
++      set_lqm_idle(raise ? 3 : 1, 31);
++      csr_write(ADDR_LQM_ALARM_LIMIT, raise ? low - 1 : low);
++      csr_expect(addr_lqm_low(lane), previous_low);
++      csr_expect(addr_lqm_mag(lane), previous_magnitude);
++      alarm_expect(0);
++      pass_beat();
++      csr_expect(addr_lqm_low(lane), low);
++      csr_expect(addr_lqm_mag(lane), magnitude);
++      alarm_expect(4'(raise) << lane);
++      csr_write(ADDR_LQM_ALARM, 32'hF);
++      alarm_expect(0);
++    end
++
 +    // limit 0, one low LLR and none
 +    set_lqm_idle(1, 8);
 +    for (int want = 0; want < 2; want++) begin
@@ -447,6 +522,80 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
 +    csr_write(ADDR_LQM_ALARM_LIMIT, ALARM_LIMIT_DEFAULT);
 +    csr_write(ADDR_LQM_ALARM, 32'hF);
 +    alarm_expect(0);
++  endtask
++
++  // LQM_THRESH 4 to 24 against a beat whose low count moves with it, in
++  // one-beat periods. A new threshold applies from the beat one edge after
++  // the write takes effect.
++  task automatic thresh_meet(int lane, int shift);
++    int old_low;
++    int new_low;
++    int distance;
++    set_lqm_idle(1, 4);
++    for (int tries = 0; tries < 200; tries++) begin
++      step_to_count(lane, 0);
++      old_low = u_stream.lqm_low_count(llr_tdata, 4);
++      new_low = u_stream.lqm_low_count(llr_tdata, 24);
++      if (old_low != new_low) break;
++      pass_beat();
++    end
++    checks++;
++    if (old_low == new_low) fail($sformatf("lane %0d: no beat whose low count moves with LQM_THRESH", lane));
++    // u_stream counts the beat at its transfer, so it is given beforehand
++    // the threshold that the beat should see.
++    u_stream.lqm_thresh = shift >= 1 ? 24 : 4;
++    write_around_beat(lane, ADDR_LQM_CTRL, {11'd0, 5'd24, 16'd1}, shift, distance);
++    u_stream.lqm_thresh = 24;
++    $display("lane %0d: LQM_THRESH 4 to 24 in force %0d edges before a beat of %0d or %0d low LLRs", lane, distance,
++             old_low, new_low);
++    csr_expect(addr_lqm_low(lane), distance >= 1 ? new_low : old_low);
++  endtask
++
++  // LQM_BEATS 8 to 4 against the fourth beat of a period. A new length
++  // applies from the beat one edge before the write takes effect. A fourth
++  // beat before that leaves the running count at the new length, so the
++  // fifth beat ends the period.
++  task automatic beats_meet(int lane, int shift);
++    int low;
++    longint magnitude;
++    int previous_low;
++    longint previous_magnitude;
++    int distance;
++    bit ended;
++    set_lqm_idle(1, 31);
++    step_to_count(lane, 0);
++    set_lqm_idle(8, 31);
++    step_to_count(lane, 3);
++    low = held_period_low(lane);
++    magnitude = held_period_magnitude(lane);
++    previous_low = u_stream.lqm_last_low[lane][0];
++    previous_magnitude = u_stream.lqm_last_mag[lane][0];
++    // u_stream ends the period at the transfer, so it is given beforehand
++    // the length that the fourth beat should see.
++    u_stream.lqm_beats = shift >= -1 ? 4 : 8;
++    write_around_beat(lane, ADDR_LQM_CTRL, {11'd0, 5'd31, 16'd4}, shift, distance);
++    u_stream.lqm_beats = 4;
++    ended = distance >= -1;
++    $display("lane %0d: LQM_BEATS 8 to 4 in force %0d edges before the fourth beat, a period of %0d beats expected",
++             lane, distance, ended ? 4 : 5);
++    csr_expect(addr_lqm_low(lane), ended ? low : previous_low);
++    csr_expect(addr_lqm_mag(lane), ended ? magnitude : previous_magnitude);
++
++    // the next beat
++    step_to_count(lane, ended ? 0 : 4);
++    if (!ended) begin
++      low = held_period_low(lane);
++      magnitude = held_period_magnitude(lane);
++    end
++    pass_beat();
++    csr_expect(addr_lqm_low(lane), low);
++    csr_expect(addr_lqm_mag(lane), magnitude);
++  endtask
++
++  // Edges at which the monitor reads LQM_CTRL
++  task automatic settings_timing(int lane);
++    for (int shift = -2; shift <= 2; shift++) thresh_meet(lane, shift);
++    for (int shift = -3; shift <= 1; shift++) beats_meet(lane, shift);
 +  endtask
 +
 +  // Each lane's own bit. Lane 2's period ends exactly at its limit and so
@@ -492,6 +641,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
 +    u_stream.ready_low = 1;
 +    measure_write_latency();
 +    alarm_timing(0);
++    settings_timing(0);
 +    u_stream.ready_low = 0;
 +    wait_core(300);
 +
@@ -587,7 +737,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
    // Sustained four-lane workload and the throughput figure
  
    task automatic test_workload();
-@@ -506,22 +1078,34 @@
+@@ -506,22 +1228,34 @@
      boot();
      u_stream.ready_percent = 95;
  
@@ -631,7 +781,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
  
      wait_all_lanes(15500);
      lowest = 2.0;
-@@ -1407,6 +1991,7 @@
+@@ -1407,6 +2141,7 @@
        expect_equal($sformatf("lane %0d DROP count after the second stall", lane), value[15:0], dropped);
        expect_equal($sformatf("lane %0d drop flag after the second stall", lane), value[31], 1);
      end
@@ -639,7 +789,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
    endtask
  
    //--------------------------------------------------------------------------
-@@ -1497,6 +2082,7 @@
+@@ -1497,6 +2232,7 @@
      if (lane_check[0].completion_beats + lane_check[1].completion_beats == 0)
        fail("no lane reset fell inside a codeword");
      expect_no_drops();
@@ -647,7 +797,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
    endtask
  
    //--------------------------------------------------------------------------
-@@ -1547,6 +2133,7 @@
+@@ -1547,6 +2283,7 @@
      end
  
      // a long core reset with accesses to every group
@@ -655,7 +805,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
      @(posedge core_clk);
      #0.3;
      core_rst_n = 0;
-@@ -1565,6 +2152,10 @@
+@@ -1565,6 +2302,10 @@
      csr_expect(ADDR_ID, ID_VALUE);
      csr_write(addr_lane(1, TAP_SEL), 1);
      csr_read(addr_lane(2, WINDOW_STATUS), value);
@@ -666,7 +816,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
      @(posedge core_clk);
      #0.3;
      core_rst_n = 1;
-@@ -1583,6 +2174,8 @@
+@@ -1583,6 +2324,8 @@
      csr_expect(ADDR_STREAM_CTRL, CW_BEATS_DEFAULT, 32'h3FF);
      csr_expect(addr_slip(1), 0, 32'hFFF);
      csr_expect(ADDR_RESET_STATUS, 0, 32'h1F);
@@ -675,7 +825,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
      check_restart_windows();
      wait_core(1500);
      expect_no_drops();
-@@ -1591,6 +2184,7 @@
+@@ -1591,6 +2334,7 @@
        if (lane_check[lane].real_windows < 40) fail($sformatf("lane %0d: %0d windows", lane,
                                                               lane_check[lane].real_windows));
      end
@@ -683,7 +833,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
    endtask
  
    //--------------------------------------------------------------------------
-@@ -1691,6 +2285,7 @@
+@@ -1691,6 +2435,7 @@
        checks++;
        if (lane_check[lane].last_window < 10) fail($sformatf("lane %0d: stream stopped", lane));
      end
@@ -691,7 +841,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
    endtask
  
    //--------------------------------------------------------------------------
-@@ -1727,6 +2322,8 @@
+@@ -1727,6 +2472,8 @@
      csr_expect(ADDR_SCRATCH, 0);
      csr_expect(ADDR_STREAM_CTRL, CW_BEATS_DEFAULT, 32'h3FF);
      csr_expect(ADDR_LQM_CTRL, {LQM_THRESH_DEFAULT[4:0], 16'(LQM_BEATS_DEFAULT)}, 32'h1F_FFFF);
@@ -700,7 +850,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
      for (int lane = 0; lane < 4; lane++) begin
        csr_expect(addr_slip(lane), 0, 32'hFFF);
        csr_expect(addr_drop(lane), 0, 32'h8000_FFFF);
-@@ -1827,6 +2424,8 @@
+@@ -1827,6 +2574,8 @@
      csr_expect(ADDR_SCRATCH, 0);
      csr_expect(ADDR_STREAM_CTRL, CW_BEATS_DEFAULT, 32'h3FF);
      csr_expect(ADDR_LQM_CTRL, {LQM_THRESH_DEFAULT[4:0], 16'(LQM_BEATS_DEFAULT)}, 32'h1F_FFFF);
@@ -709,7 +859,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
      for (int lane = 0; lane < 4; lane++) begin
        csr_expect(addr_slip(lane), 0, 32'hFFF);
        csr_expect(addr_drop(lane), 0, 32'h8000_FFFF);
-@@ -1850,6 +2449,7 @@
+@@ -1850,6 +2599,7 @@
      csr_expect(addr_lane(3, TAP_SEL), 1, 32'hF);
      csr_write(addr_lane(3, TAP_SEL), 32'hFFFF_FF03, RESP_OKAY, 4'b0001);
      csr_expect(addr_lane(3, TAP_SEL), 3, 32'hF);
@@ -717,7 +867,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
  
      // write data a few cycles after its address
      u_csr.write(ADDR_SCRATCH, 32'h0BAD_BEEF, 4'hF, write_response, 3);
-@@ -1882,7 +2482,7 @@
+@@ -1882,7 +2632,7 @@
      u_csr.response_hold = 0;
  
      // unmapped addresses read zero and ignore writes
@@ -726,7 +876,7 @@ diff -ruN a/tb/sod_quad_tb.sv b/tb/sod_quad_tb.sv
                   12'h450, 12'h5FC, 12'hFFC};
      foreach (unmapped[i]) begin
        csr_write(unmapped[i], 32'hFFFF_FFFF);
-@@ -1928,6 +2528,7 @@
+@@ -1928,6 +2678,7 @@
      csr_expect(addr_slip(3), 12'hABC, 32'hFFF);
      for (int lane = 0; lane < 3; lane++) check_lqm(lane);
      expect_no_drops();
@@ -765,15 +915,22 @@ diff -ruN a/tb/sod_stream_monitor.sv b/tb/sod_stream_monitor.sv
        beats_seen[lane] = 0;
        for (int i = 0; i < 2; i++) begin
          lqm_last_low[lane][i] = 0;
-@@ -61,17 +68,24 @@
+@@ -61,17 +68,31 @@
      end
    endfunction
  
-+  function automatic int lqm_low_count(logic [63:0] data);
++  function automatic int lqm_low_count(logic [63:0] data, int thresh);
 +    int count;
 +    count = 0;
-+    for (int i = 0; i < 10; i++) if (llr_magnitude(data[6 * i +: 6]) < lqm_thresh) count++;
++    for (int i = 0; i < 10; i++) if (llr_magnitude(data[6 * i +: 6]) < thresh) count++;
 +    return count;
++  endfunction
++
++  function automatic int lqm_magnitude(logic [63:0] data);
++    int sum;
++    sum = 0;
++    for (int i = 0; i < 10; i++) sum += llr_magnitude(data[6 * i +: 6]);
++    return sum;
 +  endfunction
 +
 +  function automatic int lqm_length();
@@ -788,8 +945,8 @@ diff -ruN a/tb/sod_stream_monitor.sv b/tb/sod_stream_monitor.sv
 -      lqm_mag[lane] += magnitude;
 -      if (magnitude < lqm_thresh) lqm_low[lane]++;
 -    end
-+    for (int i = 0; i < 10; i++) lqm_mag[lane] += llr_magnitude(data[6 * i +: 6]);
-+    lqm_low[lane] += lqm_low_count(data);
++    lqm_mag[lane] += lqm_magnitude(data);
++    lqm_low[lane] += lqm_low_count(data, lqm_thresh);
      lqm_count[lane]++;
 -    length = lqm_beats == 0 ? 1 : lqm_beats;
 -    if (lqm_count[lane] >= length) begin
@@ -799,7 +956,7 @@ diff -ruN a/tb/sod_stream_monitor.sv b/tb/sod_stream_monitor.sv
        lqm_last_low[lane][1] = lqm_last_low[lane][0];
        lqm_last_mag[lane][1] = lqm_last_mag[lane][0];
        lqm_last_low[lane][0] = lqm_low[lane];
-@@ -85,6 +99,7 @@
+@@ -85,6 +106,7 @@
  
    // Port checks and beats
    always @(posedge core_clk) begin
@@ -807,7 +964,7 @@ diff -ruN a/tb/sod_stream_monitor.sv b/tb/sod_stream_monitor.sv
      if (core_rst_n === 1'b0) reset_edges <= reset_edges + 1;
      else reset_edges <= 0;
  
-@@ -118,10 +133,11 @@
+@@ -118,10 +140,11 @@
      held_last <= llr_tlast;
    end
  
