@@ -199,8 +199,8 @@ The alarm registers of release 1.1 change the top, so the change had its own
 review against the specification and the plan, by a reader who had not seen
 the RTL, the bench or the model. Each row below is a fault shown with a case.
 The fixes are all in ``doc/interface.rst``; the RTL already behaved as the
-corrected rows say. Where the ECO bench does not run the case, the last
-column says so.
+corrected rows say. The bench phases for rows A1, A3 and A4 came after the
+release 1.1 run's commit (4983731), from commit 406fcb4.
 
 .. list-table::
    :header-rows: 1
@@ -218,9 +218,8 @@ column says so.
      - medium
      - The row is split by the period's count, and a read in the cycle of
        the write returns the bit after the clear and the period end.
-     - bench ``registers`` and ``workload`` (every alarm read against old
-       bits, clears and raised bits); the meeting cycle itself is run only
-       with alarming periods
+     - bench ``drops`` (clears at -3 to +3 edges from a period end at and
+       below the limit, and from an alarming one)
    * - A2
      - After a lane reset in mid-codeword, 60 erasure beats carry 600 zero
        LLRs and set the lane's bit. The table said both registers read as
@@ -236,14 +235,15 @@ column says so.
      - The rows say "at or below the running count", as the monitor compares
        the count with ``LQM_BEATS`` by "greater or equal", and the further
        rules give the 65,535-beat bound.
-     - bench ``workload`` for a length below the count; the equal case is
-       not in the bench
+     - bench ``drops`` (a length equal to the running count, at counts 3
+       and 1, and one below it)
    * - A4
      - A new ``LQM_BEATS`` or ``LQM_THRESH`` written near a period's last beat
        could leave it 1000 or 2000 beats long.
      - low
      - The interface gives the core edges at which the monitor reads both.
-     - not in the bench
+     - bench ``drops`` (writes at -2 to +2 edges around a beat for the
+       threshold and -3 to +1 for the length)
    * - A5
      - A read of ``LQM_ALARM_LIMIT`` in the first ``reg_clk`` cycle after a
        core reset gets SLVERR and zero, not 0xFFFFF.

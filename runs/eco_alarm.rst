@@ -258,7 +258,15 @@ decide it within its minute on the quad. No test can catch it. The bench's
 own draws on the ECO's lines (seeds 1 to 3, with every other module kept
 unmutated) caught all nine mutants there.
 
-Not checked by the bench: a write of 1 to ``LQM_ALARM`` meeting a period
-end at or below the limit, ``LQM_BEATS`` written equal to the running count,
-and the edges at which the monitor reads ``LQM_BEATS`` and ``LQM_THRESH``
-(design review rows A1, A3 and A4). The release run of 1.1 is not made yet.
+Three cases of the design review (rows A1, A3 and A4) were not in the
+bench of eco-4's sign-off: a write of 1 to ``LQM_ALARM`` meeting a period end
+at or below the limit, ``LQM_BEATS`` written equal to the running count, and
+the edges at which the monitor reads ``LQM_BEATS`` and ``LQM_THRESH``.
+Commit 406fcb4 adds them to the ``drops`` run's alarm phases, written from the
+interface specification. ``signoff run --only
+lock,design,bench,mutants,coverage`` passed with them (12 runs, 10.7 s of
+simulation), with mutants 29 of 30 and 19 of 20 and coverage 99.8% and 99.3%
+unchanged, and three further draws on the monitor, the core registers and the
+top (seeds 1 to 3) gave the same survivors with and without them, so they
+caught no new mutant. Each was seen to fail when its expected edge was moved
+by one. The release run of 1.1 (commit 4983731) has the earlier bench.
