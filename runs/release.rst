@@ -25,7 +25,19 @@ both levels, each level's checks beside the next level's layout), ``make
 skew-schedule``, ``make handoff`` and ``signoff run --release`` at the lane,
 the quad and the ECO, each with its own ``--out``. It is to show 1.0.1's two
 ``final.odb`` files rebuilt byte for byte (lane bd9dd41d655a..., quad
-89775b173f13...). It had not finished at this commit.
+89775b173f13...).
+
+The run takes longer than a working session. At this commit it had rebuilt
+the lane's ``final.odb`` byte for byte (bd9dd41d655a...), passed the lane's
+``make signoff`` checks, and given SIGNOFF PASS with ``--release`` at the
+lane (29 checks, ``lock`` passing). The quad's stages up to ``5_6_rehang.odb``
+were byte for byte those of 1.0.1's release run, except ``5_1_grt.odb``,
+which differs in a few bytes in every build (1.0.1's own builds give three
+sizes of it) while its log, and every stage after it, are the same. The
+quad's last stages, the ECO and the three remaining release steps were still
+to run. Its build folder is kept, and since each stage is redone only when
+its inputs' content changes, a fresh clone of 4983731 on that folder goes on
+from the stage that was cut.
 
 RTL freeze
 ~~~~~~~~~~
