@@ -28,16 +28,17 @@ the quad and the ECO, each with its own ``--out``. It is to show 1.0.1's two
 89775b173f13...).
 
 The run takes longer than a working session. At this commit it had rebuilt
-the lane's ``final.odb`` byte for byte (bd9dd41d655a...), passed the lane's
-``make signoff`` checks, and given SIGNOFF PASS with ``--release`` at the
-lane (29 checks, ``lock`` passing). The quad's stages up to ``5_6_rehang.odb``
-were byte for byte those of 1.0.1's release run, except ``5_1_grt.odb``,
-which differs in a few bytes in every build (1.0.1's own builds give three
-sizes of it) while its log, and every stage after it, are the same. The
-quad's last stages, the ECO and the three remaining release steps were still
-to run. Its build folder is kept, and since each stage is redone only when
-its inputs' content changes, a fresh clone of 4983731 on that folder goes on
-from the stage that was cut.
+both levels of 1.0.1 byte for byte: the lane's ``final.odb``
+(bd9dd41d655a...) and the quad's (89775b173f13...), and with them the
+netlists, LEFs and Liberty views. The GDS and SPEF files differ from 1.0.1's
+only in their date records. On the way, the quad's ``5_1_grt.odb`` differed
+in a few bytes, as it does in every build (1.0.1's own builds give three
+sizes of it), while its log and every stage after it were the same. The lane's
+``make signoff`` checks passed, and ``signoff run --release`` gave SIGNOFF PASS
+at the lane (29 checks, ``lock`` passing). The quad's checks, its release
+run, the ECO and the last release steps were still running. The build folder
+is kept. Each stage is redone only when its inputs' content changes, so a
+fresh clone of 4983731 on that folder goes on from the stage that was cut.
 
 RTL freeze
 ~~~~~~~~~~
