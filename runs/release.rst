@@ -35,8 +35,11 @@ only in their date records. On the way, the quad's ``5_1_grt.odb`` differed
 in a few bytes, as it does in every build (1.0.1's own builds give three
 sizes of it), while its log and every stage after it were the same. The lane's
 ``make signoff`` checks passed, and ``signoff run --release`` gave SIGNOFF PASS
-at the lane (29 checks, ``lock`` passing). The quad's checks, its release
-run, the ECO and the last release steps were still running. The build folder
+at the lane (29 checks) and at the quad (30 checks), with ``lock`` passing at
+both. The ECO's edit stage, ``6_1_alarm.odb``, came out byte for byte that of
+run eco-4. The quad's own ``make signoff`` checks, the ECO's repair stage, its
+views and checks, its release run, the skew schedule and the hand-off set were
+still running. The build folder
 is kept. Each stage is redone only when its inputs' content changes, so a
 fresh clone of 4983731 on that folder goes on from the stage that was cut.
 
