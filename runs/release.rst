@@ -37,7 +37,8 @@ sizes of it), while its log and every stage after it were the same. The lane's
 ``make signoff`` checks passed, and ``signoff run --release`` gave SIGNOFF PASS
 at the lane (29 checks) and at the quad (30 checks), with ``lock`` passing at
 both. The ECO's edit stage, ``6_1_alarm.odb``, came out byte for byte that of
-run eco-4. The quad's own ``make signoff`` checks, the ECO's repair stage, its
+run eco-4. The quad's ``make signoff`` checks passed (signoff, scan, four-state, cells,
+clocks and flat timing). The ECO's repair stage, its
 views and checks, its release run, the skew schedule and the hand-off set were
 still running. The build folder
 is kept. Each stage is redone only when its inputs' content changes, so a
