@@ -19,30 +19,33 @@ the lane unchanged (``eco_alarm.rst``). The ECO's layout of run eco-4 is
 signed off (SIGNOFF PASS with 30 checks at commit f6edd27), every project
 check passed on it, and its hand-off set reads back.
 
-Its release run started from a fresh clone of 4983731 with an empty
+Its release run is made from a fresh clone of commit 204a05d with an empty
 ``build/``: ``make signoff`` (which now runs the ECO and its sign-off after
 both levels, each level's checks beside the next level's layout), ``make
 skew-schedule``, ``make handoff`` and ``signoff run --release`` at the lane,
 the quad and the ECO, each with its own ``--out``. It is to show 1.0.1's two
 ``final.odb`` files rebuilt byte for byte (lane bd9dd41d655a..., quad
-89775b173f13...).
+89775b173f13...). Commit 204a05d holds the same RTL, model, bench, constraints,
+flow and ECO stages as 4983731, and the ECO bench's phases for review rows A1,
+A3 and A4 (``eco/2_alarm_bench.patch``, commit 406fcb4); the commits between
+them change documents and run records only.
 
-The run takes longer than a working session. At this commit it had rebuilt
-both levels of 1.0.1 byte for byte: the lane's ``final.odb``
+A first release run, from a fresh clone of 4983731 started at 02:27 on
+2026-12-27, took longer than a working session. Before it was stopped it had
+rebuilt both levels of 1.0.1 byte for byte: the lane's ``final.odb``
 (bd9dd41d655a...) and the quad's (89775b173f13...), and with them the
-netlists, LEFs and Liberty views. The GDS and SPEF files differ from 1.0.1's
+netlists, LEFs and Liberty views; the GDS and SPEF files differed from 1.0.1's
 only in their date records. On the way, the quad's ``5_1_grt.odb`` differed
 in a few bytes, as it does in every build (1.0.1's own builds give three
 sizes of it), while its log and every stage after it were the same. The lane's
-``make signoff`` checks passed, and ``signoff run --release`` gave SIGNOFF PASS
-at the lane (29 checks) and at the quad (30 checks), with ``lock`` passing at
-both. The ECO's edit stage, ``6_1_alarm.odb``, came out byte for byte that of
-run eco-4. The quad's ``make signoff`` checks passed (signoff, scan, four-state, cells,
-clocks and flat timing). The ECO's repair stage, its
-views and checks, its release run, the skew schedule and the hand-off set were
-still running. The build folder
-is kept. Each stage is redone only when its inputs' content changes, so a
-fresh clone of 4983731 on that folder goes on from the stage that was cut.
+and the quad's ``make signoff`` checks passed, ``signoff run --release`` gave
+SIGNOFF PASS at the lane (29 checks) and at the quad (30 checks), with ``lock``
+passing at both, and the ECO's edit stage, ``6_1_alarm.odb``, came out byte
+for byte that of run eco-4. The ECO's repair stage was in its last router
+passes when the run stopped, and its views, its checks, its release run, the
+skew schedule and the hand-off set were not reached. Its build folder did not
+outlast the machine, so that run is not resumed: the run of 204a05d starts
+again from an empty ``build/`` and is the release run of 1.1.
 
 RTL freeze
 ~~~~~~~~~~
