@@ -199,8 +199,8 @@ The alarm registers of release 1.1 change the top, so the change had its own
 review against the specification and the plan, by a reader who had not seen
 the RTL, the bench or the model. Each row below is a fault shown with a case.
 The fixes are all in ``doc/interface.rst``; the RTL already behaved as the
-corrected rows say. The bench phases for rows A1, A3 and A4 came after the
-release 1.1 run's commit (4983731), from commit 406fcb4.
+corrected rows say. The bench phases for rows A1, A3 and A4 came at commit
+406fcb4; the release run of 1.1 (commit 204a05d) has them.
 
 .. list-table::
    :header-rows: 1

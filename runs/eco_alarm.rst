@@ -269,4 +269,5 @@ simulation), with mutants 29 of 30 and 19 of 20 and coverage 99.8% and 99.3%
 unchanged, and three further draws on the monitor, the core registers and the
 top (seeds 1 to 3) gave the same survivors with and without them, so they
 caught no new mutant. Each was seen to fail when its expected edge was moved
-by one. The release run of 1.1 (commit 4983731) has the earlier bench.
+by one. A first release run of 1.1 (commit 4983731) had the earlier bench;
+the release run of commit 204a05d has these phases (``release.rst``).
