@@ -47,6 +47,52 @@ skew schedule and the hand-off set were not reached. Its build folder did not
 outlast the machine, so that run is not resumed: the run of 204a05d starts
 again from an empty ``build/`` and is the release run of 1.1.
 
+Where the run of 204a05d stands
+"""""""""""""""""""""""""""""""
+
+The run started at 09:27 on 2026-12-27 from a fresh clone of 204a05d with an
+empty ``build/`` beside the locked limits: ``make signoff``, with ``signoff run
+--release`` at each level as soon as its layout ended (each with its own
+``--out``), then the skew schedule, the hand-off set and its bad sets. That
+driver is now ``scripts/release_run.sh`` (commit b75c221); this run used the
+same steps from a script outside the clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - result
+   * - lane layout (``make lane``)
+     - 10:23
+     - 55 min, beside a CI run for its first 35 min; ``final.odb`` byte for
+       byte 1.0.1's (bd9dd41d655a...)
+   * - ``signoff run --release signoff/sod_lane.toml`` (its own ``--out``)
+     - 10:50
+     - SIGNOFF PASS, 29 checks, ``lock`` and ``record`` (17 of 17 figures)
+       passing (``sod_lane_release_110.txt``)
+   * - the lane's ``make signoff`` checks
+     - 10:58
+     - signoff (2,043 s at ``-j 3``), scan shift, four-state, cells and clocks
+       passed
+   * - quad layout (``make quad``)
+     - running
+     - detailed routing 85.6 min, no violation; sizing (``5_4_resize``)
+       98.0 min
+
+This machine takes about twice as long per stage as the one that built 1.0.1:
+the quad's detailed routing took 85.6 min against quad-15's 38.2 and its
+sizing stage 98.0 min against 52.8, both at the same thread counts, with
+nothing else on the cores. Its processor is a 15-core Xeon at 2.0 GHz. At
+that pace the quad's layout takes about 7.5 h and the whole release run about
+13 h, more than a working session, so the run can end only where its build
+folder outlasts the session: ``scripts/release_run.sh`` on a fresh clone of
+the same content, on that folder, goes on from the stage that was cut, since
+each stage is redone only when its inputs' content changes. The thread counts
+stay as they are (eight router threads for the quad, twelve for the ECO), since
+the router's result depends on them and the quad's ``final.odb`` must come out
+byte for byte 1.0.1's.
+
 RTL freeze
 ~~~~~~~~~~
 
