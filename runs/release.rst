@@ -78,7 +78,8 @@ same steps from a script outside the clone.
    * - quad layout (``make quad``)
      - running
      - detailed routing 85.6 min, no violation; sizing (``5_4_resize``)
-       98.0 min
+       98.0 min; the pin-buffer stage (``5_5_pins``), from 14:04, was running
+       at this commit (15:12)
 
 This machine takes about twice as long per stage as the one that built 1.0.1:
 the quad's detailed routing took 85.6 min against quad-15's 38.2 and its
