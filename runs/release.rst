@@ -79,7 +79,10 @@ same steps from a script outside the clone.
      - running
      - detailed routing 85.6 min, no violation; sizing (``5_4_resize``)
        98.0 min; the pin-buffer stage (``5_5_pins``), from 14:04, was running
-       at this commit (15:12)
+       at 15:12 and took 80.7 min, the rehang stage 1.7 min; the run was
+       stopped at 17:04 inside the balance stage's routing (``5_7_balance``,
+       from 15:30), before the session's end, so that no database was cut
+       while being written; ``5_6_rehang.odb`` is the last one written
 
 This machine takes about twice as long per stage as the one that built 1.0.1:
 the quad's detailed routing took 85.6 min against quad-15's 38.2 and its
