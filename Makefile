@@ -92,12 +92,9 @@ endef
 $(eval $(call level,sod_lane))
 $(eval $(call level,sod_quad))
 
-# Release 1.1: the link-quality alarm as an ECO on the routed quad
-include flow/sod_quad_eco.mk
-
 # Hand-off set of every routed level
 # The set's rules expand each level's settings as they are read, so the file comes
-# after the last level's settings, the ECO's included.
+# after the last level's settings.
 include flow/handoff.mk
 
 # Lane views for the quad, one corner a session
@@ -113,21 +110,8 @@ $(eval $(call stage,sod_quad,sod_quad_slow.lib,$(BUILD)/sod_quad/final.odb,ABSTR
 $(eval $(call stage,sod_quad,sod_quad_typical.lib,$(BUILD)/sod_quad/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_TIMING_SDC) flow/tree_arcs.tcl flow/liberty_tree.tcl))
 $(eval $(call stage,sod_quad,sod_quad_fast.lib,$(BUILD)/sod_quad/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_TIMING_SDC) flow/tree_arcs.tcl flow/liberty_tree.tcl))
 
-# Hand-off views of the ECO, one corner a session; the cell is still sod_quad
-$(eval $(call stage,sod_quad_eco,sod_quad.lef,$(BUILD)/sod_quad_eco/final.odb,ABSTRACT,flow/abstract_lef.tcl,))
-$(eval $(call stage,sod_quad_eco,sod_quad_slow.lib,$(BUILD)/sod_quad_eco/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_eco_TIMING_SDC) flow/tree_arcs.tcl flow/liberty_tree.tcl))
-$(eval $(call stage,sod_quad_eco,sod_quad_typical.lib,$(BUILD)/sod_quad_eco/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_eco_TIMING_SDC) flow/tree_arcs.tcl flow/liberty_tree.tcl))
-$(eval $(call stage,sod_quad_eco,sod_quad_fast.lib,$(BUILD)/sod_quad_eco/final.odb,ABSTRACT TIMING,flow/abstract_lib.tcl,$(sod_quad_eco_TIMING_SDC) flow/tree_arcs.tcl flow/liberty_tree.tcl))
-
-# Skew schedule of the ECO's layout
-# The ECO schedules no offset of its own, so its stage reads a copy of those of
-# 1.0.1's quad.
-$(BUILD)/sod_quad_eco/4_2_skew.offsets: $(BUILD)/sod_quad/4_2_skew.offsets | $(BUILD)/sod_quad_eco
-	cp $< $@
-$(eval $(call stage,sod_quad_eco,skew_schedule.tsv,$(BUILD)/sod_quad_eco/final.odb,REPORT TIMING,flow/skew_schedule.tcl,$(sod_quad_eco_TIMING_SDC) $(BUILD)/sod_quad_eco/4_2_skew.offsets))
-
 # Targets
-.PHONY: lane-abstract quad-abstract eco-abstract lane quad lane-synth quad-synth lane-place quad-place lane-skew quad-skew lane-cts quad-cts lane-grt quad-grt lane-route quad-route ci-lane-place clean-lane clean-quad FORCE
+.PHONY: lane-abstract quad-abstract lane quad lane-synth quad-synth lane-place quad-place lane-skew quad-skew lane-cts quad-cts lane-grt quad-grt lane-route quad-route ci-lane-place clean-lane clean-quad FORCE
 FORCE:
 
 lane-synth: $(BUILD)/sod_lane/1_synth.v
@@ -145,7 +129,6 @@ quad-route: $(BUILD)/sod_quad/final.rpt $(BUILD)/sod_quad/final.gds $(BUILD)/sod
 lane: lane-place $(BUILD)/sod_lane/3_place.png lane-route lane-abstract
 lane-abstract: $(foreach view,sod_lane.lef sod_lane_slow.lib sod_lane_typical.lib sod_lane_fast.lib,$(BUILD)/sod_lane/$(view))
 quad-abstract: $(foreach view,sod_quad.lef sod_quad_slow.lib sod_quad_typical.lib sod_quad_fast.lib,$(BUILD)/sod_quad/$(view))
-eco-abstract: $(foreach view,sod_quad.lef sod_quad_slow.lib sod_quad_typical.lib sod_quad_fast.lib,$(BUILD)/sod_quad_eco/$(view))
 quad: quad-place $(BUILD)/sod_quad/3_place.png quad-route quad-abstract
 
 # CI: the partition through global placement and scan stitching, with the constraint,
@@ -157,11 +140,10 @@ clean-lane:
 clean-quad:
 	rm -rf $(BUILD)/sod_quad
 
-# Skew schedule of both routed levels and of the ECO's layout
+# Skew schedule of both routed levels
 .PHONY: skew-schedule
-skew-schedule: $(BUILD)/sod_lane/skew_schedule.tsv $(BUILD)/sod_quad/skew_schedule.tsv $(BUILD)/sod_quad_eco/skew_schedule.tsv
-	python3 scripts/skew_schedule.py doc/skew_schedule.rst "$$(git rev-parse --short HEAD)" sod_lane sod_quad \
-	    sod_quad_eco=sod_quad
+skew-schedule: $(BUILD)/sod_lane/skew_schedule.tsv $(BUILD)/sod_quad/skew_schedule.tsv
+	python3 scripts/skew_schedule.py doc/skew_schedule.rst "$$(git rev-parse --short HEAD)" sod_lane sod_quad
 
 # Placed figures of both levels, one CSV row each, for the runs table
 .PHONY: figures

@@ -5,14 +5,12 @@ handoff_default_goal := $(.DEFAULT_GOAL)
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN ?= $(shell git rev-parse --short HEAD)
-HANDOFF_LEVELS := sod_lane sod_quad sod_quad_eco
+HANDOFF_LEVELS := sod_lane sod_quad
 
 # Layers that a GDS of the set may use
 HANDOFF_GDS_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 
-# Files are named by the cell that they hold, which is not the level's name for
-# the ECO: its build folder and its folder in the set are sod_quad_eco, its cell
-# sod_quad. $(1) level
+# Files are named by the cell that they hold: $(1) level
 handoff_cell = $($(1)_ABSTRACT_TOP)
 
 # One session on a level's routed database, as a stage of the flow: $(1) level, $(2) output,

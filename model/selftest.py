@@ -1,4 +1,4 @@
-"""Quick checks of the lane and stream models (python3 -m model.selftest)."""
+"""Quick checks of the lane, stream and link-quality models (python3 -m model.selftest)."""
 
 import sys
 from pathlib import Path
@@ -9,6 +9,7 @@ from .fast_model import run_front_end
 from .gen_vectors import GRAY_TO_INDEX, hard_symbol
 from .sod_lane_model import (LaneConfig, LaneModel, LaneSchedule, metric_argmin, metric_less, run_lane, sat,
                              to_signed)
+from .sod_lqm_model import LIMIT_RESET, LqmAlarm, period_lows
 from .sod_stream_model import (Segment, codeword_windows, lane_beats, match_slots, pack_beats,
                                unpack_beats, window_slots)
 
@@ -161,9 +162,45 @@ def test_stream():
     check("slip drops the first symbols", slipped[0][0] & 0xFFF == windows[0][3])
 
 
+def test_alarm():
+    beat = sum((value & 0x3F) << (6 * i) for i, value in enumerate([3, -4, 31, -32, 0, 9, -9, 2, 20, -1]))
+    check("low LLRs of a beat, -32 as magnitude 32", period_lows([(beat, 0)], 1, 4) == [4])
+    check("LQM_BEATS below the running count ends the period with the next beat",
+          period_lows([(beat, 0)] * 7, 6, 4, changes={4: 2}) == [20, 8])
+
+    alarm = LqmAlarm()
+    check("reset values", (alarm.limit, alarm.alarm) == (LIMIT_RESET, 0))
+    check("no period reaches the reset limit", alarm.edge(ends=[(0, 655350)]) == 0)
+    alarm.edge(limit_write=(0x1234_5678, 0b0100))
+    check("limit bits 19:16 from strobe 2, none above", alarm.limit == 0x4FFFF)
+    alarm.edge(limit_write=(7, 0xF))
+    check("a count at the limit raises nothing", alarm.edge(ends=[(1, 7)]) == 0)
+    check("a count above it raises its own lane", alarm.edge(ends=[(2, 8)]) == 0b0100)
+    alarm.edge(limit_write=(0, 0xF))
+    check("limit 0 and one low LLR", alarm.edge(ends=[(0, 1)]) == 0b0101)
+    check("bits stay set", alarm.edge() == 0b0101)
+    check("write 1 clears, 0 keeps", alarm.edge(alarm_write=(0b0001, 0x1)) == 0b0100)
+    check("no clear without strobe 0", alarm.edge(alarm_write=(0xF, 0xE)) == 0b0100)
+    check("a period end in the cycle of its clear is kept",
+          alarm.edge(ends=[(2, 3)], alarm_write=(0b0100, 0x1)) == 0b0100)
+    check("a clear in the cycle of another lane's end", alarm.edge(ends=[(3, 1)], alarm_write=(0b0100, 0x1)) == 0b1000)
+    check("a limit written at a period end applies from the next",
+          alarm.edge(ends=[(1, 4)], limit_write=(9, 0xF)) == 0b1010 and alarm.edge(ends=[(0, 4)]) == 0b1010)
+    alarm.core_reset()
+    check("core reset", (alarm.limit, alarm.alarm) == (LIMIT_RESET, 0))
+
+    # erasure beats after a lane reset are ten zero LLRs each
+    windows = {n: [((n * 32 + m) % 4000) + 1 for m in range(32)] for n in range(40)}
+    beats = lane_beats(windows, [Segment(0, 30, end="lane", delivered=10), Segment(0, 30)], cw_beats=4)
+    lows = period_lows(beats, 1, 1)
+    alarm.edge(limit_write=(9, 0xF))
+    raised = [alarm.edge(ends=[(2, low)]) for low in lows]
+    check("the erasure beats of a lane reset raise its alarm", lows[10:12] == [10, 10] and raised.index(0b0100) == 10)
+
+
 def main():
     for test in (test_arithmetic, test_ffe_gain, test_schedule, test_loads_and_held_taps, test_fast_model,
-                 test_decoding, test_vectors, test_stream):
+                 test_decoding, test_vectors, test_stream, test_alarm):
         test()
     print(f"model selftest: {len(checks)} checks passed")
 

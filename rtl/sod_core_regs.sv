@@ -28,11 +28,15 @@ module sod_core_regs (
   output logic [3:0]   slip_start,
   input  logic [3:0]   drop_event,
   input  logic [127:0] lqm_low,
-  input  logic [127:0] lqm_mag
+  input  logic [127:0] lqm_mag,
+  output logic [19:0]  alarm_limit,
+  input  logic [3:0]   alarm_set
 );
 
   localparam logic [5:0] STREAM_CTRL = 6'h00;
   localparam logic [5:0] LQM_CTRL = 6'h01;
+  localparam logic [5:0] ALARM_LIMIT = 6'h02;
+  localparam logic [5:0] ALARM = 6'h03;
   localparam logic [5:0] SLIP_BASE = 6'h04;
   localparam logic [5:0] DROP_BASE = 6'h08;
   localparam logic [5:0] LQM_BASE = 6'h10;
@@ -91,6 +95,30 @@ module sod_core_regs (
     end
   end
 
+  // Link-quality alarm
+  // A period end in the cycle of a clearing write sets its bit after the
+  // clear, so no alarm is lost.
+  logic [3:0]  alarm;
+  logic [3:0]  alarm_clear;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] alarm_limit_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign alarm_limit_next = merge_bytes({12'd0, alarm_limit}, write_data, write_strobe);
+  assign alarm_clear = (write_now & (word_offset == ALARM) & write_strobe[0]) ? write_data[3:0] : 4'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      alarm_limit <= 20'hFFFFF;
+      alarm       <= 4'd0;
+    end else begin
+      if (write_now & (word_offset == ALARM_LIMIT)) begin
+        alarm_limit <= alarm_limit_next[19:0];
+      end
+      alarm <= (alarm & ~alarm_clear) | alarm_set;
+    end
+  end
+
   // Slip and drop registers per lane
   // A drop event in the cycle of a clearing write counts after the clear, so
   // no dropped window goes uncounted.
@@ -140,6 +168,12 @@ module sod_core_regs (
     end
     if (word_offset == LQM_CTRL) begin
       read_data = lqm_ctrl_word;
+    end
+    if (word_offset == ALARM_LIMIT) begin
+      read_data = {12'd0, alarm_limit};
+    end
+    if (word_offset == ALARM) begin
+      read_data = {28'd0, alarm};
     end
     for (int n = 0; n < 4; n++) begin
       if (word_offset == SLIP_BASE + 6'(n)) begin

@@ -97,7 +97,7 @@ module sod_csr (
   always_comb begin
     core_listed = 1'b0;
     if (core_block) begin
-      core_listed = (offset <= 6'h01) | (offset[5:2] == 4'h1) | (offset[5:2] == 4'h2)
+      core_listed = (offset <= 6'h03) | (offset[5:2] == 4'h1) | (offset[5:2] == 4'h2)
                   | (offset[5:3] == 3'b010);
     end
   end

@@ -7,11 +7,13 @@ module sod_lqm (
   input  logic         rst_n,
   input  logic [15:0]  lqm_beats,
   input  logic [4:0]   lqm_thresh,
+  input  logic [19:0]  alarm_limit,
   input  logic         beat_xfer,
   input  logic [59:0]  beat_data,
   input  logic [1:0]   beat_id,
   output logic [127:0] lqm_low,
-  output logic [127:0] lqm_mag
+  output logic [127:0] lqm_mag,
+  output logic [3:0]   alarm_set
 );
 
   // Magnitudes and low flags
@@ -109,6 +111,12 @@ module sod_lqm (
         end
       end
     end
+  end
+
+  // Alarm of a period that ends above the limit
+  always_comb begin
+    alarm_set = 4'd0;
+    alarm_set[sum_lane] = sum_valid & period_end & (lane_low > alarm_limit);
   end
 
   always_comb begin

@@ -389,6 +389,8 @@ module sod_quad (
   logic [4:0]   lqm_thresh;
   logic [127:0] lqm_low;
   logic [127:0] lqm_mag;
+  logic [19:0]  alarm_limit;
+  logic [3:0]   alarm_set;
 
   sod_stream_arb u_stream_arb (
     .clk       (core_clk),
@@ -410,11 +412,13 @@ module sod_quad (
     .rst_n     (core_reset_n),
     .lqm_beats (lqm_beats),
     .lqm_thresh(lqm_thresh),
+    .alarm_limit(alarm_limit),
     .beat_xfer (llr_tvalid & llr_tready),
     .beat_data (llr_tdata[59:0]),
     .beat_id   (llr_tid),
     .lqm_low   (lqm_low),
-    .lqm_mag   (lqm_mag)
+    .lqm_mag   (lqm_mag),
+    .alarm_set (alarm_set)
   );
 
   // Register file
@@ -475,7 +479,9 @@ module sod_quad (
     .slip_start   (slip_start),
     .drop_event   (drop_event),
     .lqm_low      (lqm_low),
-    .lqm_mag      (lqm_mag)
+    .lqm_mag      (lqm_mag),
+    .alarm_limit  (alarm_limit),
+    .alarm_set    (alarm_set)
   );
 
   // Lane bridges

@@ -13,7 +13,7 @@ proc say {text} {
 set modes {func shift}
 set corners {slow typical fast}
 
-# Cell of a level, whose name its files take: the ECO's folder sod_quad_eco holds sod_quad.
+# Cell of a level, whose name its files take
 proc level_cell {level} {
     unset -nocomplain ::env(ABSTRACT_TOP)
     measure_settings $level ABSTRACT
@@ -344,7 +344,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
 # Arguments
 set usage "usage: check_handoff.tcl \[-reference BUILD\] \[-levels LEVELS\] -layer-map KIT_LAYER_MAP HANDOFF_DIR"
 set reference ""
-set levels {sod_lane sod_quad sod_quad_eco}
+set levels {sod_lane sod_quad}
 set layer_map ""
 while {[string match -* [lindex $argv 0]]} {
     switch -- [lindex $argv 0] {

@@ -25,12 +25,9 @@ step() {
   tail -n 3 "$out/$name.log"
 }
 
-# Sign-off of the sources, both levels and the ECO's patched copy
+# Sign-off of the sources at both levels
 step lock signoff lock
 step quad_function signoff run signoff/sod_quad.toml --only lock,design,bench,mutants,coverage --out "$out/sod_quad.function"
-step eco_sources make eco-src
-step eco_function signoff run signoff/sod_quad_eco.toml --only lock,design,bench,mutants,coverage --out "$out/sod_quad_eco.function"
-step eco_model_selftest bash -c "cd build/sod_quad_eco/src && python3 -m model.selftest"
 step lane_function signoff run signoff/sod_lane.toml --only lock,design,bench,mutants,coverage --out "$out/sod_lane.function"
 
 # Own checks of the model and the lane against it

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # A release run in this checkout, meant for a fresh clone of the release's
 # commit with an empty build/ beside the locked limits (runs/release.rst):
-#   make signoff, with `signoff run --release` at each level and the ECO as
-#   soon as its layout is done, each with its own --out (build/release/NAME);
+#   make signoff, with `signoff run --release` at each level as soon as its
+#   layout is done, each with its own --out (build/release/NAME);
 #   then make skew-schedule, make handoff and make handoff-check-fails;
 #   last, the SHA-256 of each level's final.odb.
 # Stages are redone by content, so a second call on the same build/ goes on
@@ -56,13 +56,6 @@ if wait_result quad_layout; then
 else
   ts "quad layout FAILED or not run"
 fi
-if wait_result eco_layout; then
-  ts "ECO layout passed"
-  release sod_quad_eco 5 signoff/sod_quad_eco.toml &
-  pids+=($!)
-else
-  ts "ECO layout FAILED or not run"
-fi
 
 steps_failed=0
 if wait_result skew_schedule; then
@@ -93,14 +86,14 @@ make_rc=$?
 ts "make signoff: rc $make_rc: $(tail -n 1 build/release/signoff_make.log)"
 [ $make_rc -eq 0 ] || steps_failed=$((steps_failed + 1))
 for pid in "${pids[@]}"; do wait "$pid"; done
-for name in sod_lane sod_quad sod_quad_eco; do
+for name in sod_lane sod_quad; do
   if [ "$(cat "build/release/$name.rc" 2>/dev/null)" != 0 ] ||
     ! tail -n 1 "build/release/$name.log" | grep -q "^SIGNOFF PASS"; then
     ts "$name --release: FAILED or not run"
     steps_failed=$((steps_failed + 1))
   fi
 done
-for db in sod_lane/final.odb sod_quad/final.odb sod_quad_eco/6_1_alarm.odb sod_quad_eco/final.odb; do
+for db in sod_lane/final.odb sod_quad/final.odb; do
   if [ -f "build/$db" ]; then
     ts "sha256 $db $(sha256sum "build/$db" | cut -c1-64)"
   else

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Both levels and the ECO on the quad from a clean checkout to GDS, signoff at
-# each, then the project's own checks; the last line counts them
+# Both levels from a clean checkout to GDS, signoff at each, then the project's
+# own checks; the last line counts them
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -50,10 +50,9 @@ lane_checks() {
 }
 
 # Checks of the quad
-# They read the lane's signoff run and clock figures, and use three cores beside
-# the ECO's layout, whose router takes twelve.
+# They read the lane's signoff run and clock figures.
 quad_checks() {
-  step quad_signoff signoff run -j 3 "${record[@]}" signoff/sod_quad.toml
+  step quad_signoff signoff run -j 8 "${record[@]}" signoff/sod_quad.toml
   step quad_verdict verdict quad_signoff
   step quad_scan python3 scripts/scan_shift.py --level sod_quad --odb build/sod_quad/final.odb \
     --lane-odb build/sod_lane/final.odb
@@ -63,27 +62,6 @@ quad_checks() {
     -lane-arrival build/sod_lane/sod_lane sod_quad build/sod_quad/final.odb constraints/sod_quad.sdc \
     build/sod_quad/final.spef
   step flat_timing scripts/flat_timing.tcl build/signoff/sod_quad/layout/final.v build/signoff/sod_quad/parasitics \
-    build/signoff/sod_lane/layout/final.v build/signoff/sod_lane/parasitics
-}
-
-# Checks of the ECO
-# The ECO's cell is still sod_quad, so each check runs at that level on the ECO's
-# files and writes to a folder of its own, beside the quad's.
-eco_checks() {
-  step eco_signoff signoff run "${record[@]}" signoff/sod_quad_eco.toml
-  step eco_verdict verdict eco_signoff
-  step eco_scan python3 scripts/scan_shift.py --level sod_quad --odb build/sod_quad_eco/final.odb \
-    --lane-odb build/sod_lane/final.odb --eco-chains build/sod_quad_eco/6_1_alarm.chains \
-    --out build/scan_shift/sod_quad_eco.final
-  step eco_four_state python3 scripts/four_state.py --level sod_quad --design build/sod_quad_eco/src/design.json \
-    --out build/four_state/sod_quad_eco
-  step eco_cells openroad -python -no_splash -exit scripts/measure_cells.py \
-    --figures build/measure/sod_quad_eco/cells.txt sod_quad build/sod_quad_eco/final.odb
-  step eco_clocks scripts/measure_clocks.tcl -figures build/measure/sod_quad_eco/clocks.txt \
-    -lane build/measure/sod_lane/clocks.txt -lane-arrival build/sod_lane/sod_lane \
-    sod_quad build/sod_quad_eco/final.odb constraints/sod_quad.sdc build/sod_quad_eco/final.spef
-  step eco_flat_timing scripts/flat_timing.tcl -figures build/measure/sod_quad_eco/flat_timing.txt \
-    build/signoff/sod_quad_eco/layout/final.v build/signoff/sod_quad_eco/parasitics \
     build/signoff/sod_lane/layout/final.v build/signoff/sod_lane/parasitics
 }
 
@@ -98,26 +76,15 @@ fi
 step quad_layout make quad
 [ -n "$lane_pid" ] && wait "$lane_pid"
 cat "$out/lane_checks.out" 2>/dev/null
-quad_pid=
 if [ "$(cat "$out/quad_layout.result")" = passed ]; then
-  quad_checks >"$out/quad_checks.out" 2>&1 &
-  quad_pid=$!
+  quad_checks
 fi
-
-# Release 1.1's ECO on the routed quad, which the skew schedule covers too
-step eco_layout make eco eco-abstract
-[ -n "$quad_pid" ] && wait "$quad_pid"
-cat "$out/quad_checks.out" 2>/dev/null
 step skew_schedule make skew-schedule
-if [ "$(cat "$out/eco_layout.result")" = passed ]; then
-  eco_checks
-fi
 
 # Every step must have passed, and every step must have run.
-expected=(lane_layout quad_layout eco_layout skew_schedule
+expected=(lane_layout quad_layout skew_schedule
   lane_signoff lane_verdict lane_scan lane_four_state lane_cells lane_clocks
-  quad_signoff quad_verdict quad_scan quad_four_state quad_cells quad_clocks flat_timing
-  eco_signoff eco_verdict eco_scan eco_four_state eco_cells eco_clocks eco_flat_timing)
+  quad_signoff quad_verdict quad_scan quad_four_state quad_cells quad_clocks flat_timing)
 passed=0
 missed=()
 for name in "${expected[@]}"; do
@@ -127,7 +94,7 @@ for name in "${expected[@]}"; do
     missed+=("$name")
   fi
 done
-for level in lane quad eco; do
+for level in lane quad; do
   echo "$level: $(tail -n 1 "$out/${level}_signoff.log" 2>/dev/null)"
 done
 if [ ${#missed[@]} -gt 0 ]; then

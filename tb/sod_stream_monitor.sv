@@ -15,6 +15,7 @@ module sod_stream_monitor
   bit enable = 0;
   int ready_percent = 100;
   bit ready_low = 0;
+  longint ready_edge = -1;
   realtime old_beat_limit = 30.0;
 
   // link-quality periods, as the monitor should count them
@@ -26,6 +27,11 @@ module sod_stream_monitor
   int lqm_periods[4];
   int lqm_last_low[4][2];
   longint lqm_last_mag[4][2];
+  longint lqm_end_edge[4];
+  lqm_period_end lqm_ends[$];
+
+  // Core edges from the start, each named by the count before it
+  longint core_edge = 0;
 
   int beats_seen[4];
   int reset_edges = 0;
@@ -44,6 +50,7 @@ module sod_stream_monitor
       lqm_low[lane] = 0;
       lqm_mag[lane] = 0;
       lqm_periods[lane] = 0;
+      lqm_end_edge[lane] = -1;
       beats_seen[lane] = 0;
       for (int i = 0; i < 2; i++) begin
         lqm_last_low[lane][i] = 0;
@@ -61,17 +68,31 @@ module sod_stream_monitor
     end
   endfunction
 
+  function automatic int lqm_low_count(logic [63:0] data, int thresh);
+    int count;
+    count = 0;
+    for (int i = 0; i < 10; i++) if (llr_magnitude(data[6 * i +: 6]) < thresh) count++;
+    return count;
+  endfunction
+
+  function automatic int lqm_magnitude(logic [63:0] data);
+    int sum;
+    sum = 0;
+    for (int i = 0; i < 10; i++) sum += llr_magnitude(data[6 * i +: 6]);
+    return sum;
+  endfunction
+
+  function automatic int lqm_length();
+    return lqm_beats == 0 ? 1 : lqm_beats;
+  endfunction
+
   function automatic void lqm_beat(int lane, logic [63:0] data);
-    int magnitude;
-    int length;
-    for (int i = 0; i < 10; i++) begin
-      magnitude = llr_magnitude(data[6 * i +: 6]);
-      lqm_mag[lane] += magnitude;
-      if (magnitude < lqm_thresh) lqm_low[lane]++;
-    end
+    lqm_mag[lane] += lqm_magnitude(data);
+    lqm_low[lane] += lqm_low_count(data, lqm_thresh);
     lqm_count[lane]++;
-    length = lqm_beats == 0 ? 1 : lqm_beats;
-    if (lqm_count[lane] >= length) begin
+    if (lqm_count[lane] >= lqm_length()) begin
+      lqm_ends.push_back('{lane: lane, low: lqm_low[lane], due: core_edge + 2});
+      lqm_end_edge[lane] = core_edge;
       lqm_last_low[lane][1] = lqm_last_low[lane][0];
       lqm_last_mag[lane][1] = lqm_last_mag[lane][0];
       lqm_last_low[lane][0] = lqm_low[lane];
@@ -85,6 +106,7 @@ module sod_stream_monitor
 
   // Port checks and beats
   always @(posedge core_clk) begin
+    core_edge <= core_edge + 1;
     if (core_rst_n === 1'b0) reset_edges <= reset_edges + 1;
     else reset_edges <= 0;
 
@@ -118,10 +140,11 @@ module sod_stream_monitor
     held_last <= llr_tlast;
   end
 
-  // Ready pattern, driven away from the clock edge
+  // Ready pattern, driven away from the clock edge. A stopped port takes
+  // one beat at ready_edge.
   always @(posedge core_clk) begin
     #0.3;
-    if (ready_low) llr_tready = 0;
+    if (ready_low) llr_tready = core_edge == ready_edge;
     else llr_tready = ($urandom % 100) < ready_percent;
   end
 

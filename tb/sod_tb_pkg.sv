@@ -9,6 +9,8 @@ package sod_tb_pkg;
   // Core-domain registers
   localparam logic [11:0] ADDR_STREAM_CTRL  = 12'h100;
   localparam logic [11:0] ADDR_LQM_CTRL     = 12'h104;
+  localparam logic [11:0] ADDR_LQM_ALARM_LIMIT = 12'h108;
+  localparam logic [11:0] ADDR_LQM_ALARM    = 12'h10C;
 
   function automatic logic [11:0] addr_slip(int lane);
     return 12'h110 + 12'(4 * lane);
@@ -48,6 +50,7 @@ package sod_tb_pkg;
   localparam int          CW_BEATS_DEFAULT   = 100;
   localparam int          LQM_BEATS_DEFAULT  = 1000;
   localparam int          LQM_THRESH_DEFAULT = 4;
+  localparam logic [19:0] ALARM_LIMIT_DEFAULT = 20'hF_FFFF;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -92,6 +95,13 @@ package sod_tb_pkg;
     value = $signed(llr);
     return value < 0 ? -value : value;
   endfunction
+
+  // Link-quality period end and the edge that takes it
+  typedef struct {
+    int lane;
+    int low;
+    longint due;
+  } lqm_period_end;
 
   // Stream checker of one lane. Symbols are held until their window slot can
   // be decided from all 32 of them, because an erasure slot and a real window
