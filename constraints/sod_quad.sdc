@@ -36,6 +36,15 @@ if {$mode eq "func"} {
 set_clock_uncertainty -setup 60 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
+# A path between reg_clk and core_clk rests on a register clock edge at either end, so it takes the
+# register clock's 60 ps of setup uncertainty in both directions. Alone, the clock's own value would
+# reach only the paths that reg_clk captures, since the capturing clock's uncertainty is the one
+# applied. Hold keeps its 8 ps.
+foreach {from to} {reg_clk core_clk core_clk reg_clk} {
+    set_clock_uncertainty -setup 60 -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold 8 -from [get_clocks $from] -to [get_clocks $to]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -166,11 +175,11 @@ set lane_to_core [get_cells {*u_write_count_sync.meta* *u_write_state_sync.meta*
 set_max_delay -ignore_clock_latency $core_period -from $lane_clocks -to $lane_to_core
 # Two-flop synchronizers, so the lane-to-core entry needs no hold check.
 set_false_path -hold -from $lane_clocks -to $lane_to_core
-# Each slot's drop count is written two lane cycles before the slot's first word is counted over,
+# Each slot's skip count is written two lane cycles before the slot's first word is counted over,
 # and the read side loads it only after the Gray count has shown that word.
-set_max_delay -ignore_clock_latency $core_period -from [get_cells *g_slot*drops*] -to [get_clocks core_clk]
-# The drop counts hold still while they are read, so no hold check is needed.
-set_false_path -hold -from [get_cells *g_slot*drops*] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells *g_slot*skips*] -to [get_clocks core_clk]
+# The skip counts hold still while they are read, so no hold check is needed.
+set_false_path -hold -from [get_cells *g_slot*skips*] -to [get_clocks core_clk]
 
 # Core to lane, into the LLR buffers' write sides
 set core_to_lane [get_cells {*u_read_free_sync.meta* *u_read_state_sync.meta*

@@ -143,7 +143,7 @@ sod_quad_ROUTED_BALANCE_STAGE = 5_7_balance
 # The router stopped with DRT-1231 at this pin in both trials of this stage on
 # quad-14's build, a split alone and a split with hold buffers, and the first
 # trial's retry left 126 violations.
-sod_quad_ROUTED_ACCESS_PINS = u_llr_buffer3.g_slot\[14\].drops\[5\]_reg/D
+sod_quad_ROUTED_ACCESS_PINS = u_llr_buffer3.g_slot\[14\].skips\[5\]_reg/D
 
 # Stream-out
 sod_quad_GDS_TOP = sod_quad

@@ -2,9 +2,10 @@
 // The write side packs each admitted window's 32 LLR pairs into six words of one
 // of 21 SRAM slots with masked writes, which restores window order, and counts the
 // finished words over to the read side in Gray code. The read side fetches the words
-// in order, sends erasure windows for the windows dropped ahead of each slot, cuts
-// the 64-bit words into 60-bit beats. After a lane reset it completes the open
-// codeword, whose beats the arbiter counts, with erasure beats.
+// in order and cuts the 64-bit words into 60-bit beats. After windows are dropped it
+// skips symbols of the following window, so that every later symbol keeps its place
+// within the codeword. After a lane reset it completes the open codeword, whose beats
+// the arbiter counts, with erasure beats.
 // A reset of either side clears both sides through a request and answer handshake.
 module sod_llr_buffer (
   input  logic        lane_clk,
@@ -40,7 +41,7 @@ module sod_llr_buffer (
   logic [7:0]  write_count_gray;
   logic        drop_toggle;
   logic        codeword_answer;
-  logic [12:0] slot_drops [SLOTS];
+  logic [12:0] slot_skips [SLOTS];
 
   // Lane side reset and clear handshake
   logic       lane_reset_n;
@@ -186,13 +187,16 @@ module sod_llr_buffer (
   end
 
   // Codeword length from the core side
-  // The drop count wraps at five codewords' worth of windows (5N, which is 32
-  // codewords), so that erasures never move a codeword boundary.
+  // The skip count is the number of dropped symbols taken negative modulo one
+  // codeword of 5N symbols, so each dropped window of 32 symbols steps it down by
+  // 32 mod 5N, which is 32 from N = 7 on.
   logic        codeword_request_sync;
   logic [9:0]  codeword_length;
-  logic [12:0] drop_period;
-  logic [12:0] drop_limit;
-  logic [12:0] drop_count;
+  logic [12:0] codeword_period;
+  logic [5:0]  window_step;
+  logic [5:0]  skip_step;
+  logic [12:0] skip_back;
+  logic [12:0] skip_count;
 
   sod_sync #(.WIDTH(1)) u_codeword_request_sync (
     .clk (lane_clk),
@@ -201,37 +205,47 @@ module sod_llr_buffer (
   );
 
   assign codeword_length = (codeword_held == 10'd0) ? 10'd1 : codeword_held;
-  assign drop_period = {1'b0, codeword_length, 2'b00} + {3'b000, codeword_length};
+  assign codeword_period = {1'b0, codeword_length, 2'b00} + {3'b000, codeword_length};
+
+  always_comb begin
+    case (codeword_length)
+      10'd4: window_step = 6'd12;
+      10'd5: window_step = 6'd7;
+      default: window_step = (codeword_length < 10'd7) ? 6'd2 : 6'd32;
+    endcase
+  end
 
   always_ff @(posedge lane_clk) begin
     if (write_clear) begin
       codeword_answer <= 1'b0;
-      drop_limit <= 13'd4;
+      skip_step <= 6'd2;
+      skip_back <= 13'd3;
     end else if (codeword_request_sync != codeword_answer) begin
       codeword_answer <= !codeword_answer;
-      drop_limit <= drop_period - 13'd1;
+      skip_step <= window_step;
+      skip_back <= codeword_period - {7'd0, window_step};
     end
   end
 
-  // Dropped windows ahead of each slot
+  // Symbols to skip ahead of each slot
   always_ff @(posedge lane_clk) begin
     if (write_clear) begin
-      drop_count <= 13'd0;
+      skip_count <= 13'd0;
       drop_toggle <= 1'b0;
     end else if (window_drop) begin
-      drop_count <= (drop_count >= drop_limit) ? 13'd0 : drop_count + 13'd1;
+      skip_count <= (skip_count >= {7'd0, skip_step}) ? skip_count - {7'd0, skip_step} : skip_count + skip_back;
       drop_toggle <= !drop_toggle;
     end else if (window_done) begin
-      drop_count <= 13'd0;
+      skip_count <= 13'd0;
     end
   end
 
-  // The slot's drop count is written with the window's last symbol, two cycles
+  // The slot's skip count is written with the window's last symbol, two cycles
   // before the Gray count shows the first of its words. Each slot register sits
   // behind its own clock gate, which is far smaller than 13 enable multiplexers.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic        slot_clk;
-    logic [12:0] drops;
+    logic [12:0] skips;
 
     sod_clock_gate u_slot_gate (
       .clk         (lane_clk),
@@ -241,10 +255,10 @@ module sod_llr_buffer (
     );
 
     always_ff @(posedge slot_clk) begin
-      drops <= drop_count;
+      skips <= skip_count;
     end
 
-    assign slot_drops[slot] = drops;
+    assign slot_skips[slot] = skips;
   end
 
   // SRAM write stage
@@ -382,13 +396,21 @@ module sod_llr_buffer (
     .q   (codeword_answer_sync)
   );
 
+  // The read side reduces its skips modulo the same codeword of 5N symbols.
+  logic [9:0]  cw_length;
+  logic [12:0] codeword_symbols;
+
+  assign cw_length = (cw_beats == 10'd0) ? 10'd1 : cw_beats;
+
   always_ff @(posedge core_clk) begin
     if (read_clear) begin
       codeword_request <= 1'b0;
       codeword_held <= 10'd0;
+      codeword_symbols <= 13'd5;
     end else if ((codeword_request == codeword_answer_sync) & (cw_beats != codeword_held)) begin
       codeword_request <= !codeword_request;
       codeword_held <= cw_beats;
+      codeword_symbols <= {1'b0, cw_length, 2'b00} + {3'b000, cw_length};
     end
   end
 
@@ -408,18 +430,18 @@ module sod_llr_buffer (
   end
 
   // Fetch pipeline flags
+  // A word flagged first is the first word of a slot with symbols to skip.
   logic issue_valid;
-  logic issue_is_real;
+  logic issue_is_first;
   logic fetch_valid;
-  logic fetch_is_real;
+  logic fetch_is_first;
 
   // Word register state
   // The gearbox works on two word registers, and a third takes a word that lands
   // while both are full. Three words in hand or in flight give a lane two beats in
-  // three cycles, more than three times its rate, and erasure words go the same way
-  // as SRAM words so that they stay in order.
+  // three cycles, more than three times its rate.
   logic [63:0] gear_word [3];
-  logic [2:0]  gear_real;
+  logic [2:1]  gear_first;
   logic [1:0]  words_held;
   logic [1:0]  words_after_pop;
   logic [1:0]  words_flying;
@@ -431,45 +453,40 @@ module sod_llr_buffer (
   assign words_flying = {1'b0, issue_valid} + {1'b0, fetch_valid};
 
   // Word issue
-  // A slot starts by taking its drop count, which the lane side wrote before the
-  // slot's first word was counted. Its erasure windows go ahead of its own words.
+  // A slot starts by taking its skip count, which the lane side wrote before the
+  // slot's first word was counted. The count stays in slot_skip until the gearbox
+  // reaches that first word: at most three words are in hand or in flight, so the
+  // next slot cannot start before then.
   logic [7:0]  read_count;
   logic [6:0]  read_address;
   logic [4:0]  read_slot;
   logic [2:0]  read_word;
   logic        slot_started;
-  logic [12:0] erasure_windows;
+  logic [12:0] slot_skip;
   logic        words_ready;
   logic        word_space;
   logic        slot_start;
-  logic        issue_erasure;
-  logic        issue_real;
   logic        issue_word;
   logic        window_end;
 
   assign words_ready = write_count_binary != read_count;
   assign word_space = ({1'b0, words_after_pop} + {1'b0, words_flying}) < 3'd3;
   assign slot_start = read_active & !slot_started & words_ready;
-  assign issue_erasure = read_active & slot_started & (erasure_windows != 13'd0) & word_space;
-  assign issue_real = read_active & slot_started & (erasure_windows == 13'd0) & words_ready & word_space;
-  assign issue_word = issue_erasure | issue_real;
+  assign issue_word = read_active & slot_started & words_ready & word_space;
   assign window_end = read_word == 3'd5;
 
   always_ff @(posedge core_clk) begin
     if (read_clear) begin
       slot_started <= 1'b0;
-      erasure_windows <= 13'd0;
+      slot_skip <= 13'd0;
       read_word <= 3'd0;
       read_slot <= 5'd0;
     end else if (slot_start) begin
       slot_started <= 1'b1;
-      erasure_windows <= slot_drops[read_slot];
+      slot_skip <= slot_skips[read_slot];
     end else if (issue_word) begin
       read_word <= window_end ? 3'd0 : read_word + 3'd1;
-      if (window_end & issue_erasure) begin
-        erasure_windows <= erasure_windows - 13'd1;
-      end
-      if (window_end & issue_real) begin
+      if (window_end) begin
         slot_started <= 1'b0;
         read_slot <= (read_slot == 5'(SLOTS - 1)) ? 5'd0 : read_slot + 5'd1;
       end
@@ -480,7 +497,7 @@ module sod_llr_buffer (
     if (read_clear) begin
       read_address <= 7'd0;
       read_count <= 8'd0;
-    end else if (issue_real) begin
+    end else if (issue_word) begin
       read_address <= (read_address == 7'(6 * SLOTS - 1)) ? 7'd0 : read_address + 7'd1;
       read_count <= read_count + 8'd1;
     end
@@ -493,36 +510,38 @@ module sod_llr_buffer (
       issue_valid <= 1'b0;
       fetch_valid <= 1'b0;
     end else begin
-      sram_ren <= issue_real;
+      sram_ren <= issue_word;
       issue_valid <= issue_word;
       fetch_valid <= issue_valid;
     end
     sram_raddr <= read_address;
-    issue_is_real <= issue_real;
-    fetch_is_real <= issue_is_real;
+    issue_is_first <= (read_word == 3'd0) & (slot_skip != 13'd0);
+    fetch_is_first <= issue_is_first;
   end
 
   // Word registers
-  logic [63:0] landing_word;
   logic [2:0]  word_load;
   logic [63:0] word_source [3];
-  logic        real_source [3];
+  logic        first_source [3];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        first_ahead [3];
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign landing_word = sram_rdata & {64{fetch_is_real}};
   assign word_load[0] = word_pop | (fetch_valid & (words_held == 2'd0));
   assign word_load[1] = (word_pop & (words_held >= 2'd2)) | (fetch_valid & (words_after_pop == 2'd1));
   assign word_load[2] = fetch_valid & (words_after_pop == 2'd2);
-  assign word_source[0] = (word_pop & (words_held >= 2'd2)) ? gear_word[1] : landing_word;
-  assign word_source[1] = (word_pop & (words_held == 2'd3)) ? gear_word[2] : landing_word;
-  assign word_source[2] = landing_word;
-  assign real_source[0] = (word_pop & (words_held >= 2'd2)) ? gear_real[1] : fetch_is_real;
-  assign real_source[1] = (word_pop & (words_held == 2'd3)) ? gear_real[2] : fetch_is_real;
-  assign real_source[2] = fetch_is_real;
+  assign word_source[0] = (word_pop & (words_held >= 2'd2)) ? gear_word[1] : sram_rdata;
+  assign word_source[1] = (word_pop & (words_held == 2'd3)) ? gear_word[2] : sram_rdata;
+  assign word_source[2] = sram_rdata;
+  // The head word's own flag is spent when it enters, so word 0 keeps none.
+  assign first_source[0] = 1'b0;
+  assign first_source[1] = (word_pop & (words_held == 2'd3)) ? gear_first[2] : fetch_is_first;
+  assign first_source[2] = fetch_is_first;
 
   for (genvar index = 0; index < 3; index++) begin : g_word
     logic        word_clk;
     logic [63:0] word;
-    logic        real_word;
+    logic        first_word;
 
     sod_clock_gate u_word_gate (
       .clk         (core_clk),
@@ -533,16 +552,26 @@ module sod_llr_buffer (
 
     always_ff @(posedge word_clk) begin
       word <= word_source[index];
-      real_word <= real_source[index];
+    end
+
+    if (index > 0) begin : g_flag
+      always_ff @(posedge word_clk) begin
+        first_word <= first_source[index];
+      end
+    end else begin : g_no_flag
+      assign first_word = 1'b0;
     end
 
     assign gear_word[index] = word;
-    assign gear_real[index] = real_word;
+    assign first_ahead[index] = first_word;
   end
+
+  assign gear_first = {first_ahead[2], first_ahead[1]};
 
   // Gearbox
   // A beat is the 60 bits from nibble_offset upwards in the two oldest words.
-  // Fifteen words give sixteen beats, and a slip step drops up to five symbols.
+  // Fifteen words give sixteen beats, and a slip or skip step drops up to five
+  // symbols.
   logic [3:0]   nibble_offset;
   logic [127:0] word_pair;
   logic [59:0]  gearbox_beat;
@@ -550,24 +579,66 @@ module sod_llr_buffer (
   logic [11:0]  slip_left;
   logic [2:0]   slip_symbols;
   logic         slip_step;
+  logic [12:0]  skip_left;
+  logic [2:0]   skip_symbols;
+  logic         skip_drop;
   logic         beat_form;
+  logic         beat_taken;
   logic         finish;
   logic         finish_beat;
   logic [3:0]   offset_advance;
   logic [4:0]   offset_sum;
 
   assign word_pair = {gear_word[1], gear_word[0]};
-  assign gearbox_beat = word_pair[{1'b0, nibble_offset, 2'b00} +: 60];
   assign gearbox_ready = (words_held >= 2'd2) | ((words_held == 2'd1) & (nibble_offset == 4'd0));
 
   assign slip_symbols = (slip_left > 12'd5) ? 3'd5 : slip_left[2:0];
   assign slip_step = read_active & (slip_left != 12'd0) & gearbox_ready;
+  assign skip_symbols = (skip_left > 13'd5) ? 3'd5 : skip_left[2:0];
+  assign skip_drop = read_active & (slip_left == 12'd0) & (skip_left != 13'd0) & gearbox_ready;
   assign finish_beat = finish & codeword_open;
-  assign beat_form = read_active & (slip_left == 12'd0) & !finish & gearbox_ready;
+  assign beat_form = read_active & (slip_left == 12'd0) & (skip_left == 13'd0) & !finish & gearbox_ready;
+  assign beat_taken = beat_form & beat_ready;
 
-  assign offset_advance = slip_step ? {slip_symbols, 1'b0} + {1'b0, slip_symbols} : 4'd15;
+  // Skip boundary
+  // A flagged word starts on a symbol, so the head then sits at nibble 1, 4, 7, 10
+  // or 13 of the word before it. A beat that would run into the flagged word ends
+  // there instead and fills its last symbols with erasures, one to four of them,
+  // which the skip then adds to its count.
+  logic        beat_padded;
+  logic [59:0] pad_mask;
+  logic [2:0]  pad_symbols;
+  logic [3:0]  pad_advance;
+
+  assign beat_padded = (words_held >= 2'd2) & gear_first[1] & (nibble_offset > 4'd1);
+  assign pad_mask = beat_padded ? {60{1'b1}} >> {nibble_offset - 4'd1, 2'b00} : {60{1'b1}};
+  assign pad_advance = 4'd0 - nibble_offset;
+  assign gearbox_beat = word_pair[{1'b0, nibble_offset, 2'b00} +: 60] & pad_mask;
+
+  always_comb begin
+    case (nibble_offset)
+      4'd4: pad_symbols = 3'd1;
+      4'd7: pad_symbols = 3'd2;
+      4'd10: pad_symbols = 3'd3;
+      4'd13: pad_symbols = 3'd4;
+      default: pad_symbols = 3'd0;
+    endcase
+  end
+
+  always_comb begin
+    if (slip_step) begin
+      offset_advance = {slip_symbols, 1'b0} + {1'b0, slip_symbols};
+    end else if (skip_drop) begin
+      offset_advance = {skip_symbols, 1'b0} + {1'b0, skip_symbols};
+    end else if (beat_padded) begin
+      offset_advance = pad_advance;
+    end else begin
+      offset_advance = 4'd15;
+    end
+  end
+
   assign offset_sum = {1'b0, nibble_offset} + {1'b0, offset_advance};
-  assign word_pop = (slip_step | (beat_form & beat_ready)) & offset_sum[4];
+  assign word_pop = (slip_step | skip_drop | beat_taken) & offset_sum[4];
 
   always_ff @(posedge core_clk) begin
     if (read_clear) begin
@@ -575,9 +646,36 @@ module sod_llr_buffer (
       nibble_offset <= 4'd0;
     end else begin
       words_held <= words_after_pop + {1'b0, fetch_valid};
-      if (slip_step | (beat_form & beat_ready)) begin
+      if (slip_step | skip_drop | beat_taken) begin
         nibble_offset <= offset_sum[3:0];
       end
+    end
+  end
+
+  // Skip count
+  // The head enters a flagged word only by a pop: a window is dropped only while
+  // the slots are full, so the first word after a clear is never flagged. The
+  // slot's skip, and the erasures of a padded beat, then join what is left of an
+  // earlier skip, modulo one codeword.
+  logic        skip_enter;
+  logic [12:0] skip_kept;
+  logic [12:0] skip_added;
+  logic [13:0] skip_sum;
+  logic [13:0] skip_wrapped;
+
+  assign skip_enter = word_pop & gear_first[1];
+  assign skip_kept = skip_left - (skip_drop ? {10'd0, skip_symbols} : 13'd0);
+  assign skip_added = slot_skip + (beat_taken ? {10'd0, pad_symbols} : 13'd0);
+  assign skip_sum = {1'b0, skip_kept} + {1'b0, skip_added};
+  assign skip_wrapped = skip_sum - {1'b0, codeword_symbols};
+
+  always_ff @(posedge core_clk) begin
+    if (read_clear) begin
+      skip_left <= 13'd0;
+    end else if (skip_enter) begin
+      skip_left <= skip_wrapped[13] ? skip_sum[12:0] : skip_wrapped[12:0];
+    end else begin
+      skip_left <= skip_kept;
     end
   end
 
@@ -591,7 +689,7 @@ module sod_llr_buffer (
       read_free <= 8'd0;
       read_free_gray <= 8'd0;
     end else begin
-      if (word_pop & gear_real[0]) begin
+      if (word_pop) begin
         read_free <= read_free + 8'd1;
       end
       read_free_gray <= read_free ^ (read_free >> 1);
