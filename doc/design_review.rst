@@ -61,7 +61,8 @@ the model and the RTL.
    * - R7
      - A dropped window moves every later codeword boundary by 32 symbols.
      - high
-     - The read side sends erasure windows in place of dropped ones.
+     - After dropped windows the read side skips symbols up to the place that
+       the next symbol would have had within its codeword (row S2).
      - bench ``drops``
    * - R8
      - A register reset alone returns the registers to defaults while the
@@ -120,15 +121,18 @@ the model and the RTL.
      - Two drop toggles carry no position, so an erasure can land ahead of the
        window before it.
      - high
-     - Each admitted window carries the count of windows dropped just before
-       it, written before its words are counted readable.
+     - Each admitted window carries the skip count of the windows dropped just
+       before it, written before its words are counted readable.
      - bench ``drops``
    * - S2
      - After a long stall the port sends mostly erasures for four times the
        stall, and the owed count has no bound.
      - high
-     - The owed count is kept modulo 5N windows (32 whole codewords).
-     - bench ``drops`` (long stall)
+     - The gap is not filled. The read side skips the dropped symbols' count
+       taken negative modulo one codeword of 5N symbols, which costs no port
+       time, so the lane is back on live data once its buffered windows have
+       gone, and the boundary costs at most one codeword less one symbol.
+     - bench ``drops`` (long stall, and the stall of 5,801 cycles)
    * - S3
      - A lane reset in mid-codeword leaves the decoder with a misaligned or
        overlong codeword.

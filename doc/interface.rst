@@ -269,6 +269,29 @@ the core is out of reset, and with the first whole window that arrives after a
 core reset. ``llr_tlast`` is high on
 the last beat of every codeword of ``CW_BEATS`` beats of the same lane.
 
+Dropped windows. Each lane's buffer holds 21 windows of 32 symbols. A window
+whose first LLR (offset 31) finds no free slot is dropped whole and counted in
+``DROP_N``. The port does not fill the gap with erasures but skips symbols
+after it, so that every later symbol keeps its place within its codeword.
+With 5N = 5 x ``CW_BEATS`` symbols to a codeword and k windows dropped in a
+row, the lane skips (-32k) mod 5N symbols from the first symbol
+of the next admitted window on. Where the gap falls inside a beat, that beat
+carries the symbols before the gap and erasures in its last one to four
+places, and the skip is longer by those places, modulo 5N. A skip that runs
+into a later gap takes in that gap's count too, modulo 5N. Between resets and
+slips, a lane's sequence number of each symbol that reaches the port, less its
+place among the lane's symbols on the port (erasures included), is therefore
+the same modulo 5N. A skip runs at up to five symbols a core cycle and sends no
+beat. ``DROP_N`` counts dropped windows, not skipped symbols.
+
+After a stall of ``llr_tready`` a lane sends the windows that it buffered
+before the stall, then at most one beat with erasures, then, after a skip of
+fewer than 5N symbols, live data. The codeword in which the gap falls holds
+symbols of two of the lane's codewords, and every later codeword is whole and
+on its boundary. A stall loses the windows that found no slot, which are at
+most those that arrived during it, and at most one codeword less one symbol of
+each lane for the boundary.
+
 Registers
 ---------
 
@@ -432,7 +455,7 @@ next beat. A beat already valid on the port stays as it is, so it may carry
 either length; every other beat takes its ``llr_tlast`` from the length in
 force when it becomes valid on the port. ``CW_BEATS`` reaches the lanes' write sides by handshake and is to
 be changed only while the stream is idle; until it arrives the write side
-counts dropped windows with the old value.
+reckons skips with the old value.
 
 Resets
 ------
@@ -574,7 +597,7 @@ These settle the cases that the tables above leave open.
   cancels a slip that is still running; a slip written while a lane's buffer
   clears is kept.
 - Windows that arrive while either side of a buffer clears are dropped with
-  no drop event and no erasure.
+  no drop event and no skip.
 - The monitor counts an LLR of -32 as magnitude 32 (the lanes never send
   it), counts nothing when ``LQM_THRESH`` is 0, and ends a period with the
   next beat when ``LQM_BEATS`` is written at or below the running count, so no

@@ -58,9 +58,9 @@ the first synthesis).
 
 The top was over from its first placement (26,311 instances in run quad-1).
 The routed top holds 5,613 registers and 19,399 logic cells. Most of the state
-is in the LLR buffers (3,000 registers, among them a 13-bit drop count for each
-of the 21 slots, 1,092 in all, which turns dropped windows into erasures after
-review R7) and in the lane bridges (1,632 registers, which hold each lane's
+is in the LLR buffers (3,000 registers, among them a 13-bit skip count for each
+of the 21 slots, 1,092 in all, which keeps the codeword boundary after dropped
+windows, review R7) and in the lane bridges (1,632 registers, which hold each lane's
 configuration and status snapshot on both sides of the handshake). The flow
 then adds 6,098 cells: 2,890 hold buffers,
 1,817 repair buffers, 1,064 clock-tree cells and 327 port buffers. The record
@@ -463,14 +463,21 @@ readable-word count advances by one per lane-clock cycle over its six words,
 and crosses to ``core_clk`` as a Gray code. The read pointer comes back the
 same way.
 
-Dropped windows. Each admitted window carries, in a side register of its slot,
-the number of windows dropped since the previous admitted window, modulo 5N,
-where N is the codeword length in beats (``CW_BEATS``). The read side sends that
-many erasure windows (32 zero LLRs each) ahead of the window's own words. Every
-later symbol then keeps its position in the lane's stream, and five N windows
-are exactly 32 codewords, so skipping them keeps every codeword boundary (an
-idea from the second review of the plan, cases 1 and 2). The drop count and a
-sticky drop flag per lane are readable in the core registers.
+Dropped windows. Each admitted window carries a skip count in a side register
+of its slot. It is the number of symbols dropped since the previous admitted
+window (32 for each window), taken negative modulo one codeword of 5N symbols,
+where N is the codeword length in beats (``CW_BEATS``). When the read side
+reaches the window, it skips that many symbols of the lane's stream from the
+window's first symbol on, up to five a cycle and with no beat on the port.
+Every later symbol then keeps its place within its codeword. The gap costs no
+port time, so a lane that has dropped windows is back on live data once its
+buffered windows and its skip have gone. A beat that a gap would split ends
+with the last symbol before the gap and carries erasures in its last one to
+four places, and the skip grows by those places. A skip that reaches a later
+gap takes in that gap's count as well, modulo 5N. A stall thus loses the
+windows that found no slot, and the boundary costs each lane at most one
+codeword less one symbol on top (design review, rows S1 and S2). The drop
+count and a sticky drop flag per lane are readable in the core registers.
 
 Read side. A two-word register cuts the 64-bit stream into 60-bit beats (15
 words give 16 beats). Beat b of a lane carries symbols 5b to 5b+4 of its
