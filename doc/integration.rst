@@ -505,10 +505,13 @@ before the core starts its stream with the first whole window after the core
 reset ends. Configuration written while a lane is in reset is held and sent
 when it leaves reset, and each bridge sends the default configuration when
 ``reg_rst_n`` ends, so software writes the lane configuration after the
-register reset. The quad's bench runs each reset alone in mid-traffic and all
-of them together from a random state (tests ``lane_reset``, ``core_reset``,
-``reg_reset`` and ``resets_together``), which signoff's bench check ran in
-quad-15's sign-off run.
+register reset. The reset level estimates (h0 = 32, h1 = 0) can lock on wrong
+levels when the eye is closed at them, so software then loads h0 and h1 near
+the channel through ``LEVEL_LOAD_N`` before it relies on the LLRs (see the
+implementation plan, Level estimator). The quad's bench runs each reset alone
+in mid-traffic and all of them together from a random state (tests
+``lane_reset``, ``core_reset``, ``reg_reset`` and ``resets_together``), which
+signoff's bench check ran in quad-15's sign-off run.
 
 Scan
 ----

@@ -265,8 +265,10 @@ number from -31 to +31; positive means that the bit is more likely 0.
 Erasures are zero.
 
 A lane's stream starts with its symbol 0 after a lane reset that ends while
-the core is out of reset, and with the first whole window that arrives after a
-core reset. ``llr_tlast`` is high on
+the core is out of reset. After a core reset it starts with the first window
+whose first LLR (offset 31) reaches the buffer after the buffer's clear has
+ended, at most three ``core_clk`` cycles and three lane cycles after
+``core_rst_n`` rises. ``llr_tlast`` is high on
 the last beat of every codeword of ``CW_BEATS`` beats of the same lane.
 
 Dropped windows. Each lane's buffer holds 21 windows of 32 symbols. A window
@@ -347,7 +349,8 @@ decides the response.
      - ``SLIP_N``
      - RW
      - core
-     - [11:0] symbols to drop once, started by each write (0)
+     - [11:0] symbols to drop once, started by each write, which replaces any
+       symbols still to drop (0)
    * - 0x120 + 4N
      - ``DROP_N``
      - RO, write clears
@@ -379,12 +382,13 @@ decides the response.
      - ``TAP_LOAD_N``
      - RW
      - lane config
-     - [9:0] value, [19:16] tap index; each write loads that adapted tap once
+     - [9:0] value (0), [19:16] tap index (0); each write loads that adapted
+       tap once
    * - 0x40C + 0x100N
      - ``LEVEL_LOAD_N``
      - RW
      - lane config
-     - [7:0] h0, [15:8] h1; each write loads both once
+     - [7:0] h0 (0), [15:8] h1 (0); each write loads both once
    * - 0x410 + 0x100N
      - ``TAP_SEL_N``
      - RW
@@ -471,8 +475,11 @@ Resets
      - 8 ``laneN_clk`` cycles
      - lane N's partition (taps, levels, loop, windows), lane N's bridge lane
        side and both sides of lane N's LLR buffer
-     - registers, other lanes, beats on the port; lane N's open codeword is
-       completed with erasure beats ending in ``llr_tlast``
+     - registers and other lanes. Beats of lane N's old stream can still
+       enter the port for up to three ``laneN_clk`` and three ``core_clk``
+       cycles after the input falls. The beat on the port and at most one
+       behind it are sent, then erasure beats complete lane N's open codeword,
+       ending in ``llr_tlast``.
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
      - core registers, stream port, arbiter, monitor and both sides of every
@@ -593,12 +600,18 @@ These settle the cases that the tables above leave open.
   a write of 1 to a bit clears it. The domain's reset state still
   decides the response. Address bits 1:0 are ignored, and bits outside the
   listed fields read as zero. Only ``TAP_STATUS_N`` is sign-extended.
-- A slip counts erasure symbols like any other symbol. Only a core reset
-  cancels a slip that is still running; a slip written while a lane's buffer
-  clears is kept.
+- A slip drops the lane's buffered symbols only, never an erasure. It starts
+  with the first symbol of the lane that has not entered the stream port by
+  the core edge after the write takes effect, so at most two beats of that
+  lane, the one on the port and one behind it, go out before it. A write while
+  a slip of that lane is still running replaces the symbols still to drop with
+  its own value, so a write of 0 ends the slip. Of the resets, only a core
+  reset cancels a slip that is still running. A slip that is running or
+  written while a lane's buffer clears is kept and goes on with the first
+  symbols of the new stream.
 - Windows that arrive while either side of a buffer clears are dropped with
   no drop event and no skip.
 - The monitor counts an LLR of -32 as magnitude 32 (the lanes never send
   it), counts nothing when ``LQM_THRESH`` is 0, and ends a period with the
   next beat when ``LQM_BEATS`` is written at or below the running count, so no
-period is longer than 65,535 beats.
+  period is longer than 65,535 beats.

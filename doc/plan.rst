@@ -101,8 +101,9 @@ Each domain has its own active-low reset input (``laneN_rst_n``,
 is asynchronous and passes a two-flop synchronizer (``sod_reset_sync``) in its
 own domain, and every register with a reset resets synchronously. Datapath
 registers without a reset are allowed where their contents are flushed before
-use; the reference model then assumes zero, so the RTL gives every register
-that the model reads before writing a reset value of zero.
+use. The reference model assumes zero in those, so the RTL gives a reset to
+every register that the model reads before writing, zero unless the reset
+values below say otherwise.
 
 Numbers and symbols
 -------------------
@@ -280,6 +281,13 @@ tentative decisions. ``cfg_level_load`` (one cycle) loads H0 =
 ``cfg_h0_value << 8`` and H1 = ``cfg_h1_value << 8`` at the next edge in place
 of the update. Reset values: h0 = 32 (H0 = 8192), h1 = 0.
 
+Adaptation from the reset values can lock on wrong levels when the eye is
+closed at them. For example, on a channel with h0 = 24 and h1 = 11 (a first
+post-cursor of 0.45 of the cursor) the reference model, with the FFE and the
+timing loop held, settles near h0 = 35 and h1 = -2 with 37% of the symbols
+wrong and stays there, while a start from values near the channel acquires. Software therefore loads h0 and h1 near the channel through
+``LEVEL_LOAD_N`` before it relies on the LLRs.
+
 The level table register holds L(a, b) = h0 a + h1 b for the sixteen pairs. It
 is written at every edge from the h registers held just before that edge, so a
 change of h at edge t reaches the table at edge t+1. Each branch-metric unit
@@ -412,9 +420,14 @@ window: offset 31 first.
 Reset values and output details
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every lane register resets to zero except H0 (32 << 8) and the decision
-registers (index 0). The level table and the BMU stages reset too, so the
-first edges work on zeros. One visible result is that the slicer sign taken
+Every lane register resets to zero except H0 (32 << 8), the decision
+registers (index 0), the write pointers of the sample buffer and the window
+SRAM (123 and 120, which put symbol k at address k mod 128) and the registers
+behind the ``cfg_*`` pins. Those reset to the register map's defaults (``C1``
+128 and ``TAP_SEL`` 1, for example), except the load pulses and load values,
+which reset to zero. ``sts_tap`` therefore reads 128 at the first edge after
+reset, whatever the pins carry. The level table and the BMU stages reset too,
+so the first edges work on zeros. One visible result is that the slicer sign taken
 from reset contents steps every adapted tap to -1 at edge 2, which the model
 and the RTL both do. The combiner takes the sixteen sums at C1, the eight-way
 minima at C2, the differences at C3 and the shift and clamp into the output
@@ -503,8 +516,11 @@ next window boundary. After a lane reset the read side first completes that
 lane's open codeword with erasure beats ending in ``llr_tlast``, then restarts
 the beat count with the first new symbol (second review, case 3). No erasure
 beat is sent when the delivered beats end on a codeword boundary, and a
-partly assembled beat of the old stream is discarded. A beat
-already on the port stays until it is taken.
+partly assembled beat of the old stream is discarded. Whole beats of the old
+stream can still enter the port until the reset reaches the read side, at
+most three lane cycles and three core cycles after ``laneN_rst_n`` falls. The
+beat on the port and at most one waiting behind it are then sent before the
+completion beats.
 
 Arbiter and stream port (``sod_stream_arb``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
