@@ -656,24 +656,35 @@ module sod_llr_buffer (
   // The head enters a flagged word only by a pop: a window is dropped only while
   // the slots are full, so the first word after a clear is never flagged. The
   // slot's skip, and the erasures of a padded beat, then join what is left of an
-  // earlier skip, modulo one codeword.
-  logic        skip_enter;
+  // earlier skip, modulo one codeword. Both sums are formed ahead, so the port's
+  // ready, which comes through the arbiter from every lane, only picks one.
+  logic        step_enter;
+  logic        beat_enter;
   logic [12:0] skip_kept;
-  logic [12:0] skip_added;
-  logic [13:0] skip_sum;
-  logic [13:0] skip_wrapped;
+  logic [13:0] step_sum;
+  logic [13:0] step_wrapped;
+  logic [13:0] beat_sum;
+  logic [13:0] beat_wrapped;
+  logic [12:0] step_skip;
+  logic [12:0] beat_skip;
 
-  assign skip_enter = word_pop & gear_first[1];
+  assign step_enter = (slip_step | skip_drop) & offset_sum[4] & gear_first[1];
+  assign beat_enter = beat_form & offset_sum[4] & gear_first[1];
   assign skip_kept = skip_left - (skip_drop ? {10'd0, skip_symbols} : 13'd0);
-  assign skip_added = slot_skip + (beat_taken ? {10'd0, pad_symbols} : 13'd0);
-  assign skip_sum = {1'b0, skip_kept} + {1'b0, skip_added};
-  assign skip_wrapped = skip_sum - {1'b0, codeword_symbols};
+  assign step_sum = {1'b0, skip_kept} + {1'b0, slot_skip};
+  assign step_wrapped = step_sum - {1'b0, codeword_symbols};
+  assign step_skip = step_wrapped[13] ? step_sum[12:0] : step_wrapped[12:0];
+  assign beat_sum = {1'b0, slot_skip} + {11'd0, pad_symbols};
+  assign beat_wrapped = beat_sum - {1'b0, codeword_symbols};
+  assign beat_skip = beat_wrapped[13] ? beat_sum[12:0] : beat_wrapped[12:0];
 
   always_ff @(posedge core_clk) begin
     if (read_clear) begin
       skip_left <= 13'd0;
-    end else if (skip_enter) begin
-      skip_left <= skip_wrapped[13] ? skip_sum[12:0] : skip_wrapped[12:0];
+    end else if (step_enter) begin
+      skip_left <= step_skip;
+    end else if (beat_enter & beat_ready) begin
+      skip_left <= beat_skip;
     end else begin
       skip_left <= skip_kept;
     end
