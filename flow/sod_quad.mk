@@ -145,6 +145,11 @@ sod_quad_ROUTED_BALANCE_STAGE = 5_7_balance
 # trial's retry left 126 violations.
 sod_quad_ROUTED_ACCESS_PINS = u_llr_buffer3.g_slot\[14\].skips\[5\]_reg/D
 
+# Routing
+# The quad's detailed router runs on twelve threads, which the machine's cores
+# hold beside the lane's checks; a layout repeats exactly only at this count.
+sod_quad_DETAIL_THREADS = 12
+
 # Stream-out
 sod_quad_GDS_TOP = sod_quad
 sod_quad_GDS_BLOCKS = $(BUILD)/sod_lane/final.gds

@@ -32,9 +32,11 @@ quad-13,sod_quad,signoff (PASS),8,10.7,0.0,4.0,0,"0 (router), DRC passes",31206,
 quad-14,sod_quad,"balance ECO (resumed after the sizing stop), signoff FAIL: hold, clock slew",8,7.0,0.0,-15.1,0,"0 (router), DRC passes",31272,4725.9,79.2,290 x 176.04,quad_14.rst
 quad-15,sod_quad,signoff (PASS),8,7.2,0.0,3.3,0,"0 (router), DRC passes",31297,4727.9,79.2,290 x 176.04,quad_15.rst
 rc-1.0.1,sod_quad,"signoff (PASS) from a fresh clone of 84355a0 with its lane; final.odb byte for byte quad-15 (lane: lane-16)",8,7.2,0.0,3.3,0,"0 (router), DRC passes",31297,4727.9,79.2,290 x 176.04,views_101.rst
-lane-17,sod_lane,"signoff (PASS), the release run of 1.0.1 from a fresh clone of 2b8d616; final.odb byte for byte lane-16",8,8.7,0.0,6.1,0,"0 (router, signoff router check and deck)",30462,4312,57.3,64 x 131.76,release.rst
+lane-17,sod_lane,"signoff (PASS), the release run of 1.0.1 from a fresh clone of 2b8d616; final.odb byte for byte lane-16",8,8.7,0.0,6.1,0,"0 (router, signoff router check and deck)",30462,4312,57.3,64 x 131.76,sod_lane_signoff.txt
 quad-16,sod_quad,"signoff (PASS), the release run of 1.0.1 from a fresh clone of 2b8d616; final.odb byte for byte quad-15",8,7.2,0.0,3.3,0,"0 (router), DRC passes",31297,4727.9,79.2,290 x 176.04,release.rst
 eco-1,sod_quad_eco,"ECO edit and route (6_1_alarm) on quad-16's final.odb, cells straight on the registers' nets",8,-31.8,-2895.3,4.5,0,0 (router),32074,,,290 x 176.04,eco_alarm.rst
 eco-2,sod_quad_eco,"ECO edit and route with 208 tap buffers; repair stage stopped (tap nets named like their buffers)",8,-14.1,-445.5,4.5,0,0 (router),32282,,,290 x 176.04,eco_alarm.rst
 eco-3,sod_quad_eco,"ECO to GDS and signoff: 27 of 31 checks pass, routing, lvs and parasitics fail on 15 open nets of seven Vt swaps; record has no row yet",8,10.2,0.0,4.5,0,"0 (router), 15 open nets (signoff), DRC passes",32282,4827.0,79.3,290 x 176.04,eco_alarm.rst
 eco-4,sod_quad_eco,"ECO repair stage with the swapped cells' nets routed again, to GDS and signoff (PASS, 30 checks); eco-3's edit",8,8.0,0.0,4.5,0,"0 (router), DRC passes",32282,4827.0,79.4,290 x 176.04,eco_alarm.rst
+lane-18,sod_lane,"signoff (PASS, 29 checks, lock beside the locked limits), rebuilt by make from a430a43; final.odb byte for byte lane-16",8,8.7,0.0,6.1,0,"0 (router, signoff router check and deck)",30462,4312,57.3,64 x 131.76,sod_lane_signoff.txt
+quad-17,sod_quad,"placement, stopped: the skip's sums behind the port's ready (alarm, skip and 60 ps reg/core uncertainty, commit 427323b)",8,-37.5,-390.0,-13.7,32,,28894,4554.4,78.8,290 x 176.04,quad_17.rst

@@ -159,6 +159,23 @@ if {[catch {
         if {$wns < 0} {
             lappend failures [format "%s %s %s slack %.1f ps" $mode $corner $check $wns]
         }
+
+        # Paths between reg_clk and core_clk, whose slacks bound how far apart the
+        # fabric may deliver the two clock pins in func
+        if {$mode ne "func"} {
+            continue
+        }
+        foreach {from to} {reg_clk core_clk core_clk reg_clk} {
+            set path [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+            if {$path eq ""} {
+                error "no $check path runs from $from to $to"
+            }
+            set slack [get_property $path slack]
+            dict set figures ${check}_ps_${from}_to_${to}_${mode}_$corner [format %.1f $slack]
+            say [format "%-5s %-4s %-5s %s to %s %8.1f ps  worst %s -> %s" $mode $corner $check $from $to $slack \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
     }
     measure_write_figures $fragment $figures
 } message]} {

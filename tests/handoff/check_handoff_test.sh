@@ -2,8 +2,8 @@
 # check_handoff must refuse a lane set with an SDC that names missing objects, a
 # truncated Liberty view, a missing SPEF, a GDS with a shape outside the outline
 # on a layer that the kit's layer map does not name, or a clock-tree arc 2 ps off
-# the measured arrival. It must refuse an ECO set too that holds the netlist of the
-# quad that the ECO was built on, whose file name it shares.
+# the measured arrival. It must refuse a quad set too whose netlist lacks a net of
+# its SPEF.
 set -eo pipefail
 
 set=${1:-build/handoff}
@@ -47,12 +47,13 @@ bad_set shifted_arc
 rm $out/shifted_arc/sod_lane/sod_lane_slow.lib
 python3 tests/handoff/shift_arc.py $set/sod_lane/sod_lane_slow.lib $out/shifted_arc/sod_lane/sod_lane_slow.lib
 
-bad_set stale_eco_netlist sod_lane sod_quad_eco
-ln -sf "$(realpath $set/sod_quad/sod_quad.v)" $out/stale_eco_netlist/sod_quad_eco/sod_quad.v
+bad_set renamed_net sod_lane sod_quad
+rm $out/renamed_net/sod_quad/sod_quad.v
+renamed=$(python3 tests/handoff/rename_net.py $set/sod_quad/sod_quad.v $out/renamed_net/sod_quad/sod_quad.v)
 
 # Each set must fail, with the line that names its fault.
 failed=0
-for name in missing_port truncated_lib missing_spef halo_gds shifted_arc stale_eco_netlist; do
+for name in missing_port truncated_lib missing_spef halo_gds shifted_arc renamed_net; do
     also=
     levels=sod_lane
     case $name in
@@ -62,8 +63,8 @@ for name in missing_port truncated_lib missing_spef halo_gds shifted_arc stale_e
         halo_gds) expected="has the box 64.897 x 131.760 um from (0.000, 0.000), not its LEF outline"
                   also="has shapes on layer 31/0, which the kit's layer map does not name" ;;
         shifted_arc) expected="the max rise clock-tree arc of lane_clk reads [0-9.]* ps at a 0 ps transition" ;;
-        stale_eco_netlist) levels=sod_quad_eco
-                           expected="sod_quad_eco/sod_quad.spef: \[WARNING STA-[0-9]*\] .* net eco_alarm[^ ]* not found" ;;
+        renamed_net) levels=sod_quad
+                     expected="sod_quad/sod_quad.spef: \[WARNING STA-[0-9]*\] .* net $renamed not found" ;;
     esac
     echo "== $name"
     if scripts/check_handoff.tcl -reference build -levels $levels -layer-map $layer_map $out/$name > $out/$name.log 2>&1; then
