@@ -78,18 +78,18 @@ def place_macro(block, inst, x, y, orient):
     inst.setPlacementStatus("FIRM")
 
 
-def keep_out(block, inst, x_halo, y_halo, shortest_row=14.0):
+def keep_out(block, inst, x_halo, y_halo, shortest_row=14.0, east=None, west=None, south=None):
     """Clears a macro's halo (um) of rows and of global placement.
 
     Rows are cut here, macro by macro, because tapcell takes one halo for all.
     A row piece shorter than shortest_row would get no tap, so it goes too. The
     blockage keeps global placement out of the halo, since it does not look at
-    rows.
+    rows. east, west and south give one side a halo of its own.
     """
     box = inst.getBBox()
-    left = box.xMin() - um(block, x_halo)
-    right = box.xMax() + um(block, x_halo)
-    bottom = box.yMin() - um(block, y_halo)
+    left = box.xMin() - um(block, x_halo if west is None else west)
+    right = box.xMax() + um(block, x_halo if east is None else east)
+    bottom = box.yMin() - um(block, y_halo if south is None else south)
     top = box.yMax() + um(block, y_halo)
     odb.dbBlockage_create(block, left, bottom, right, top)
     for row in list(block.getRows()):

@@ -74,7 +74,20 @@ for index, (lane, orient) in enumerate(zip(lanes, orients)):
     else:
         x, sram_orient = lane_x + lane_width - sram_width, "R0"
     plan.place_macro(block, sram, x, core_top - sram_height, sram_orient)
-    plan.keep_out(block, sram, 2.0, 2.0)
+
+    # Keep-out
+    # The 210 pins on the SRAM's inner edge get 5 um clear of cells to fan out in,
+    # and the band under the SRAM has no rows, so that the strip's horizontal
+    # routes pass under it on tracks that no cell uses. With 2 um all round, the
+    # placed route estimate overflowed 109 routing cells beside and under the
+    # SRAMs of lanes 1 and 2 (quad-18), and with the band's rows kept, 49, most
+    # of them over the SRAM of lane 2 (quad-21).
+    lane_top = plan.microns(block, lane.getBBox().yMax()) + 0.27
+    below = plan.microns(block, sram.getBBox().yMin()) - lane_top
+    if orient == "R0":
+        plan.keep_out(block, sram, 2.0, 2.0, east=5.0, south=below)
+    else:
+        plan.keep_out(block, sram, 2.0, 2.0, west=5.0, south=below)
 
 # South pins
 # Each lane's clock, ADC samples and phase code lie right below the partition's

@@ -43,6 +43,12 @@ sod_quad_PLACE_DENSITY = 0.65
 # Timing
 sod_quad_TIMING_SDC = constraints/sod_quad.sdc
 
+# Repair
+# The four partitions and the SRAMs fill 69.6% of the core, so the strip's cells
+# put the quad at 79%, and the kit-wide 80% stopped hold repair after global
+# routing (quad-20: RSZ-0050 after 1,145 hold buffers).
+sod_quad_REPAIR_MAX_UTILIZATION = 85
+
 # Reports
 sod_quad_REPORT_ROUTING_LAYERS = M2-M7
 # label:from:through:to, - for none
