@@ -18,23 +18,17 @@ SPEF, and timing and IR figures from signoff at both levels (the bump figures
 from its IR check alone). The ports and registers are specified in the
 interface specification, and the numerics in the implementation plan.
 
-Release 1.1
------------
+Link-quality alarm
+------------------
 
-Release 1.1 adds the link-quality alarm (``LQM_ALARM_LIMIT`` at 0x108 and
-``LQM_ALARM`` at 0x10C, see the interface specification) as an ECO on the
-routed quad of 1.0.1. The ports, their pins, their order on each edge and the
-outline are those of 1.0.1, the lane partition is unchanged, and so is
-everything in the sections below except the figures that name the ECO's run.
-The ECO adds 985 cells in free sites of the strip, 24 of them flops on
-``core_clk``, stitched into scan chain 42 (now 383 flops), and moves or
-removes none. ``make handoff`` writes the ECO's quad set to
-``build/handoff/sod_quad_eco/``, with the same file names as the quad's set
-(the cell is still ``sod_quad``), beside the 1.0.1 sets of the lane and the
-quad. The ECO is signed off (run eco-4, ``runs/eco_alarm.rst``), and its
-hand-off set reads back under the same checks as the quad's. Its timing
-figures moved little: setup +8.0 ps at SS and hold +4.5 ps at FF, against
-1.0.1's +7.2 and +3.3 ps.
+The link-quality alarm (``LQM_ALARM_LIMIT`` at 0x108 and ``LQM_ALARM`` at
+0x10C, see the interface specification) is part of the quad's RTL. It was
+first added to the routed quad of release 1.0.1 as an ECO (run eco-4,
+``runs/eco_alarm.rst``), whose patches, stages and sign-off configuration run
+at commit a430a43. The quad is now laid out with the alarm from synthesis on,
+together with the LLR buffers' skip after dropped windows and 60 ps of setup
+uncertainty between ``reg_clk`` and ``core_clk``. Its ports, their pins and
+the outline are those of 1.0.1, and the lane partition is unchanged.
 
 Outline and layers
 ------------------
@@ -233,20 +227,24 @@ Clocks
      - ``core_clk`` divided by two in the fabric, north edge
      - 500 MHz
      - 200 MHz
-     - 60 / 8 ps
+     - 60 / 8 ps, and 60 ps of setup on paths to and from ``core_clk``
 
 The four lane clocks are asynchronous to each other and to ``core_clk`` and
 ``reg_clk``, and each crossing between them is synchronized inside the quad.
 In ``func``, ``reg_clk`` is a generated clock at its own pin, with each
 rising edge on every other rising edge of ``core_clk``, and paths between the
-two are timed as synchronous. The constraints take no offset between the two
-pins, so the fabric must deliver ``reg_clk`` edge-aligned with ``core_clk`` at
-the quad. The worst paths between them read setup +20.6 ps at SS and hold
-+29.5 ps at FF from ``reg_clk`` to ``core_clk``, and setup +319.7 ps and hold
-+36.7 ps the other way. So ``reg_clk`` may arrive up to about 20 ps after
-``core_clk`` or 29 ps before it. These four figures come from one OpenSTA
-session outside the flow on the final database and SPEF of quad-15's layout
-with the ``func`` constraints. In ``shift`` the clocks are independent, and each runs at 200 MHz
+two are timed as synchronous, with the register clock's 60 ps of setup
+uncertainty in both directions. The constraints take no offset between the
+two pins, so the fabric must deliver ``reg_clk`` edge-aligned with
+``core_clk`` at the quad. How far apart the two pins may arrive follows from
+the worst slacks between the two clocks, which ``scripts/flat_timing.tcl``
+writes for the routed quad: ``reg_clk`` may arrive late by the smaller of the
+setup slack from ``reg_clk`` to ``core_clk`` and the hold slack the other
+way, and early by the smaller of the other two. No layout of the present
+sources has been measured yet. On quad-15's layout, whose constraints took
+30 ps from ``reg_clk`` to ``core_clk``, that setup slack read +20.6 ps at SS.
+With 60 ps it would be about -9.4 ps (reckoned from that slack, not timed), so
+that layout would not meet the present constraints. In ``shift`` the clocks are independent, and each runs at 200 MHz
 on its own pin.
 
 Insertion

@@ -67,3 +67,13 @@ past the SRAMs.
 Quad-22 takes quad-20's floorplan (no rows under the SRAMs) and sets the quad's
 repair limit to 85% (``sod_quad_REPAIR_MAX_UTILIZATION``), so that hold repair
 after global routing can finish.
+
+Quad-22 placed and built its tree as quad-20 did (setup -0.1 ps and hold
++8.8 ps after the tree), and its global route took the same 10 extra rounds.
+With the 85% limit, hold repair finished, and the stage ended with no overflow
+at setup -1.1 ps and hold +6.4 ps on the global routes, against quad-15's
+-4.7 and +8.1 ps, so detailed routing went ahead.
+Detailed routing ended with no violation (30 minutes on twelve threads), and
+the sizing stage on extracted wires (``5_4_resize.odb``) ended at setup +3.8 ps
+and hold +6.4 ps, against quad-15's -2.7 and +4.5 ps. At the time of this
+record the run was in its pin-buffer stage.
