@@ -75,5 +75,21 @@ at setup -1.1 ps and hold +6.4 ps on the global routes, against quad-15's
 -4.7 and +8.1 ps, so detailed routing went ahead.
 Detailed routing ended with no violation (30 minutes on twelve threads), and
 the sizing stage on extracted wires (``5_4_resize.odb``) ended at setup +3.8 ps
-and hold +6.4 ps, against quad-15's -2.7 and +4.5 ps. At the time of this
-record the run was in its pin-buffer stage.
+and hold +6.4 ps, against quad-15's -2.7 and +4.5 ps.
+
+The pin-buffer stage (``5_5_pins.odb``) then stopped after 47 minutes. Its
+repair put 9 buffers on 7 nets into the partitions' pins, and the router, in
+its second round on the 1,926 nets around them, found no access point on a
+pin of lane 2's SRAM::
+
+    [ERROR DRT-1231] Pin u_llr_buffer2.u_sram.u_ram/wmask_in[11] does not have access point
+    eco_route.tcl: the router stopped with DRT-1231 on u_llr_buffer2.u_sram.u_ram/wmask_in[11], whose nets and neighbours are routed again
+    eco_route.tcl: 209 nets to reroute around 10 changed cells
+    Error: eco_pins.tcl, 53 eco_route.tcl: the router stopped with DRT-1231 on u_llr_buffer2.u_sram.u_ram/wmask_in[11] again
+
+The stage's own retry routes the stopped pin's cell again, which for an SRAM
+is every net on its pin edge, and the pin still had no access point. The
+cause is not found yet: the pin is on the SRAM's west edge, inside its 5 um
+keep-out, where no cell stands. ``5_4_resize.odb`` is the last database of
+quad-22.
+

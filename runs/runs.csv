@@ -44,4 +44,4 @@ quad-18,sod_quad,"global route (failed): the placed estimate overflowed 109 rout
 quad-19,sod_quad,"placement, stopped: routability-driven placement inflated no cell, 96 overflowed routing cells remained",8,-1.8,-2.1,-13.9,100,,29676,4616.4,79.0,290 x 176.04,quad_18.rst
 quad-20,sod_quad,"global route (failed): 5 um keep-outs on the SRAMs' pin edges and no rows under them, 10 extra rounds; setup repaired, hold repair out of room at -43.9 ps (RSZ-0050)",8,0.4,,-43.9,0,,,,,290 x 176.04,quad_18.rst
 quad-21,sod_quad,"placement, stopped: pin-edge keep-outs with the band's rows kept; 49 overflowed routing cells, most over lane 2's SRAM",8,-4.3,-23.5,-12.7,49,,29698,,79.0,290 x 176.04,quad_18.rst
-quad-22,sod_quad,"sizing on extracted wires (5_4_resize), run going on: quad-20's floorplan with the repair limit at 85%; detailed route with no violation",8,3.8,,6.4,0,0 (router),,,,290 x 176.04,quad_18.rst
+quad-22,sod_quad,"pin-buffer stage (failed): DRT-1231 on a pin of lane 2's SRAM after its retry; quad-20's floorplan with the repair limit at 85%, detailed route with no violation; figures after sizing (5_4_resize)",8,3.8,,6.4,0,0 (router),,,,290 x 176.04,quad_18.rst
