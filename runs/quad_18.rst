@@ -88,8 +88,19 @@ pin of lane 2's SRAM::
     Error: eco_pins.tcl, 53 eco_route.tcl: the router stopped with DRT-1231 on u_llr_buffer2.u_sram.u_ram/wmask_in[11] again
 
 The stage's own retry routes the stopped pin's cell again, which for an SRAM
-is every net on its pin edge, and the pin still had no access point. The
-cause is not found yet: the pin is on the SRAM's west edge, inside its 5 um
-keep-out, where no cell stands. ``5_4_resize.odb`` is the last database of
-quad-22.
+is every net on its pin edge, and the pin still had no access point. Pin
+access run from scratch on ``5_4_resize.odb`` gives every SRAM pin an access
+point, but only planar ones on M4::
+
+    #macroGenAp            = 2406
+    #macroValidPlanarAp    = 2406
+    #macroValidViaAp       = 0
+    #macroNoAp             = 0
+
+So the pin can be reached only along M4 from the keep-out in front of it. The
+likely blocker, not confirmed, is an M4 wire of a net that the retry did not
+route again, since it picks nets by the cells near the changed ones and not
+by the wires that pass the pin: the 5 um keep-out is a free corridor along
+the pin edge for routes that pass by. ``5_4_resize.odb`` is the last database
+of quad-22.
 
