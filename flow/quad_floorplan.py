@@ -51,6 +51,40 @@ for index, (lane, orient) in enumerate(zip(lanes, orients)):
     plan.place_macro(block, lane, row_start + index * pitch, lane_y, orient)
     plan.keep_out(block, lane, 4.0, 0.27)
 
+# Router cell edges
+# The detailed router can lose the access point of a macro pin that a global-routing
+# cell edge cuts across, in the repair passes whose worker boxes end on that edge.
+# At 204.621 um, every west pin of lane 2's SRAM straddled the edge at x = 204.630 um,
+# and each ECO route on quad-22 stopped there with DRT-1231. The SRAM then moves
+# toward its pin side by whole M4 track pitches until no cell edge comes within a
+# pitch of its pins.
+route_cell = plan.um(block, float(os.environ["FLOORPLAN_ROUTE_CELL"]))
+
+
+def clear_of_route_cells(inst, step_sign):
+    term = next(term for term in inst.getITerms()
+                if term.getSigType() == "SIGNAL" and term.getMTerm().getMPins())
+    layer = term.getMTerm().getMPins()[0].getGeometry()[0].getTechLayer()
+    pitch = block.findTrackGrid(layer).getGridPatternX(0)[2]
+    for steps in range(route_cell // pitch):
+        cut = False
+        for term in inst.getITerms():
+            if term.getSigType() != "SIGNAL" or not term.getMTerm().getMPins():
+                continue
+            box = term.getBBox()
+            first = (box.xMin() - pitch) // route_cell + 1
+            if first * route_cell < box.xMax() + pitch:
+                cut = True
+                break
+        if not cut:
+            return
+        x, y = inst.getLocation()
+        inst.setPlacementStatus("PLACED")
+        inst.setLocation(x + step_sign * pitch, y)
+        inst.setPlacementStatus("FIRM")
+    raise SystemExit(f"no place clear of the router's cell edges for {inst.getName()}")
+
+
 # LLR buffer SRAMs
 # Each sits flush with the north core edge above its own lane, so the lane-clock
 # write side stays in that lane's column. It stands over the end of the column
@@ -74,6 +108,7 @@ for index, (lane, orient) in enumerate(zip(lanes, orients)):
     else:
         x, sram_orient = lane_x + lane_width - sram_width, "R0"
     plan.place_macro(block, sram, x, core_top - sram_height, sram_orient)
+    clear_of_route_cells(sram, 1 if sram_orient == "MY" else -1)
 
     # Keep-out
     # The 210 pins on the SRAM's inner edge get 5 um clear of cells to fan out in,

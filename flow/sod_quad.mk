@@ -23,6 +23,9 @@ sod_quad_FLOORPLAN_MARGIN = 1.08
 sod_quad_FLOORPLAN_LANE_PITCH = 72.0
 sod_quad_FLOORPLAN_LANE_Y = 3.24
 sod_quad_FLOORPLAN_STRIP = 40.0
+# Edge of the global router's cells (GCELLGRID STEP 570 from the origin in every
+# quad run), from which the SRAM pins are kept clear
+sod_quad_FLOORPLAN_ROUTE_CELL = 0.570
 sod_quad_FLOORPLAN_LANE_ORIENTS = R0 R0 MY MY
 sod_quad_FLOORPLAN_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 

@@ -180,6 +180,34 @@ class Checker:
                 self.fail("sram", f"{inst.getName()} stands {gap:.2f} um below the north core edge")
 
     # Keep-outs
+    # Router cell edges
+    # A routed database holds the global router's cells; before routing, the
+    # floorplan's setting stands in for them.
+    def route_cells(self):
+        grid = self.block.getGCellGrid()
+        if grid is not None and grid.getGridX():
+            edges = grid.getGridX()
+            self.notes.append(f"router cell edges from the database, {len(edges)} in x")
+        else:
+            step = round(float(self.setting("FLOORPLAN_ROUTE_CELL")) * self.block.getDbUnitsPerMicron())
+            edges = range(0, self.block.getDieArea().xMax() + step, step)
+            self.notes.append(f"router cell edges every {self.um(step):.3f} um, from FLOORPLAN_ROUTE_CELL")
+        for inst in self.macros("fakeregfile_128x64"):
+            pitch = None
+            for term in inst.getITerms():
+                if term.getSigType() != "SIGNAL" or not term.getMTerm().getMPins():
+                    continue
+                if pitch is None:
+                    layer = term.getMTerm().getMPins()[0].getGeometry()[0].getTechLayer()
+                    pitch = self.block.findTrackGrid(layer).getGridPatternX(0)[2]
+                box = term.getBBox()
+                cut = [edge for edge in edges if box.xMin() - pitch < edge < box.xMax() + pitch]
+                if cut:
+                    self.fail("route cells", f"{inst.getName()}/{term.getMTerm().getName()} at "
+                              f"{self.box_um(box)} is within a track of the router cell edge at "
+                              f"x = {self.um(cut[0]):.3f} um")
+                    break
+
     def keepouts(self):
         margin = self.block.micronsToDbu(KEEPOUT_UM)
         cells = [inst for inst in self.block.getInsts()
@@ -469,6 +497,7 @@ def main():
         checker.macro_placement()
         if args.level == "sod_quad":
             checker.quad_rows()
+            checker.route_cells()
         checker.keepouts()
         checker.pins()
         checker.layers()

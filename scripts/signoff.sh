@@ -57,6 +57,9 @@ quad_checks() {
   step quad_scan python3 scripts/scan_shift.py --level sod_quad --odb build/sod_quad/final.odb \
     --lane-odb build/sod_lane/final.odb
   step quad_four_state python3 scripts/four_state.py --level sod_quad
+  step quad_floorplan openroad -python -no_splash -exit scripts/check_floorplan.py --level sod_quad \
+    --odb build/sod_quad/final.odb
+  step route_cell_check_fails tests/floorplan/route_cell_test.sh build/sod_quad/3_place.odb
   step quad_cells openroad -python -no_splash -exit scripts/measure_cells.py sod_quad build/sod_quad/final.odb
   step quad_clocks scripts/measure_clocks.tcl -lane build/measure/sod_lane/clocks.txt \
     -lane-arrival build/sod_lane/sod_lane sod_quad build/sod_quad/final.odb constraints/sod_quad.sdc \
@@ -84,7 +87,8 @@ step skew_schedule make skew-schedule
 # Every step must have passed, and every step must have run.
 expected=(lane_layout quad_layout skew_schedule
   lane_signoff lane_verdict lane_scan lane_four_state lane_cells lane_clocks
-  quad_signoff quad_verdict quad_scan quad_four_state quad_cells quad_clocks flat_timing)
+  quad_signoff quad_verdict quad_scan quad_four_state quad_floorplan route_cell_check_fails quad_cells quad_clocks
+  flat_timing)
 passed=0
 missed=()
 for name in "${expected[@]}"; do
