@@ -277,10 +277,13 @@ whose first LLR (offset 31) finds no free slot is dropped whole and counted in
 after it, so that every later symbol keeps its place within its codeword.
 With 5N = 5 x ``CW_BEATS`` symbols to a codeword and k windows dropped in a
 row, the lane skips (-32k) mod 5N symbols from the first symbol
-of the next admitted window on. Where the gap falls inside a beat, that beat
-carries the symbols before the gap and erasures in its last one to four
-places, and the skip is longer by those places, modulo 5N. A skip that runs
-into a later gap takes in that gap's count too, modulo 5N. Between resets and
+of the next admitted window on. Where that skip is not zero and the gap falls
+inside a beat, that beat carries the symbols before the gap and erasures in its
+last one to four places, and the skip is longer by those places, modulo 5N.
+Where it is zero (32k a whole number of codewords), the stream goes on at the
+next admitted window's first symbol with no erasure. A skip that runs into a
+later gap takes in that gap's count too, modulo 5N, counted from the later
+window's first symbol. Between resets and
 slips, a lane's sequence number of each symbol that reaches the port, less its
 place among the lane's symbols on the port (erasures included), is therefore
 the same modulo 5N. A skip runs at up to five symbols a core cycle and sends no

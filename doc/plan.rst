@@ -484,10 +484,14 @@ reaches the window, it skips that many symbols of the lane's stream from the
 window's first symbol on, up to five a cycle and with no beat on the port.
 Every later symbol then keeps its place within its codeword. The gap costs no
 port time, so a lane that has dropped windows is back on live data once its
-buffered windows and its skip have gone. A beat that a gap would split ends
-with the last symbol before the gap and carries erasures in its last one to
-four places, and the skip grows by those places. A skip that reaches a later
-gap takes in that gap's count as well, modulo 5N. A stall thus loses the
+buffered windows and its skip have gone. Where a skip is due, a beat that
+the gap would split ends with the last symbol before the gap and carries
+erasures in its last one to four places, and the skip grows by those places.
+Windows that make up whole codewords leave a count of zero, and the stream
+then goes on at the next window's first symbol with no erasure. A skip that
+reaches a later gap takes in that gap's count as well, modulo 5N. It steps
+only up to the later window's first symbol, so that the sum is taken before
+any of that window's symbols go. A stall thus loses the
 windows that found no slot, and the boundary costs each lane at most one
 codeword less one symbol on top (design review, rows S1 and S2). The drop
 count and a sticky drop flag per lane are readable in the core registers.

@@ -581,6 +581,7 @@ module sod_llr_buffer (
   logic         slip_step;
   logic [12:0]  skip_left;
   logic [2:0]   skip_symbols;
+  logic [2:0]   skip_limit;
   logic         skip_drop;
   logic         beat_form;
   logic         beat_taken;
@@ -594,7 +595,7 @@ module sod_llr_buffer (
 
   assign slip_symbols = (slip_left > 12'd5) ? 3'd5 : slip_left[2:0];
   assign slip_step = read_active & (slip_left != 12'd0) & gearbox_ready;
-  assign skip_symbols = (skip_left > 13'd5) ? 3'd5 : skip_left[2:0];
+  assign skip_symbols = (skip_left > {10'd0, skip_limit}) ? skip_limit : skip_left[2:0];
   assign skip_drop = read_active & (slip_left == 12'd0) & (skip_left != 13'd0) & gearbox_ready;
   assign finish_beat = finish & codeword_open;
   assign beat_form = read_active & (slip_left == 12'd0) & (skip_left == 13'd0) & !finish & gearbox_ready;
@@ -611,6 +612,12 @@ module sod_llr_buffer (
   logic [3:0]  pad_advance;
 
   assign beat_padded = (words_held >= 2'd2) & gear_first[1] & (nibble_offset > 4'd1);
+
+  // A skip step stops at a flagged word, so that the slot's own count joins the
+  // skip before any of the slot's symbols go. A step across it would take up to
+  // four of them first, and the sum could then pass 5N unwrapped and skip a whole
+  // codeword too many.
+  assign skip_limit = beat_padded ? 3'd5 - pad_symbols : 3'd5;
   assign pad_mask = beat_padded ? {60{1'b1}} >> {nibble_offset - 4'd1, 2'b00} : {60{1'b1}};
   assign pad_advance = 4'd0 - nibble_offset;
   assign gearbox_beat = word_pair[{1'b0, nibble_offset, 2'b00} +: 60] & pad_mask;
