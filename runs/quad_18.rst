@@ -97,10 +97,8 @@ point, but only planar ones on M4::
     #macroValidViaAp       = 0
     #macroNoAp             = 0
 
-So the pin can be reached only along M4 from the keep-out in front of it. The
-likely blocker, not confirmed, is an M4 wire of a net that the retry did not
-route again, since it picks nets by the cells near the changed ones and not
-by the wires that pass the pin: the 5 um keep-out is a free corridor along
-the pin edge for routes that pass by. ``5_4_resize.odb`` is the last database
-of quad-22.
+So the pin can be reached only along M4 from the keep-out in front of it. No
+other net's wire lay in front of the pin, though. The cause was the SRAM's
+place, whose pins straddled an edge of the global router's cells
+(``runs/quad_23.rst``).
 
