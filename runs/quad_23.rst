@@ -72,3 +72,9 @@ Superseded. The bench then found a defect of the skip in the same sources (a
 skip that ran into a later gap could skip one codeword too many), fixed in
 commit 1876b5f, so quad-23's netlist no longer matches the RTL. Quad-24 lays
 out 1876b5f with quad-23's floorplan.
+
+Quad-24 (commit 1876b5f) placed at setup -62.0 ps and was stopped. Its worst
+path runs from ``u_llr_buffer0.nibble_offset[1]`` through the new step limit
+(``skip_limit``, from the padded-beat decode) into ``skip_symbols``, the word
+pop and ``read_slot`` and ``read_count``. The limit is to be formed from
+registers a cycle ahead, as the skip sums already are.
