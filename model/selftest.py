@@ -10,8 +10,8 @@ from .gen_vectors import GRAY_TO_INDEX, hard_symbol
 from .sod_lane_model import (LaneConfig, LaneModel, LaneSchedule, metric_argmin, metric_less, run_lane, sat,
                              to_signed)
 from .sod_lqm_model import LIMIT_RESET, LqmAlarm, period_lows
-from .sod_stream_model import (Segment, codeword_windows, lane_beats, match_slots, pack_beats,
-                               unpack_beats, window_slots)
+from .sod_stream_model import (WINDOW, Segment, codeword_symbols, lane_beats, match_stream, pack_beats,
+                               stream_symbols, unpack_beats)
 
 ROOT = Path(__file__).resolve().parents[1]
 checks = []
@@ -138,17 +138,133 @@ def test_vectors():
     check("closed-loop samples follow the stated channel", wrong == 0)
 
 
+def stream_places(symbols, windows):
+    """(place, sequence number) of each real symbol, from the model's unique values."""
+    where = {value: 32 * n + m for n, window in windows.items() for m, value in enumerate(window)}
+    return [(place, where[value]) for place, value in enumerate(symbols) if value]
+
+
+def random_drops(random, count, cw_beats):
+    """Drops as a slow port leaves them: runs of one to a few windows, and long stalls."""
+    dropped = set()
+    window = 21
+    while window < count - 40:
+        if random.random() < 0.1:
+            run = random.randint(100, 190)
+        else:
+            run = random.choice([1, 1, 1, 2, 2, 3, 5, 15])
+        dropped |= set(range(window, window + run))
+        window += run + random.randint(1, 12)
+    return dropped
+
+
 def test_stream():
+    import random
     windows = {n: [((n * 32 + m) % 4000) + 1 for m in range(32)] for n in range(400)}
-    dropped = {21, 23, 24} | set(range(40, 40 + 3 * codeword_windows(4) + 2))
-    slots = window_slots(0, 399, dropped, 4)
-    check("erasures before each admitted window, modulo 5N",
-          slots[21:27] == [None, 22, None, None, 25, 26] and slots[39:42] == [39, None, None])
-    check("slots keep their place modulo 5N",
-          all(w is None or (w - q) % codeword_windows(4) == 0 for q, w in enumerate(slots)))
+
+    # CW_BEATS 4, 5N = 20: window 21 dropped at place 672 (two symbols into a
+    # beat), so three erasures and a skip of (3 - 32) mod 20 = 11 into window
+    # 22; windows 23 and 24 at place 696 (one into a beat), four erasures and
+    # (4 - 64) mod 20 = 0
+    dropped = {21, 23, 24} | set(range(40, 140))
+    gaps = []
+    symbols = stream_symbols(windows, 0, 399, dropped, 4, gaps=gaps)
+    check("a gap inside a beat ends it with erasures, then the skip",
+          symbols[670:676] == windows[20][30:] + [0, 0, 0] + windows[22][11:12]
+          and symbols[693:701] == windows[22][29:] + [0] * 4 + windows[25][:1])
+    check("gaps with their erasures and skips", gaps[:3] == [(672, 3, 1, 11), (696, 4, 2, 0), (1180, 0, 100, 0)])
+    places = stream_places(symbols, windows)
+    check("sequence less place is constant modulo 5N",
+          len({(q - p) % codeword_symbols(4) for p, q in places}) == 1)
+    check("erasures only in the places of a beat after its gap",
+          {p for p, value in enumerate(symbols) if not value}
+          == {p for place, pads, _, _ in gaps for p in range(place, place + pads)})
     beats = lane_beats(windows, [Segment(0, 399, dropped)], cw_beats=4)
     check("tlast every N beats", all(last == ((b + 1) % 4 == 0) for b, (_, last) in enumerate(beats)))
-    check("checker walk recovers the slots", match_slots(unpack_beats(beats), windows, 0, 4) == slots[:len(slots)])
+    check("checker walk recovers the gaps",
+          match_stream(unpack_beats(beats), windows, 0, 4) == [(672, 672, 715, 3), (696, 736, 800, 4),
+                                                               (1180, 1280, 4480, 0)])
+
+    # CW_BEATS 4: windows 21 to 25 are eight codewords, so the gap at place
+    # 672 asks for no skip and takes no erasures
+    gaps = []
+    symbols = stream_symbols(windows, 0, 60, set(range(21, 26)), 4, gaps=gaps)
+    check("whole codewords dropped leave no erasures and no skip",
+          gaps == [(672, 0, 5, 0)] and symbols[670:673] == windows[20][30:] + windows[26][:1])
+    check("checker walk over whole codewords", match_stream(symbols, windows, 0, 4) == [(672, 672, 832, 0)])
+
+    # CW_BEATS 10, 5N = 50: two windows dropped ask for (e - 64) mod 50 = 36 + e
+    # symbols, more than window 32 holds, so the skip runs into the gap of
+    # window 33 and takes in its count: (4 + e - 32) mod 50 into window 34
+    gaps = []
+    symbols = stream_symbols(windows, 0, 60, {30, 31, 33}, 10, gaps=gaps)
+    pads = (-960) % 5
+    check("a skip that runs into a later gap takes in its count",
+          gaps == [(960, pads, 3, (4 + pads - 32) % 50)] and symbols[960:961] == [windows[34][22 + pads]])
+    check("the chained gap keeps the codeword place",
+          len({(q - p) % 50 for p, q in stream_places(symbols, windows)}) == 1)
+    check("checker walk over the chained gap",
+          match_stream(symbols, windows, 0, 10) == [(960, 960, 34 * 32 + 22 + pads, pads)])
+
+    # CW_BEATS 10: windows 3 to 7 dropped at place 96 give four erasures and a
+    # skip of (4 - 160) mod 50 = 44, which runs over window 8 and meets the drop
+    # of windows 9 to 13 with 12 left, so window 14 goes on at (12 - 160) mod 50
+    symbols = stream_symbols(windows, 0, 30, set(range(3, 8)) | set(range(9, 14)), 10)
+    check("a skip that meets a later gap wraps from that gap",
+          symbols[92:101] == windows[2][28:] + [0] * 4 + windows[14][2:3])
+
+    # random drop patterns against the walk, with windows that never repeat
+    generator = random.Random(5)
+    values = generator.sample(range(1, 4096), 4095)
+    unique = {n: [values[(32 * n + m) % 4095] for m in range(32)] for n in range(127)}
+    ok = True
+    chained = 0
+    padded = 0
+    whole = 0
+    for trial in range(300):
+        cw_beats = generator.choice([1, 2, 3, 4, 5, 6, 7, 10, 20, 100])
+        dropped = random_drops(generator, 127, cw_beats)
+        gaps = []
+        symbols = stream_symbols(unique, 0, 126, dropped, cw_beats, gaps=gaps)
+        period = codeword_symbols(cw_beats)
+        places = stream_places(symbols, unique)
+        walked = match_stream(symbols, unique, 0, cw_beats)
+        ok &= len({(q - p) % period for p, q in places}) == 1
+        ok &= [(place, pads) for place, _, _, pads in walked] == [(place, pads) for place, pads, _, _ in gaps]
+        ok &= all(skip < period for _, _, _, skip in gaps)
+        ok &= all(to - start == WINDOW * count + skip or period > WINDOW
+                  for (_, start, to, _), (_, _, count, skip) in zip(walked, gaps))
+        ok &= all((to - start - pads) % period == 0 for _, start, to, pads in walked)
+        chained += sum(count * WINDOW + skip != to - start for (_, start, to, _), (_, _, count, skip) in zip(walked, gaps))
+        padded += sum(pads != 0 for _, pads, _, _ in gaps)
+        single = [(place, pads) for (place, pads, count, skip), (_, start, to, _) in zip(gaps, walked)
+                  if to - start == WINDOW * count + skip and (WINDOW * count) % period == 0]
+        whole += sum(place % 5 != 0 for place, _ in single)
+        ok &= all(pads == 0 for _, pads in single)
+    check("300 random drop patterns: the walk finds every gap, skips below 5N", ok and chained and padded and whole)
+
+    # a lost, misplaced or reordered symbol, a wrong erasure and a wrong skip break the walk
+    symbols = stream_symbols(unique, 0, 126, {21, 22, 60}, 100)
+    place, start, to, pads = match_stream(symbols, unique, 0, 100)[0]
+    resumed = place + pads
+    before = unique[(to - 1) // WINDOW][(to - 1) % WINDOW]
+    bad = [symbols[:690] + symbols[691:],
+           symbols[:700] + [symbols[701], symbols[700]] + symbols[702:],
+           symbols[:700] + [0] + symbols[701:],
+           symbols[:place] + [symbols[place - 1]] * pads + symbols[resumed:],
+           symbols[:place] + [0] * (pads + 5) + symbols[resumed:],
+           symbols[:resumed] + symbols[resumed + 1:],
+           symbols[:resumed] + [before] + symbols[resumed:],
+           symbols[:place] + [0] * 64 + unique[23] + symbols[place + 64:]]
+    broken = 0
+    for stream in bad:
+        try:
+            match_stream(stream, unique, 0, 100)
+        except ValueError:
+            broken += 1
+    check("the walk rejects a lost, misplaced or reordered symbol, a wrong erasure, a wrong skip and "
+          "the old rule's erasure windows",
+          broken == len(bad))
 
     first = pack_beats(list(range(1, 41)), 3)
     check("symbol 5b+i in bits 12i+11:12i", first[1][0] & 0xFFF == 6 and (first[1][0] >> 48) & 0xFFF == 10)

@@ -844,7 +844,7 @@ module sod_quad_tb;
     if (low == 0) fail($sformatf("lane %0d: a period with no low LLR at LQM_THRESH %0d", lane, u_stream.lqm_thresh));
     meet_write(lane, ADDR_LQM_ALARM, 32'(1 << lane), offset, seen);
     offsets_seen[seen] = 1;
-    $display("lane %0d: clear %0d edges before the period end, bit %0d expected", lane, seen, seen >= 0);
+    $display("lane %0d: clear %0d edges before the period end leaves bit %0d", lane, seen, seen >= 0);
     alarm_expect(4'(seen >= 0) << lane);
     csr_expect(addr_lqm_low(lane), low);
   endtask
@@ -885,7 +885,7 @@ module sod_quad_tb;
     csr_write(ADDR_LQM_ALARM_LIMIT, old_limit);
     meet_write(lane, ADDR_LQM_ALARM_LIMIT, new_limit, offset, seen);
     offsets_seen[seen] = 1;
-    $display("lane %0d: limit %0d to %0d written %0d edges before the end of a period of %0d, bit %0d expected", lane,
+    $display("lane %0d: limit %0d to %0d written %0d edges before the end of a period of %0d leaves bit %0d", lane,
              old_limit, new_limit, seen, low, seen > 0 ? low > new_limit : low > old_limit);
     alarm_expect(4'(seen > 0 ? low > new_limit : low > old_limit) << lane);
     csr_write(ADDR_LQM_ALARM, 32'hF);
@@ -1059,7 +1059,7 @@ module sod_quad_tb;
     write_around_beat(lane, ADDR_LQM_CTRL, {11'd0, 5'd31, 16'd4}, shift, distance);
     u_stream.lqm_beats = 4;
     ended = distance >= -1;
-    $display("lane %0d: LQM_BEATS 8 to 4 in force %0d edges before the fourth beat, a period of %0d beats expected",
+    $display("lane %0d: LQM_BEATS 8 to 4 in force %0d edges before the fourth beat makes a period of %0d beats",
              lane, distance, ended ? 4 : 5);
     csr_expect(addr_lqm_low(lane), ended ? low : previous_low);
     csr_expect(addr_lqm_mag(lane), ended ? magnitude : previous_magnitude);
@@ -2021,7 +2021,7 @@ module sod_quad_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // Back-pressure, drops and erasures (R5, R7)
+  // Back-pressure, drops and skips (R5, R7, S1, S2)
 
   // DROP_N moves only when a window finds no whole slot. Window n reaches
   // the buffer about 107 lane cycles after its first symbol, at edge 32n + 107.
@@ -2050,21 +2050,528 @@ module sod_quad_tb;
     end
   endtask
 
+  // The first LLR of window n reaches the buffer's input register at lane edge 32n + 108
+  function automatic int window_arrival(int n);
+    return 32 * n + 108;
+  endfunction
+
+  // Windows that reached the buffer after lane edge first and at or before lane edge last
+  function automatic int windows_arriving(int first, int last);
+    int count;
+    count = 0;
+    for (int n = 0; window_arrival(n) <= last; n++) if (window_arrival(n) > first) count++;
+    return count;
+  endfunction
+
+  // Newest window whose last LLR has reached the buffer by lane edge index
+  function automatic int newest_window(int index);
+    return index < 139 ? -1 : (index - 139) / 32;
+  endfunction
+
+  // Windows behind the lane that the port's stream is, once its gaps are decided
+  function automatic int stream_lag(int lane);
+    if (lane_check[lane].stream_front() < 0) return 0;
+    return newest_window(edge_index[lane]) - lane_check[lane].stream_front() / 32;
+  endfunction
+
+  function automatic int modulo(int value, int period);
+    return ((value % period) + period) % period;
+  endfunction
+
+  // Erasures that end the beat of a gap at port place after count windows.
+  // Windows that make whole codewords leave none.
+  function automatic int gap_erasures(int place, int count, int period);
+    return modulo(-32 * count, period) == 0 ? 0 : (5 - place % 5) % 5;
+  endfunction
+
+  // Recovery bounds with the port back at full rate. A lane sends at most the
+  // 135 beats of its 21 slots, one beat with erasures and the one already on
+  // the port, and round robin gives it one beat in four cycles. The skip of
+  // under 5N symbols runs at five a cycle, and 52 cycles cover the read
+  // pipeline and the crossings. Once on live data, 21 windows drain at the
+  // lane's share of 1.25 symbols a cycle less its own rate (up to 1.004 on the
+  // fastest lane clock), 2,732 cycles, and we allow 68 more.
+  function automatic int live_bound(int period);
+    return 4 * (135 + 2) + (period - 1 + 4) / 5 + 52;
+  endfunction
+
+  function automatic int catch_bound(int period);
+    return live_bound(period) + 2732 + 68;
+  endfunction
+
+  // Per lane, the cycles from rise (llr_tready back at full rate) to the beat
+  // with the first symbol after the lane's gap number gap (none if gap < 0),
+  // and to caught up. Both are -1 if not reached within catch_bound.
+  task automatic recover(realtime rise, int gap, int period, output int live[4], output int caught[4]);
+    bit waiting;
+    for (int lane = 0; lane < 4; lane++) begin
+      live[lane] = -1;
+      caught[lane] = -1;
+    end
+    for (int cycle = 1; cycle <= catch_bound(period) + LOOKAHEAD; cycle++) begin
+      @(posedge core_clk);
+      waiting = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (live[lane] < 0 && gap >= 0 && lane_check[lane].gap_time.size() > gap)
+          live[lane] = int'((lane_check[lane].gap_time[gap] - rise) / (core_period_ps / 1000.0) + 0.5);
+        if (caught[lane] < 0 && (gap < 0 || live[lane] >= 0) && stream_lag(lane) <= 1) caught[lane] = cycle;
+        if (caught[lane] < 0) waiting = 1;
+      end
+      if (!waiting) break;
+    end
+  endtask
+
+  function automatic void check_recovery(int lane, string what, int gap, int period, int live, int caught);
+    checks++;
+    if (gap >= 0 && (live < 0 || live > live_bound(period)))
+      fail($sformatf("lane %0d: live data %0d cycles after %s, bound %0d", lane, live, what, live_bound(period)));
+    if (caught < 0 || caught > catch_bound(period))
+      fail($sformatf("lane %0d: caught up %0d cycles after %s, bound %0d", lane, caught, what, catch_bound(period)));
+  endfunction
+
+  // A lane's gaps since clear_gaps against the rule. With 5N under one window
+  // a jump of q' - q is (q' - q) div 32 dropped windows and a skip of
+  // (q' - q) mod 32, which must be (e - 32 k) mod 5N for the e erasures that
+  // end the split beat, none where the k windows are whole codewords. The
+  // windows of all gaps must add up to DROP_N.
+  task automatic check_short_gaps(int lane, string what, int drop_count, output int windows, output int longest);
+    int jump;
+    int period;
+    int count;
+    int skip;
+    windows = 0;
+    longest = 0;
+    for (int i = 0; i < lane_check[lane].gap_from.size(); i++) begin
+      jump = lane_check[lane].gap_to[i] - lane_check[lane].gap_from[i];
+      period = lane_check[lane].gap_period[i];
+      count = jump / 32;
+      skip = jump % 32;
+      checks++;
+      if (period >= 32) begin
+        fail($sformatf("lane %0d %s: gap %0d with 5N = %0d", lane, what, i, period));
+        continue;
+      end
+      if (skip >= period || skip != modulo(lane_check[lane].gap_pads[i] - 32 * count, period))
+        fail($sformatf("lane %0d %s: gap after symbol %0d skips %0d symbols after %0d windows and %0d erasures, 5N = %0d",
+                       lane, what, lane_check[lane].gap_from[i] - 1, skip, count, lane_check[lane].gap_pads[i],
+                       period));
+      if (lane_check[lane].gap_pads[i] != gap_erasures(lane_check[lane].gap_place[i], count, period))
+        fail($sformatf("lane %0d %s: %0d erasures at port place %0d after %0d windows, 5N = %0d", lane, what,
+                       lane_check[lane].gap_pads[i], lane_check[lane].gap_place[i], count, period));
+      windows += count;
+      if (count > longest) longest = count;
+    end
+    expect_equal($sformatf("lane %0d DROP count %s against the gaps in the stream", lane, what), drop_count, windows);
+  endtask
+
+  // A stall of the port for the given lane cycles of lane 0, on buffers that
+  // have drained, with 5N under one window: one gap per lane, of at least
+  // min_windows windows, that matches DROP_N, then live data and caught up.
+  task automatic short_stall(int beats, int lane_cycles, int min_windows, output int drop_count[4]);
+    logic [31:0] value;
+    int stall_end;
+    int windows;
+    int longest;
+    int live[4];
+    int caught[4];
+    string what;
+    realtime rise;
+    what = $sformatf("the stall with CW_BEATS %0d", beats);
+    set_cw_beats_idle(beats);
+    for (int lane = 0; lane < 4; lane++) begin
+      csr_write(addr_drop(lane), 0);
+      lane_check[lane].clear_gaps();
+    end
+    stall_end = edge_index[0] + lane_cycles;
+    u_stream.ready_low = 1;
+    wait_lane_edge(0, stall_end);
+    @(posedge core_clk);
+    u_stream.ready_low = 0;
+    #0.5;
+    rise = $realtime;
+    recover(rise, 0, 5 * beats, live, caught);
+    wait_core(LOOKAHEAD);
+    for (int lane = 0; lane < 4; lane++) begin
+      csr_read(addr_drop(lane), value);
+      drop_count[lane] = value[15:0];
+      if (lane_check[lane].broken) begin
+        fail($sformatf("lane %0d: %0d windows dropped in %s, and the stream broke the skip rule", lane, value[15:0],
+                       what));
+        continue;
+      end
+      check_short_gaps(lane, what, value[15:0], windows, longest);
+      $display("lane %0d: %0d windows dropped in %s, %0d gaps, %0d erasures, live data after %0d cycles, caught up after %0d",
+               lane, windows, what, lane_check[lane].gap_from.size(),
+               lane_check[lane].gap_pads.size() > 0 ? lane_check[lane].gap_pads[0] : -1, live[lane], caught[lane]);
+      checks++;
+      if (lane_check[lane].gap_from.size() != 1 || longest < min_windows)
+        fail($sformatf("lane %0d: %s left %0d gaps, the longest of %0d windows", lane, what,
+                       lane_check[lane].gap_from.size(), longest));
+      check_recovery(lane, what, 0, 5 * beats, live[lane], caught[lane]);
+      expect_equal($sformatf("lane %0d drop flag after %s", lane, what), value[31], 1);
+    end
+  endtask
+
+  // Design review row S2. Power-up as the integration notes give it, every
+  // register at reset (CW_BEATS 100, 5N = 500), 1,000 cycles of streaming,
+  // DROP_N cleared, then llr_tready low for 5,801 cycles and high for good.
+  // The erasure-window buffer dropped 2,444 of the 724 windows that arrived
+  // and caught up 22,768 cycles later. Each lane must lose at most the windows
+  // that arrived during the stall and at least those less the 21 slots. Its
+  // one gap must follow the windows buffered before the stall, and its skip
+  // must be (e - 32 DROP_N) mod 5N for the e erasures of the split beat. Live
+  // data must follow within 700 cycles and the lane must catch up within
+  // 3,500.
+  task automatic stall_5801();
+    logic [31:0] value;
+    int stall_first[4];
+    int stall_last[4];
+    int arrived[4];
+    int drop_count[4];
+    int live[4];
+    int caught[4];
+    int jump;
+    int skip;
+    int total_arrived;
+    int total_dropped;
+    realtime rise;
+
+    boot();
+    wait_core(1000);
+    for (int lane = 0; lane < 4; lane++) csr_write(addr_drop(lane), 0);
+    for (int lane = 0; lane < 4; lane++) csr_expect(addr_drop(lane), 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      checks++;
+      if (stream_lag(lane) > 1) fail($sformatf("lane %0d: %0d windows behind before the stall", lane, stream_lag(lane)));
+      lane_check[lane].clear_gaps();
+    end
+
+    @(posedge core_clk);
+    u_stream.ready_low = 1;
+    #0.5;
+    for (int lane = 0; lane < 4; lane++) stall_first[lane] = edge_index[lane];
+    wait_core(5801);
+    u_stream.ready_low = 0;
+    #0.5;
+    rise = $realtime;
+    for (int lane = 0; lane < 4; lane++) begin
+      stall_last[lane] = edge_index[lane];
+      arrived[lane] = windows_arriving(stall_first[lane], stall_last[lane]);
+    end
+    recover(rise, 0, 500, live, caught);
+
+    total_arrived = 0;
+    total_dropped = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      csr_read(addr_drop(lane), value);
+      drop_count[lane] = value[15:0];
+      total_arrived += arrived[lane];
+      total_dropped += drop_count[lane];
+      checks++;
+      if (drop_count[lane] > arrived[lane] || drop_count[lane] < arrived[lane] - 21)
+        fail($sformatf("lane %0d: DROP %0d after a stall in which %0d windows arrived (lane edges %0d to %0d)",
+                       lane, drop_count[lane], arrived[lane], stall_first[lane], stall_last[lane]));
+      expect_equal($sformatf("lane %0d drop flag after the stall", lane), value[31], drop_count[lane] != 0);
+      checks++;
+      if (lane_check[lane].broken || lane_check[lane].gap_from.size() != 1) begin
+        fail($sformatf("lane %0d: %0d gaps in the stream after the stall%s", lane, lane_check[lane].gap_from.size(),
+                       lane_check[lane].broken ? ", which broke the rule" : ""));
+        continue;
+      end
+      jump = lane_check[lane].gap_to[0] - lane_check[lane].gap_from[0];
+      skip = jump - 32 * drop_count[lane];
+      checks++;
+      if (skip < 0 || skip >= lane_check[lane].stride()
+          || skip != modulo(lane_check[lane].gap_pads[0] - 32 * drop_count[lane], lane_check[lane].stride()))
+        fail($sformatf("lane %0d: after symbol %0d the stream goes on at symbol %0d, a skip of %0d symbols after %0d windows dropped and %0d erasures, 5N = %0d",
+                       lane, lane_check[lane].gap_from[0] - 1, lane_check[lane].gap_to[0], skip, drop_count[lane],
+                       lane_check[lane].gap_pads[0], lane_check[lane].stride()));
+      expect_equal($sformatf("lane %0d erasures of the gap after the stall", lane), lane_check[lane].gap_pads[0],
+                   gap_erasures(lane_check[lane].gap_place[0], drop_count[lane], lane_check[lane].stride()));
+      checks++;
+      if (lane_check[lane].gap_from[0] / 32 <= newest_window(stall_first[lane]))
+        fail($sformatf("lane %0d: the gap starts at window %0d, which was buffered before the stall", lane,
+                       lane_check[lane].gap_from[0] / 32));
+      check_recovery(lane, "the stall of 5801 cycles", 0, 500, live[lane], caught[lane]);
+      $display("stall of 5801 cycles, lane %0d: %0d windows arrived, DROP %0d, gap after symbol %0d with %0d erasures, %0d symbols skipped, live data after %0d cycles (bound %0d), caught up after %0d (bound %0d)",
+               lane, arrived[lane], drop_count[lane], lane_check[lane].gap_from[0] - 1, lane_check[lane].gap_pads[0],
+               skip, live[lane], live_bound(500), caught[lane], catch_bound(500));
+    end
+    $display("stall of 5801 cycles: %0d windows arrived, DROP_0 to DROP_3 sum %0d", total_arrived, total_dropped);
+    checks++;
+    if (total_dropped > total_arrived) fail("the lanes lost more windows than arrived during the stall");
+  endtask
+
+  // Lane 0's dropped windows, from DROP_0 read back to back (about 10 lane
+  // cycles a read) with no other register access. A window n's drop reaches
+  // DROP_0 within DROP_SETTLE lane cycles of its first LLR's arrival: a read
+  // that ended before the arrival cannot count it, and one that started
+  // DROP_SETTLE cycles after it does. Between those two reads (at most 32
+  // cycles apart) no other window's drop can show, so their difference is
+  // the drop. Every read is then checked against the windows so found.
+  localparam int DROP_SETTLE = 12;
+  int poll_first[$];
+  int poll_last[$];
+  int poll_count[$];
+  bit polling = 0;
+
+  task automatic poll_drops();
+    logic [31:0] value;
+    int first;
+    poll_first.delete();
+    poll_last.delete();
+    poll_count.delete();
+    while (polling) begin
+      first = edge_index[0];
+      csr_read(addr_drop(0), value);
+      poll_first.push_back(first);
+      poll_last.push_back(edge_index[0]);
+      poll_count.push_back(value[15:0]);
+    end
+  endtask
+
+  // Windows 0 up to the result less one decided; -1 where the reads disagree
+  function automatic int polled_drops(ref bit dropped[$]);
+    int seen_before;
+    int seen_after;
+    int known;
+    int counted;
+    int possible;
+    dropped.delete();
+    for (int n = 0; ; n++) begin
+      seen_before = 0;
+      seen_after = -1;
+      foreach (poll_first[j]) begin
+        if (poll_last[j] < window_arrival(n)) seen_before = poll_count[j];
+        if (seen_after < 0 && poll_first[j] > window_arrival(n) + DROP_SETTLE) seen_after = poll_count[j];
+      end
+      if (seen_after < 0) break;
+      if (seen_after - seen_before != 0 && seen_after - seen_before != 1) return -1;
+      dropped.push_back(seen_after != seen_before);
+    end
+    known = dropped.size();
+    foreach (poll_first[j]) begin
+      counted = 0;
+      possible = 0;
+      for (int n = 0; n < known; n++) begin
+        if (!dropped[n]) continue;
+        if (window_arrival(n) + DROP_SETTLE < poll_first[j]) counted++;
+        if (window_arrival(n) <= poll_last[j]) possible++;
+      end
+      if (poll_last[j] < window_arrival(known) && (poll_count[j] < counted || poll_count[j] > possible)) return -1;
+    end
+    return known;
+  endfunction
+
+  // Gaps by the skip rule from window 0, as the stream model has them: port
+  // place, symbols before and after, erasures and windows dropped. A gap
+  // whose skip has not ended takes in the next run of drops, and one still
+  // open at the end has -1 after.
+  function automatic void rule_gaps(bit dropped[$], int period, ref int place[$], ref int from[$], ref int to[$],
+                                    ref int pads[$], ref int count[$]);
+    int length;
+    int skip;
+    int run;
+    int last;
+    length = 0;
+    skip = 0;
+    run = 0;
+    place.delete();
+    from.delete();
+    to.delete();
+    pads.delete();
+    count.delete();
+    foreach (dropped[w]) begin
+      if (dropped[w]) begin
+        run++;
+        continue;
+      end
+      if (run > 0) begin
+        if (to.size() > 0 && to[to.size() - 1] < 0) begin
+          skip = modulo(skip - 32 * run, period);
+          last = count.size() - 1;
+          count[last] = count[last] + run;
+        end else begin
+          place.push_back(length);
+          from.push_back(32 * (w - run));
+          to.push_back(-1);
+          pads.push_back(gap_erasures(length, run, period));
+          count.push_back(run);
+          length += pads[pads.size() - 1];
+          skip = modulo(pads[pads.size() - 1] - 32 * run, period);
+          if (skip == 0) to[to.size() - 1] = 32 * w;
+        end
+        run = 0;
+      end
+      if (skip >= 32) begin
+        skip -= 32;
+        continue;
+      end
+      if (skip > 0 || (to.size() > 0 && to[to.size() - 1] < 0)) to[to.size() - 1] = 32 * w + skip;
+      length += 32 - skip;
+      skip = 0;
+    end
+  endfunction
+
+  // Skips that run into a later gap. At CW_BEATS 10 (5N = 50) two dropped
+  // windows ask for a skip of 36 to 40 symbols, more than the next window, so
+  // a further drop joins the gap. The port runs at 25 percent until lane 0's
+  // edge CHAIN_EDGES, which drops windows in short runs between single
+  // admitted ones. DROP_0 is read back to back to find lane 0's dropped
+  // windows, and its gaps must be exactly those of the rule. A skip must wrap
+  // from the later window's first symbol, also where a step of five symbols
+  // would cross it, which the bench's seed meets at lane 0's gap 5.
+  localparam int CHAIN_BEATS = 10;
+  localparam int CHAIN_PERCENT = 25;
+  localparam int CHAIN_EDGES = 4000;
+
+  task automatic chained_skips();
+    logic [31:0] value;
+    bit dropped[$];
+    int known;
+    int place[$];
+    int from[$];
+    int to[$];
+    int pads[$];
+    int count[$];
+    int compared;
+    int chained;
+    int lost;
+    int live[4];
+    int caught[4];
+    realtime rise;
+    set_cw_beats_idle(CHAIN_BEATS);
+    for (int lane = 0; lane < 4; lane++) csr_write(addr_drop(lane), 0);
+    u_stream.ready_percent = CHAIN_PERCENT;
+    fork
+      lane_reset(0, 8);
+      lane_reset(1, 8);
+      lane_reset(2, 8);
+      lane_reset(3, 8);
+    join
+    for (int lane = 0; lane < 4; lane++) lane_check[lane].clear_gaps();
+    polling = 1;
+    fork
+      poll_drops();
+      begin
+        wait_lane_edge(0, CHAIN_EDGES);
+        u_stream.ready_percent = 100;
+        @(posedge core_clk);
+        #0.5;
+        rise = $realtime;
+        recover(rise, -1, 5 * CHAIN_BEATS, live, caught);
+        wait_core(LOOKAHEAD);
+        polling = 0;
+      end
+    join
+
+    known = polled_drops(dropped);
+    checks++;
+    if (known < 0) begin
+      fail("lane 0: the reads of DROP_0 fit no set of dropped windows");
+      return;
+    end
+    rule_gaps(dropped, 5 * CHAIN_BEATS, place, from, to, pads, count);
+    compared = 0;
+    chained = 0;
+    foreach (from[i]) begin
+      if (to[i] < 0 || to[i] + LOOKAHEAD >= 32 * known) break;
+      checks++;
+      if (i >= lane_check[0].gap_from.size() || lane_check[0].gap_place[i] != place[i]
+          || lane_check[0].gap_from[i] != from[i] || lane_check[0].gap_to[i] != to[i] || lane_check[0].gap_pads[i] != pads[i]) begin
+        fail($sformatf("lane 0 gap %0d at CW_BEATS %0d: the rule gives port place %0d, symbol %0d then %0d erasures then symbol %0d, for %0d windows dropped; the stream shows %0s",
+                       i, CHAIN_BEATS, place[i], from[i] - 1, pads[i], to[i], count[i], i >= lane_check[0].gap_from.size() ? "no gap" :
+                       $sformatf("port place %0d, symbol %0d then %0d erasures then symbol %0d (its beat taken at %0t)",
+                                 lane_check[0].gap_place[i], lane_check[0].gap_from[i] - 1, lane_check[0].gap_pads[i],
+                                 lane_check[0].gap_to[i], lane_check[0].gap_time[i])));
+        break;
+      end
+      compared++;
+      if (to[i] - from[i] != 32 * count[i] + modulo(pads[i] - 32 * count[i], 5 * CHAIN_BEATS)) chained++;
+    end
+    lost = 0;
+    foreach (dropped[n]) lost += dropped[n];
+    csr_read(addr_drop(0), value);
+    expect_equal("lane 0 DROP count against the windows found by reading it", value[15:0], lost);
+    $display("lane 0 at CW_BEATS %0d: %0d windows decided, %0d dropped in %0d gaps, %0d compared, %0d of them with a skip run into a later gap",
+             CHAIN_BEATS, known, lost, from.size(), compared, chained);
+    checks++;
+    if (compared < 5 || chained < 2) fail($sformatf("lane 0: %0d gaps compared, %0d chained", compared, chained));
+    for (int lane = 0; lane < 4; lane++) begin
+      csr_read(addr_drop(lane), value);
+      lost = 0;
+      foreach (lane_check[lane].gap_from[i]) lost += lane_check[lane].gap_to[i] - lane_check[lane].gap_from[i];
+      checks++;
+      if (32 * value[15:0] > lost)
+        fail($sformatf("lane %0d: DROP %0d at CW_BEATS %0d but %0d symbols lost", lane, value[15:0], CHAIN_BEATS, lost));
+      check_recovery(lane, "the slow port with chained skips", -1, 5 * CHAIN_BEATS, live[lane], caught[lane]);
+      csr_write(addr_drop(lane), 0);
+    end
+  endtask
+
+  // Five dropped windows are eight codewords at CW_BEATS 4, so the count asks
+  // for no skip, and the stream must go on at the next window's first symbol
+  // with no erasures, also where the gap falls inside a beat. A stall of 23
+  // windows on drained buffers drops four to six windows on each lane, and
+  // longer ones follow until some lane has met a run of five inside a beat.
+  task automatic whole_codeword_gaps();
+    int drop_count[4];
+    int met;
+    int split;
+    u_stream.ready_percent = 100;
+    fork
+      lane_reset(0, 8);
+      lane_reset(1, 8);
+      lane_reset(2, 8);
+      lane_reset(3, 8);
+    join
+    wait_all_lanes(600);
+    met = 0;
+    split = 0;
+    for (int length = 23; length <= 26 && split == 0; length++) begin
+      short_stall(4, 32 * length, 1, drop_count);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (drop_count[lane] != 5 || lane_check[lane].gap_from.size() != 1) continue;
+        met++;
+        if (lane_check[lane].gap_place[0] % 5 != 0) split++;
+        checks++;
+        if (lane_check[lane].gap_pads[0] != 0 || lane_check[lane].gap_to[0] != lane_check[lane].gap_from[0] + 160)
+          fail($sformatf("lane %0d: five windows dropped at CW_BEATS 4, port place %0d, symbol %0d then %0d erasures then symbol %0d, where symbol %0d belongs",
+                         lane, lane_check[lane].gap_place[0], lane_check[lane].gap_from[0] - 1,
+                         lane_check[lane].gap_pads[0], lane_check[lane].gap_to[0], lane_check[lane].gap_from[0] + 160));
+      end
+    end
+    $display("stalls at CW_BEATS 4: %0d lane stalls dropped exactly five windows, %0d of them inside a beat", met, split);
+    checks++;
+    if (split == 0) fail("no stall at CW_BEATS 4 dropped exactly five windows inside a beat");
+  endtask
+
   task automatic test_drops();
     logic [31:0] value;
+    int drop_count[4];
     int gaps_before[4];
-    int dropped_before[4];
-    int erasures_before[4];
-    int skipped_before[4];
-    int stall_end[4];
-    int dropped;
+    int windows;
+    int longest;
+    int live[4];
+    int caught[4];
+    realtime rise;
+
+    stall_5801();
+
+    // a second power-up, with the port stopped so that no beat meets the new checkers
+    u_stream.ready_low = 1;
+    wait_core(8);
+    finish_streams();
     boot(1);
+    u_stream.lqm_clear();
+    u_stream.lqm_beats = LQM_BEATS_DEFAULT;
+    u_stream.lqm_thresh = LQM_THRESH_DEFAULT;
     csr_write(ADDR_STREAM_CTRL, 3);
     for (int lane = 0; lane < 4; lane++) lane_check[lane].cw_beats = 3;
-    u_stream.ready_low = 1;
     release_lanes();
 
-    // a long stall from the start holds 21 windows, then drops more than 5 CW_BEATS
+    // A long stall from the start fills the 21 slots and drops the windows
+    // after them, one gap with 5N = 15
     wait_all_lanes(32 * 21 + 40);
     watch_first_drops();
     wait_all_lanes(1500);
@@ -2076,72 +2583,49 @@ module sod_quad_tb;
     wait_all_lanes(3000);
     for (int lane = 0; lane < 4; lane++) begin
       checks++;
-      if (lane_check[lane].first_erasure_slot != 21)
-        fail($sformatf("lane %0d: first erasure in window slot %0d, expected 21", lane,
-                       lane_check[lane].first_erasure_slot));
-      if (lane_check[lane].skipped_windows == 0)
-        fail($sformatf("lane %0d: the long stall skipped no codewords", lane));
+      if (lane_check[lane].first_gap_sequence != 32 * 21)
+        fail($sformatf("lane %0d: first gap after symbol %0d, expected after window 20", lane,
+                       lane_check[lane].first_gap_sequence - 1));
     end
 
     // drain, then the counters against the stream
     u_stream.ready_percent = 100;
-    wait_all_lanes(8600);
+    @(posedge core_clk);
+    #0.5;
+    rise = $realtime;
+    recover(rise, -1, 15, live, caught);
+    wait_core(300);
     for (int lane = 0; lane < 4; lane++) begin
-      $display("lane %0d: %0d dropped, %0d erasure windows, %0d skipped, %0d real windows, %0d gaps", lane,
-               lane_check[lane].dropped, lane_check[lane].erasure_windows, lane_check[lane].skipped_windows,
-               lane_check[lane].real_windows, lane_check[lane].gaps);
+      csr_read(addr_drop(lane), value);
+      check_short_gaps(lane, "with 5N = 15", value[15:0], windows, longest);
+      $display("lane %0d: %0d windows dropped in %0d gaps, the longest %0d, %0d erasures, %0d windows shown, caught up after %0d cycles",
+               lane, windows, lane_check[lane].gaps, longest, lane_check[lane].erasures, lane_check[lane].real_windows,
+               caught[lane]);
+      check_recovery(lane, "the slow port", -1, 15, live[lane], caught[lane]);
       checks++;
       if (lane_check[lane].last_window < (edge_index[lane] - 200) / 32)
         fail($sformatf("lane %0d: stream still behind at window %0d", lane, lane_check[lane].last_window));
       if (lane_check[lane].gaps - gaps_before[lane] < 3)
-        fail($sformatf("lane %0d: the slow port left only %0d drops between admitted windows", lane,
+        fail($sformatf("lane %0d: the slow port left only %0d gaps between admitted windows", lane,
                        lane_check[lane].gaps - gaps_before[lane]));
-      csr_read(addr_drop(lane), value);
-      expect_equal($sformatf("lane %0d DROP count", lane), value[15:0], lane_check[lane].dropped);
+      if (lane_check[lane].erasures == 0) fail($sformatf("lane %0d: no gap split a beat", lane));
       expect_equal($sformatf("lane %0d drop flag", lane), value[31], 1);
-      check_lqm(lane);
       csr_write(addr_drop(lane), 0);
       csr_expect(addr_drop(lane), 0, 32'h8000_FFFF);
     end
 
     // CW_BEATS goes from 3 to 5 while the port is stopped, and a stall of 38
-    // windows on empty buffers then drops about twenty in a row: more than 5
-    // of the old CW_BEATS but fewer than 5 of the new, so each of them comes
-    // back as an erasure window and none is skipped. The buffers then drain
-    // in short gaps of the same kind.
-    set_cw_beats_idle(5);
-    for (int lane = 0; lane < 4; lane++) begin
-      dropped_before[lane] = lane_check[lane].dropped;
-      erasures_before[lane] = lane_check[lane].erasure_windows;
-      skipped_before[lane] = lane_check[lane].skipped_windows;
-      lane_check[lane].longest_gap = 0;
-      stall_end[lane] = edge_index[lane] + 32 * 38;
-    end
-    u_stream.ready_low = 1;
-    for (int lane = 0; lane < 4; lane++) wait_lane_edge(lane, stall_end[lane]);
-    u_stream.ready_low = 0;
-    wait_all_lanes(stall_end[0] + 5600);
-    for (int lane = 0; lane < 4; lane++) begin
-      dropped = lane_check[lane].dropped - dropped_before[lane];
-      $display("lane %0d: %0d dropped after the second stall, %0d in a row, %0d erasure windows, %0d skipped", lane,
-               dropped, lane_check[lane].longest_gap, lane_check[lane].erasure_windows - erasures_before[lane],
-               lane_check[lane].skipped_windows - skipped_before[lane]);
-      checks++;
-      if (lane_check[lane].longest_gap < 15 || lane_check[lane].longest_gap >= lane_check[lane].stride())
-        fail($sformatf("lane %0d: the second stall dropped %0d windows in a row", lane,
-                       lane_check[lane].longest_gap));
-      if (lane_check[lane].last_window < (edge_index[lane] - 300) / 32)
-        fail($sformatf("lane %0d: stream still behind at window %0d after the second stall", lane,
-                       lane_check[lane].last_window));
-      expect_equal($sformatf("lane %0d erasure windows after the second stall", lane),
-                   lane_check[lane].erasure_windows - erasures_before[lane], dropped);
-      expect_equal($sformatf("lane %0d windows skipped after the second stall", lane),
-                   lane_check[lane].skipped_windows - skipped_before[lane], 0);
-      csr_read(addr_drop(lane), value);
-      expect_equal($sformatf("lane %0d DROP count after the second stall", lane), value[15:0], dropped);
-      expect_equal($sformatf("lane %0d drop flag after the second stall", lane), value[31], 1);
-    end
+    // windows on drained buffers then drops about seventeen in a row, one gap
+    // with 5N = 25; then 30 windows with CW_BEATS 4, 5N = 20.
+    short_stall(5, 32 * 38, 15, drop_count);
+    short_stall(4, 32 * 30, 7, drop_count);
+
+    // the link-quality periods over streams with gaps and erasures
+    for (int lane = 0; lane < 4; lane++) check_lqm(lane);
+
+    chained_skips();
     alarm_drops();
+    whole_codeword_gaps();
   endtask
 
   //--------------------------------------------------------------------------
@@ -2737,7 +3221,7 @@ module sod_quad_tb;
 
   // A hang in the design must still end the run with a verdict
   initial begin
-    #(40us);
+    #(60us);
     fail($sformatf("watchdog: test %s still running", test_name));
     verdict();
   end
@@ -2745,9 +3229,10 @@ module sod_quad_tb;
   task automatic verdict();
     finish_streams();
     for (int lane = 0; lane < 4; lane++)
-      $display("lane %0d: %0d beats, %0d codewords, %0d windows, the last %0d to %0d, %0d erasure windows", lane,
+      $display("lane %0d: %0d beats, %0d codewords, %0d windows, the last %0d to %0d, %0d gaps, %0d erasures", lane,
                lane_check[lane].beats_total, lane_check[lane].tlast_total, lane_check[lane].real_windows,
-               lane_check[lane].first_window, lane_check[lane].last_window, lane_check[lane].erasure_windows);
+               lane_check[lane].first_window, lane_check[lane].last_window, lane_check[lane].gaps,
+               lane_check[lane].erasures);
     $display("test %s: %0d checks, %0d errors", test_name, checks, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

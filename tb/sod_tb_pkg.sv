@@ -103,9 +103,18 @@ package sod_tb_pkg;
     longint due;
   } lqm_period_end;
 
-  // Stream checker of one lane. Symbols are held until their window slot can
-  // be decided from all 32 of them, because an erasure slot and a real window
-  // can only be told apart over the whole slot.
+  // Stream checker of one lane. Windows are dropped whole, so a gap can only
+  // fall at a window boundary. There the stream either goes on in order, or
+  // the rest of the beat holds erasures and the stream goes on at the nearest
+  // later symbol that keeps its place modulo 5N, at least one window on, with
+  // a skip below 5N. Windows that make whole codewords leave no erasures and
+  // no skip. Symbols are held until LOOKAHEAD of them can decide a
+  // boundary. The look may cross up to GAP_DEPTH later gaps, or stop at one
+  // once MIN_MATCH symbols have matched.
+  localparam int LOOKAHEAD = 40;
+  localparam int GAP_DEPTH = 8;
+  localparam int MIN_MATCH = 20;
+
   class sod_stream_check;
     int lane;
     bit [11:0] window_llr[];
@@ -122,26 +131,36 @@ package sod_tb_pkg;
     int symbols_total;
     int tlast_total;
 
-    // slot layer
+    // sequence layer
     bit start_any;
-    int slot;
-    int slot_pos;
-    int slot_window;
-    bit slot_erasure;
-    bit slot_decided;
-    int previous_window;
-    int zero_run;
+    bit synced;
+    int symbol_number;
+    int place;
+    bit decided;
     bit exhausted;
     bit broken;
     bit [11:0] pending[$];
+    realtime pending_time[$];
 
     // accounting
-    int dropped;
-    int erasure_windows;
-    int skipped_windows;
-    int real_windows;
     int first_window;
     int last_window;
+    int shown_window;
+    int real_windows;
+    int erasures;
+    int gaps;
+    int lost_symbols;
+    int first_gap_sequence;
+
+    // Gaps since clear_gaps, each with its port place, the symbols before and
+    // after it, its erasures, the 5N in force and the time of the beat that
+    // brings the first symbol after it
+    int gap_place[$];
+    int gap_from[$];
+    int gap_to[$];
+    int gap_pads[$];
+    int gap_period[$];
+    realtime gap_time[$];
 
     // slip written in mid-stream, not yet seen
     int slip_pending;
@@ -165,9 +184,6 @@ package sod_tb_pkg;
     // symbols of the current stream, from its symbol 0
     bit record;
     bit [11:0] recorded[$];
-    int first_erasure_slot;
-    int gaps;
-    int longest_gap;
 
     function new(int lane_number);
       lane = lane_number;
@@ -184,53 +200,65 @@ package sod_tb_pkg;
       restart(0, 0);
     endfunction
 
+    function void clear_gaps();
+      gap_place.delete();
+      gap_from.delete();
+      gap_to.delete();
+      gap_pads.delete();
+      gap_period.delete();
+      gap_time.delete();
+    endfunction
+
     function void clear_counts();
       beats_total = 0;
       symbols_total = 0;
       tlast_total = 0;
-      dropped = 0;
-      erasure_windows = 0;
-      skipped_windows = 0;
       real_windows = 0;
+      erasures = 0;
+      gaps = 0;
+      lost_symbols = 0;
+      first_gap_sequence = -1;
       completion_beats = 0;
       broken = 0;
-      first_erasure_slot = -1;
-      gaps = 0;
-      longest_gap = 0;
+      clear_gaps();
     endfunction
 
     function int stride();
       return 5 * (cw_beats == 0 ? 1 : cw_beats);
     endfunction
 
-    // Start a new stream: from window 0 after a lane reset, or from any
+    function int model_end();
+      return 32 * windows;
+    endfunction
+
+    // Start a new stream: from symbol 0 after a lane reset, or from any
     // whole window after a core reset. A slip written before the stream
     // starts removes its first symbols.
     function void restart(bit any_window, int slip);
-      start_any = any_window;
+      start_any = any_window && slip == 0;
+      synced = !start_any;
+      symbol_number = slip;
+      place = 0;
+      decided = 1;
       beat_count = 0;
-      slot = 0;
-      slot_pos = 0;
-      slot_decided = 0;
-      previous_window = -1;
-      zero_run = 0;
       exhausted = 0;
       pending.delete();
+      pending_time.delete();
       first_window = -1;
       last_window = -1;
+      shown_window = -1;
       slip_pending = 0;
       in_reset_tail = 0;
       completion_seen = 0;
       recorded.delete();
-      if (slip > 0) begin
-        previous_window = slip / 32 - 1;
-        slot_pos = slip % 32;
-        start_any = 0;
-      end
     endfunction
 
     function bit [11:0] expected_symbol(int window, int offset);
       return window_llr[32 * window + offset];
+    endfunction
+
+    function bit [11:0] expected_at(int number);
+      return window_llr[number];
     endfunction
 
     function bit llr_fits(logic [5:0] got, logic [5:0] want);
@@ -243,176 +271,207 @@ package sod_tb_pkg;
       return value == (model >>> 1);
     endfunction
 
+    // A symbol as the model gives it, or at LLR_SHIFT = 4 while alternate is set
+    function bit symbol_fits(bit [11:0] got, bit [11:0] want);
+      if (got == want) return 1;
+      return alternate && llr_fits(got[11:6], want[11:6]) && llr_fits(got[5:0], want[5:0]);
+    endfunction
+
     function bit symbol_ok(bit [11:0] got, bit [11:0] want);
       if (got == want) return 1;
-      if (!alternate) return 0;
-      if (llr_fits(got[11:6], want[11:6]) && llr_fits(got[5:0], want[5:0])) begin
+      if (symbol_fits(got, want)) begin
         alternate_symbols++;
         return 1;
       end
       return 0;
     endfunction
 
-    function bit window_matches(int window, int offset, int count);
-      if (window < 0 || window >= windows) return 0;
-      for (int i = 0; i < count; i++) begin
-        if (!symbol_ok(pending[i], expected_symbol(window, offset + i))) return 0;
-      end
-      return 1;
+    // Erasures that a gap before pending[index] leaves in its beat
+    function int pads_before(int index);
+      return (5 - (place + index) % 5) % 5;
     endfunction
 
-    function bit zeros_match(int count);
-      for (int i = 0; i < count; i++) begin
-        if (pending[i] != 0) return 0;
+    // Whether left symbols from pending[index] follow from symbol number, with
+    // up to depth gaps at later boundaries. Where the depth runs out at a
+    // boundary, MIN_MATCH matched symbols decide.
+    function bit follows(int index, int number, int left, int depth, int matched = 0);
+      int pads;
+      while (left > 0 && number < model_end()) begin
+        if (!symbol_fits(pending[index], expected_at(number))) return 0;
+        index++;
+        number++;
+        left--;
+        matched++;
+        if (number % 32 == 0) break;
       end
-      return 1;
+      if (left <= 0 || number >= model_end()) return 1;
+      if (follows(index, number, left, depth, matched)) return 1;
+      if (depth == 0) return matched >= MIN_MATCH;
+      return gap_after(index, number, left, depth - 1, matched, pads) >= 0;
     endfunction
 
-    function void report_slot_mismatch(int want_window, int count);
-      string text;
-      int shown;
-      text = $sformatf("lane %0d stream slot %0d (offset %0d, %0d symbols): no window fits; expected window %0d",
-                       lane, slot, slot_pos, count, want_window);
-      shown = 0;
-      if (want_window >= 0 && want_window < windows) begin
-        for (int i = 0; i < count && shown < 4; i++) begin
-          if (pending[i] != expected_symbol(want_window, slot_pos + i)) begin
-            text = {text, $sformatf(" [offset %0d got %03h want %03h]", slot_pos + i, pending[i],
-                                    expected_symbol(want_window, slot_pos + i))};
-            shown++;
-          end
+    // Symbol after a gap that follows symbol number - 1 and pending[index - 1],
+    // or -1, with the erasures that end the split beat
+    function int gap_after(int index, int number, int left, int depth, int matched, output int pads);
+      bit erased;
+      int jump;
+      pads = pads_before(index);
+      erased = 1;
+      for (int i = 0; i < pads && i < left; i++) if (pending[index + i] != 0) erased = 0;
+      if (erased && left <= pads) return number + pads;
+      if (erased) begin
+        for (int target = number + pads + stride(); target < model_end(); target += stride()) begin
+          jump = target - number;
+          if (jump >= 32 && jump % 32 < stride() && follows(index + pads, target, left - pads, depth, matched))
+            return target;
         end
       end
+      if (pads == 0) return -1;
+
+      pads = 0;
+      for (int target = number + stride(); target < model_end(); target += stride())
+        if ((target - number) % 32 == 0 && follows(index, target, left, depth, matched)) return target;
+      return -1;
+    endfunction
+
+    function void report_boundary(int left);
+      string text;
+      text = $sformatf("lane %0d: at port place %0d after symbol %0d (window %0d offset 31), the stream neither goes on in order nor fits a gap with %0d erasures and a skip modulo %0d; got",
+                       lane, place, symbol_number - 1, symbol_number / 32 - 1, pads_before(0), stride());
+      for (int i = 0; i < left && i < 8; i++) text = {text, $sformatf(" %03h", pending[i])};
+      text = {text, "; in order"};
+      for (int i = 0; i < 8 && symbol_number + i < model_end(); i++) text = {text, $sformatf(" %03h", expected_at(symbol_number + i))};
       fail(text);
       broken = 1;
     endfunction
 
-    // Decide what the current slot holds from its first count symbols
-    function bit decide_slot(int count);
-      int next_window;
-      if (start_any && previous_window < 0) begin
-        for (int w = 0; w < windows; w++) begin
-          if (window_matches(w, slot_pos, count)) begin
-            take_window(w);
-            return 1;
-          end
-        end
-        fail($sformatf("lane %0d: first window after the core reset matches no window of the model", lane));
-        broken = 1;
-        return 0;
+    // A symbol shown on the port with its sequence number
+    function void note_shown(int number);
+      int window;
+      window = number / 32;
+      if (window != shown_window) begin
+        real_windows++;
+        shown_window = window;
       end
-      next_window = previous_window + 1 + zero_run;
-      if (next_window >= windows) begin
-        exhausted = 1;
-        return 0;
-      end
-      if (window_matches(next_window, slot_pos, count)) begin
-        take_window(next_window);
-        return 1;
-      end
-      if (zeros_match(count) && zero_run + 1 < stride() && previous_window >= 0) begin
-        slot_decided = 1;
-        slot_erasure = 1;
-        if (first_erasure_slot < 0) first_erasure_slot = slot;
-        zero_run++;
-        erasure_windows++;
-        return 1;
-      end
-      for (int w = next_window + stride(); w < windows && previous_window >= 0; w += stride()) begin
-        if (window_matches(w, slot_pos, count)) begin
-          take_window(w);
+      if (first_window < 0) first_window = window;
+      if (number % 32 == 31) last_window = window;
+    endfunction
+
+    function void pop_symbol();
+      void'(pending.pop_front());
+      void'(pending_time.pop_front());
+      place++;
+    endfunction
+
+    // The first window after a core reset
+    function bit find_start(bit final_pass);
+      int count;
+      if (pending.size() < 32 && !final_pass) return 0;
+      count = pending.size() < 32 ? pending.size() : 32;
+      for (int w = 0; w < windows; w++) begin
+        if (follows(0, 32 * w, count, 0)) begin
+          synced = 1;
+          symbol_number = 32 * w;
+          decided = 1;
           return 1;
         end
       end
-      report_slot_mismatch(next_window, count);
+      fail($sformatf("lane %0d: first window after the core reset matches no window of the model", lane));
+      broken = 1;
       return 0;
     endfunction
 
-    function void take_window(int w);
-      if (previous_window >= 0 || first_window >= 0) begin
-        dropped += w - previous_window - 1;
-        if (w - previous_window - 1 > 0) gaps++;
-        if (w - previous_window - 1 > longest_gap) longest_gap = w - previous_window - 1;
-        skipped_windows += w - previous_window - 1 - zero_run;
+    // Window boundary, in order or a gap
+    function bit decide_boundary(bit final_pass);
+      int left;
+      int target;
+      int pads;
+      if (pending.size() < LOOKAHEAD + 4 && !final_pass) return 0;
+      left = pending.size() < LOOKAHEAD ? pending.size() : LOOKAHEAD;
+      decided = 1;
+      if (follows(0, symbol_number, left, GAP_DEPTH)) return 1;
+      target = gap_after(0, symbol_number, left, GAP_DEPTH, 0, pads);
+      if (target < 0) begin
+        // A window that itself goes on in order is taken, so that the break
+        // is reported at the boundary where it happens.
+        if (follows(0, symbol_number, left < 32 ? left : 32, 0)) return 1;
+        report_boundary(left);
+        return 0;
       end
-      if (first_window < 0) first_window = w;
-      slot_decided = 1;
-      slot_erasure = 0;
-      slot_window = w;
-      previous_window = w;
-      last_window = w;
-      zero_run = 0;
-      real_windows++;
-    endfunction
-
-    // Expected symbol ahead of the pending ones, for the slip and reset-tail
-    // searches. An undecided slot is taken as the next window in order.
-    function int value_ahead(int distance, output bit [11:0] value);
-      int position;
-      int window;
-      int offset;
-      int slots_ahead;
-      position = slot_pos + distance;
-      slots_ahead = position / 32;
-      offset = position % 32;
-      if (slot_decided) begin
-        if (slots_ahead == 0) begin
-          value = slot_erasure ? 12'h000 : expected_symbol(slot_window, offset);
-          return 1;
-        end
-        if (slot_erasure) return 0;
-        window = slot_window + slots_ahead;
-      end else begin
-        if (zero_run != 0 || (previous_window < 0 && start_any)) return 0;
-        window = previous_window + 1 + slots_ahead;
+      if (pads >= pending.size()) begin
+        pending.delete();
+        pending_time.delete();
+        return 0;
       end
-      if (window >= windows) return 0;
-      value = expected_symbol(window, offset);
+      gaps++;
+      if (first_gap_sequence < 0) first_gap_sequence = symbol_number;
+      lost_symbols += target - symbol_number;
+      gap_place.push_back(place);
+      gap_from.push_back(symbol_number);
+      gap_to.push_back(target);
+      gap_pads.push_back(pads);
+      gap_period.push_back(stride());
+      gap_time.push_back(pending_time[pads]);
+      for (int i = 0; i < pads; i++) begin
+        checks++;
+        erasures++;
+        pop_symbol();
+      end
+      symbol_number = target;
       return 1;
     endfunction
 
-    // Consume pending symbols as far as the slots can be decided
+    // Consume pending symbols as far as they can be decided
     function void process(bit final_pass);
-      int count;
-      int room;
       bit [11:0] value;
       while (pending.size() > 0 && !broken) begin
         if (slip_pending > 0) begin
           if (!resolve_slip(final_pass)) return;
           continue;
         end
-        room = 32 - slot_pos;
-        if (!slot_decided) begin
-          if (exhausted || !check_content) begin
-            pending.delete();
-            return;
-          end
-          if (pending.size() < room && !final_pass) return;
-          count = pending.size() < room ? pending.size() : room;
-          if (!decide_slot(count)) begin
-            if (exhausted) pending.delete();
-            return;
-          end
+        if (exhausted || !check_content) begin
+          pending.delete();
+          pending_time.delete();
+          return;
         end
-        count = pending.size() < room ? pending.size() : room;
-        for (int i = 0; i < count; i++) begin
-          value = slot_erasure ? 12'h000 : expected_symbol(slot_window, slot_pos);
-          checks++;
-          if (!symbol_ok(pending[0], value)) begin
-            fail($sformatf("lane %0d window %0d offset %0d: got %03h, expected %03h", lane,
-                           slot_erasure ? -1 : slot_window, slot_pos, pending[0], value));
-            broken = 1;
-            return;
-          end
-          void'(pending.pop_front());
-          slot_pos++;
+        if (!synced) begin
+          if (!find_start(final_pass)) return;
+          continue;
         end
-        if (slot_pos == 32) begin
-          slot_pos = 0;
-          slot++;
-          slot_decided = 0;
+        if (symbol_number >= model_end()) begin
+          exhausted = 1;
+          continue;
         end
+        if (symbol_number % 32 == 0 && !decided) begin
+          if (!decide_boundary(final_pass)) return;
+          continue;
+        end
+        value = expected_at(symbol_number);
+        checks++;
+        if (!symbol_ok(pending[0], value)) begin
+          fail($sformatf("lane %0d symbol %0d (window %0d offset %0d) at port place %0d: got %03h, expected %03h",
+                         lane, symbol_number, symbol_number / 32, symbol_number % 32, place, pending[0], value));
+          broken = 1;
+          return;
+        end
+        note_shown(symbol_number);
+        pop_symbol();
+        symbol_number++;
+        decided = 0;
       end
+    endfunction
+
+    // Sequence number of the newest symbol taken, as far as the stream goes on in order
+    function int stream_front();
+      return synced ? symbol_number + pending.size() - 1 : -1;
+    endfunction
+
+    // Expected symbol ahead of the pending ones, for the slip and reset-tail
+    // searches, as if the stream goes on in order.
+    function int value_ahead(int distance, output bit [11:0] value);
+      if (!synced || symbol_number + distance >= model_end()) return 0;
+      value = expected_at(symbol_number + distance);
+      return 1;
     endfunction
 
     // A slip written in mid-stream removes symbols at a point we can't see.
@@ -456,43 +515,18 @@ package sod_tb_pkg;
         return 0;
       end
       for (int i = 0; i < split; i++) step_one();
-      advance(slip_pending);
+      symbol_number += slip_pending;
+      decided = 0;
       slip_pending = 0;
       return 1;
     endfunction
 
     // Take one pending symbol as the expected next one
     function void step_one();
-      if (!slot_decided) void'(decide_next_in_order());
-      void'(pending.pop_front());
-      slot_pos++;
-      if (slot_pos == 32) begin
-        slot_pos = 0;
-        slot++;
-        slot_decided = 0;
-      end
-    endfunction
-
-    function bit decide_next_in_order();
-      if (previous_window + 1 >= windows) begin
-        exhausted = 1;
-        return 0;
-      end
-      take_window(previous_window + 1);
-      return 1;
-    endfunction
-
-    // Skip symbols of the expected stream that a slip removed
-    function void advance(int count);
-      for (int i = 0; i < count; i++) begin
-        if (!slot_decided) void'(decide_next_in_order());
-        slot_pos++;
-        if (slot_pos == 32) begin
-          slot_pos = 0;
-          slot++;
-          slot_decided = 0;
-        end
-      end
+      note_shown(symbol_number);
+      pop_symbol();
+      symbol_number++;
+      decided = 0;
     endfunction
 
     function void set_length(int beats, bit port_holds_beat);
@@ -523,6 +557,7 @@ package sod_tb_pkg;
     function void finish_stream();
       process(1);
       pending.delete();
+      pending_time.delete();
     endfunction
 
     function bit beat_is_zero(logic [63:0] data);
@@ -558,7 +593,7 @@ package sod_tb_pkg;
       if (in_reset_tail) begin
         if (!completion_seen && valid_since <= reset_time + old_limit
             && (check_content ? beat_continues(data) : !beat_is_zero(data))) begin
-          take_beat(data, last);
+          take_beat(data, last, now);
           return;
         end
         if (beat_count != 0 && beat_is_zero(data)) begin
@@ -587,7 +622,7 @@ package sod_tb_pkg;
           broken = 1;
         end
       end
-      take_beat(data, last);
+      take_beat(data, last, now);
     endfunction
 
     // The beat held on the port across a change of CW_BEATS may have been
@@ -613,10 +648,13 @@ package sod_tb_pkg;
       end
     endfunction
 
-    function void take_beat(logic [63:0] data, logic last);
+    function void take_beat(logic [63:0] data, logic last, realtime now);
       count_beat(last);
       symbols_total += 5;
-      for (int i = 0; i < 5; i++) pending.push_back(data[12 * i +: 12]);
+      for (int i = 0; i < 5; i++) begin
+        pending.push_back(data[12 * i +: 12]);
+        pending_time.push_back(now);
+      end
       if (record) for (int i = 0; i < 5; i++) recorded.push_back(data[12 * i +: 12]);
       process(0);
     endfunction
