@@ -645,7 +645,34 @@ module sod_llr_buffer (
   end
 
   assign offset_sum = {1'b0, nibble_offset} + {1'b0, offset_advance};
-  assign word_pop = (slip_step | skip_drop | beat_taken) & offset_sum[4];
+
+  // Word pop
+  // A step pops the head word when it reaches the next word, which is the carry
+  // out of offset_sum. The same carry is formed here from registers alone: a step
+  // of s symbols from nibble n reaches the next word when s >= ceil((16 - n) / 3),
+  // the symbols left before it, and never from nibble 0. A skip step limited at a
+  // flagged word takes exactly the symbols left, so it needs no term of its own.
+  // The pop then no longer waits for the step's size and the adder.
+  logic [2:0]  symbols_left;
+  logic        head_inside;
+  logic        slip_cross;
+  logic        skip_cross;
+
+  always_comb begin
+    case (nibble_offset)
+      4'd1, 4'd2, 4'd3: symbols_left = 3'd5;
+      4'd4, 4'd5, 4'd6: symbols_left = 3'd4;
+      4'd7, 4'd8, 4'd9: symbols_left = 3'd3;
+      4'd10, 4'd11, 4'd12: symbols_left = 3'd2;
+      4'd13, 4'd14, 4'd15: symbols_left = 3'd1;
+      default: symbols_left = 3'd6;
+    endcase
+  end
+
+  assign head_inside = nibble_offset != 4'd0;
+  assign slip_cross = head_inside & (slip_left >= {9'd0, symbols_left});
+  assign skip_cross = head_inside & (skip_left >= {10'd0, symbols_left});
+  assign word_pop = (slip_step & slip_cross) | (skip_drop & skip_cross) | (beat_taken & head_inside);
 
   always_ff @(posedge core_clk) begin
     if (read_clear) begin
@@ -667,7 +694,10 @@ module sod_llr_buffer (
   // ready, which comes through the arbiter from every lane, only picks one.
   logic        step_enter;
   logic        beat_enter;
+  logic [2:0]  skip_taken;
   logic [12:0] skip_kept;
+  logic [13:0] skip_base;
+  logic [13:0] skip_base_wrapped;
   logic [13:0] step_sum;
   logic [13:0] step_wrapped;
   logic [13:0] beat_sum;
@@ -675,11 +705,16 @@ module sod_llr_buffer (
   logic [12:0] step_skip;
   logic [12:0] beat_skip;
 
-  assign step_enter = (slip_step | skip_drop) & offset_sum[4] & gear_first[1];
-  assign beat_enter = beat_form & offset_sum[4] & gear_first[1];
-  assign skip_kept = skip_left - (skip_drop ? {10'd0, skip_symbols} : 13'd0);
-  assign step_sum = {1'b0, skip_kept} + {1'b0, slot_skip};
-  assign step_wrapped = step_sum - {1'b0, codeword_symbols};
+  assign step_enter = ((slip_step & slip_cross) | (skip_drop & skip_cross)) & gear_first[1];
+  assign beat_enter = beat_form & head_inside & gear_first[1];
+  // The step's own symbols, which come last, are taken from sums that registers
+  // alone form.
+  assign skip_taken = skip_drop ? skip_symbols : 3'd0;
+  assign skip_kept = skip_left - {10'd0, skip_taken};
+  assign skip_base = {1'b0, skip_left} + {1'b0, slot_skip};
+  assign skip_base_wrapped = skip_base - {1'b0, codeword_symbols};
+  assign step_sum = skip_base - {11'd0, skip_taken};
+  assign step_wrapped = skip_base_wrapped - {11'd0, skip_taken};
   assign step_skip = step_wrapped[13] ? step_sum[12:0] : step_wrapped[12:0];
   assign beat_sum = {1'b0, slot_skip} + {11'd0, pad_symbols};
   assign beat_wrapped = beat_sum - {1'b0, codeword_symbols};
