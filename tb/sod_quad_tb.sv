@@ -1798,8 +1798,17 @@ module sod_quad_tb;
   // path on the saturated side of b0 stays at level 12 for both symbols, and
   // the LLR of b0 is 511 against 484, inside the clamp. Samples of -3 and -31
   // do the same below zero.
+  //
+  // Those two stretches reach only the branches whose previous symbol lies
+  // near zero. The third puts each level (samples -9 to 9) before a sample
+  // of -31 and one of 31. Since h1 = 0 gives every branch into a symbol the
+  // same metric, the branches on the saturated side of a bit tie at 511 from
+  // the most likely previous symbol, and a wrong saturated value in any one
+  // of them moves that bit's LLR. The pattern repeats every 16 symbols for
+  // 256 symbols, so both backward units compute windows of it.
   task automatic directed_saturation(int lane);
     int first;
+    int step;
     reference_wait(lane, 2800);
     reference_write(lane, LANE_CTRL, lane_ctrl_value(0, 0, 1, 2, 4, 12, 0, 0), 0);
     for (int tap = 3; tap < taps_used; tap++) reference_write(lane, TAP_LOAD, {12'd0, 4'(tap), 16'd0}, 1);
@@ -1809,7 +1818,13 @@ module sod_quad_tb;
     first = edge_index[lane] + 240;
     for (int k = first; k < first + 128; k++) set_direct(lane, k, k % 2 == 0 ? 3 : 31);
     for (int k = first + 128; k < first + 256; k++) set_direct(lane, k, k % 2 == 0 ? -3 : -31);
-    reference_wait(lane, first + 600);
+
+    // every level before full scale of either sign
+    for (int k = first + 256; k < first + 512; k++) begin
+      step = k - first - 256;
+      set_direct(lane, k, step % 2 == 0 ? 6 * ((step / 4) % 4) - 9 : (step % 4 == 1 ? -31 : 31));
+    end
+    reference_wait(lane, first + 856);
     reference_status(lane);
   endtask
 
