@@ -64,10 +64,14 @@ sod_quad_IMAGE_TEXT_SIZE = 4
 # Routing
 sod_quad_ROUTE_SIGNAL_LAYERS = M2-M7
 sod_quad_ROUTE_CLOCK_LAYERS = M4-M7
-# The SRAMs' pin edges and the top's traffic past the two middle SRAMs overflowed
-# M4 and M6 by 73 after 20 rounds at 0.25. At 0.15 and 0.1 the route is clean
-# after 8 extra rounds, in 25 s.
-sod_quad_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.25 M6 0.1 M7 0.25
+# Horizontal routes past the two middle SRAMs have M6 over the macro and M2 and
+# M4 in the 6 um band under it. At M4 0.15 and M6 0.1 the router cleared that
+# band's overflow by sending 108 nets round the partitions through the south
+# channel (quad-25, setup -1096.8 ps before repair), although M6 over the SRAMs
+# had spare tracks. M6 carries only the top's straps, which the router already
+# sees, so it takes no further reduction, and M4 takes 0.1. The same placement
+# then routes with 4 such nets, after 11 extra rounds.
+sod_quad_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.1 M5 0.25 M6 0.0 M7 0.25
 
 # ECO
 # After the Vt swap, a sizing round on the extracted routed database reroutes the
