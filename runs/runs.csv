@@ -39,6 +39,7 @@ eco-2,sod_quad_eco,"ECO edit and route with 208 tap buffers; repair stage stoppe
 eco-3,sod_quad_eco,"ECO to GDS and signoff: 27 of 31 checks pass, routing, lvs and parasitics fail on 15 open nets of seven Vt swaps; record has no row yet",8,10.2,0.0,4.5,0,"0 (router), 15 open nets (signoff), DRC passes",32282,4827.0,79.3,290 x 176.04,eco_alarm.rst
 eco-4,sod_quad_eco,"ECO repair stage with the swapped cells' nets routed again, to GDS and signoff (PASS, 30 checks); eco-3's edit",8,8.0,0.0,4.5,0,"0 (router), DRC passes",32282,4827.0,79.4,290 x 176.04,eco_alarm.rst
 lane-18,sod_lane,"signoff (PASS, 29 checks, lock beside the locked limits), rebuilt by make from a430a43; final.odb byte for byte lane-16",8,8.7,0.0,6.1,0,"0 (router, signoff router check and deck)",30462,4312,57.3,64 x 131.76,sod_lane_signoff.txt
+lane-19,sod_lane,"signoff (PASS, 29 checks, lock beside the locked limits) at commit 6b35388, with the bench of 05e70d6; final.odb byte for byte lane-16",8,8.7,0.0,6.1,0,"0 (router, signoff router check and deck)",30462,4312,57.3,64 x 131.76,sod_lane_signoff.txt
 quad-17,sod_quad,"placement, stopped: the skip's sums behind the port's ready (alarm, skip and 60 ps reg/core uncertainty, commit 427323b)",8,-37.5,-390.0,-13.7,32,,28894,4554.4,78.8,290 x 176.04,quad_17.rst
 quad-18,sod_quad,"global route (failed): the placed estimate overflowed 109 routing cells by the middle SRAMs, 45 extra rounds of detours, hold repair out of room (RSZ-0050); figures on the global routes before repair",8,-491.5,-15970.5,-511.0,0,,,,,290 x 176.04,quad_18.rst
 quad-19,sod_quad,"placement, stopped: routability-driven placement inflated no cell, 96 overflowed routing cells remained",8,-1.8,-2.1,-13.9,100,,29676,4616.4,79.0,290 x 176.04,quad_18.rst
