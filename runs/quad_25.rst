@@ -68,3 +68,50 @@ estimate, but its tree stage left hold at -156.6 ps after 1320 hold buffers
 (scan-in pins of lane-clock strip registers, up to -198 ps before repair), and
 it was stopped during its global route to leave the machine to quad-26. That
 hold result was not examined, and the halo change is not in the flow.
+
+Quad-26 result. Detailed routing finished with no violation in 27.8 min, and
+every later routed stage ended with none. Timing did not close, so quad-26 was
+not signed off:
+
+.. list-table:: Quad-26 by stage, setup at SS and hold at FF (ps)
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+   * - global route (after repair)
+     - -7.2
+     - +9.2
+   * - detailed route (extracted)
+     - -22.7
+     - -1.3
+   * - sizing (``5_4_resize``)
+     - -13.6
+     - +3.3
+   * - pin buffers (``5_5_pins``)
+     - -13.1
+     - +3.3
+   * - rehang (``5_6_rehang``)
+     - -13.4
+     - -1.0
+   * - balance (``5_7_balance``)
+     - -6.2
+     - +3.1
+   * - hold (``5_8_hold``, final)
+     - -6.3
+     - -14.3
+
+After detailed routing the worst paths ran from the register file's offset
+(``u_bridge0.word_offset``, ``reg_clk``) through a buffered fan-out across the
+strip to ``alarm_limit`` (``core_clk``, 60 ps of uncertainty), and sizing
+repaired them. From sizing on, the worst path runs from LLR buffer 0's slip
+count (``slip_left``), through lane 0's beat valid and the arbiter's ready,
+into buffer 3's word issue (``read_slot``, ``read_count``), across the whole
+strip, with buffer 0's core_clk leaf 45 ps later than buffer 3's. Final:
+setup TNS -19.0 ps over five endpoints, hold TNS -43.0 ps. The hold miss was
+not examined. No ECO stage was run on the routed database, for lack of time,
+and quad signoff, the quad checks, the skew schedule and the hand-off were not
+run on quad-26.
+
+.. image:: sod_quad_26_route.png
+   :width: 450

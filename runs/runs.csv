@@ -49,4 +49,5 @@ quad-22,sod_quad,"pin-buffer stage (failed): DRT-1231 on a pin of lane 2's SRAM 
 quad-23,sod_quad,"final (not signed off, RTL superseded by 1876b5f): lane 2's SRAM moved 72 nm off the router's cell edge, no DRT-1231 in any routed stage; setup lost in the sizing stage's re-route (commit cc862bf)",8,-25.8,-33.0,-9.1,0,0 (router),36230,5241.5,80.2,290 x 176.04,quad_23.rst
 quad-24,sod_quad,"placement, stopped: the skip's new step limit in the path from nibble_offset into read_count (commit 1876b5f)",8,-62.0,-1299.7,-12.4,,,,,,290 x 176.04,quad_23.rst
 quad-25,sod_quad,"global route (failed): 108 nets sent round the partitions through the south channel, -1096.8 ps before repair, then GRT-0229 in the repair's incremental route (commit cb365da)",8,-1096.8,,-464.4,0,,,,,290 x 176.04,quad_25.rst
+quad-26,sod_quad,"final (not signed off): quad-25's tree database routed with M6 0.0 and M4 0.1 (commit 5e0c1f8), no router violation in any routed stage",8,-6.3,-19.0,-14.3,0,0 (router),36040,5263.4,80.3,290 x 176.04,quad_25.rst
 quad-27,sod_quad,"global route, stopped: 20 um outer halo on the two middle SRAMs; placed at -3.8 ps with no estimated overflow, hold -156.6 ps left by the tree stage (not examined)",8,-0.7,,-156.6,,,30273,4728.8,79.2,290 x 176.04,quad_25.rst
