@@ -79,8 +79,9 @@ sod_quad_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.1 M5 0.25 M6 0.0 M7 0.25
 # (5_5_pins.odb), and two stages balance the strip's lane-clock registers to the
 # partitions (5_6_rehang.odb, 5_7_balance.odb). A last round splits leaf nets
 # whose reroute left clock pins over the slew limit and repairs hold on the
-# balanced wires (5_8_hold.odb).
-sod_quad_LAST_ECO = 5_8_hold.odb
+# balanced wires (5_8_hold.odb). The last round repairs setup and hold on the
+# extracted wires of the split leaves and routes the changed nets (5_9_repair.odb).
+sod_quad_LAST_ECO = 5_9_repair.odb
 # Slew margin in percent, setup and hold margins in ps, and the reach in um around
 # a changed cell inside which the neighbours' nets are routed again. With a 2%
 # slew margin, three pins read up to 337 ps again once the new wires were
@@ -157,6 +158,22 @@ sod_quad_ROUTED_BALANCE_STAGE = 5_7_balance
 # quad-14's build, a split alone and a split with hold buffers, and the first
 # trial's retry left 126 violations.
 sod_quad_ROUTED_ACCESS_PINS = u_llr_buffer3.g_slot\[14\].skips\[5\]_reg/D
+
+# Last repair on the extracted wires
+# The hold stage's 5 ps margin, on data nets only, did not cover its own split
+# clock nets once routed (quad-26: setup -6.3 ps, hold -14.3 ps at the end). Here
+# every clock wire is extracted, and only the new data wires are timed without
+# their parasitics, which the sizing stage's margins cover.
+sod_quad_CLOSE_SETUP_MARGIN = 5
+sod_quad_CLOSE_HOLD_MARGIN = 5
+sod_quad_CLOSE_NEIGHBOUR_REACH = 3
+sod_quad_CLOSE_ACCESS_PINS =
+# Long wires: a driver over 100 ps of slew at SS on a failing setup path gets a
+# BUFx12f beside it for its loads beyond 10 um, on the worst 50 paths.
+sod_quad_CLOSE_BUFFER_SLEW = 100
+sod_quad_CLOSE_BUFFER_REACH = 10
+sod_quad_CLOSE_BUFFER_PATHS = 50
+sod_quad_CLOSE_BUFFER_CELL = BUFx12f_ASAP7_75t_L
 
 # Routing
 # The quad's detailed router runs on twelve threads, which the machine's cores
