@@ -81,7 +81,9 @@ sod_quad_ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.1 M5 0.25 M6 0.0 M7 0.25
 # whose reroute left clock pins over the slew limit and repairs hold on the
 # balanced wires (5_8_hold.odb). The last round repairs setup and hold on the
 # extracted wires of the split leaves and routes the changed nets (5_9_repair.odb).
-sod_quad_LAST_ECO = 5_9_repair.odb
+# Then the clock roots lose the delay buffers that the routed trees do not need
+# (5_10_roots.odb), and setup and hold are repaired once more (5_11_repair.odb).
+sod_quad_LAST_ECO = 5_11_repair.odb
 # Slew margin in percent, setup and hold margins in ps, and the reach in um around
 # a changed cell inside which the neighbours' nets are routed again. With a 2%
 # slew margin, three pins read up to 337 ps again once the new wires were
@@ -174,6 +176,16 @@ sod_quad_CLOSE_BUFFER_SLEW = 100
 sod_quad_CLOSE_BUFFER_REACH = 10
 sod_quad_CLOSE_BUFFER_PATHS = 50
 sod_quad_CLOSE_BUFFER_CELL = BUFx12f_ASAP7_75t_L
+
+# Clock roots
+# core_clk and reg_clk lose chain buffers until their latest register arrives
+# by 330 ps at SS, 20 ps inside the specification's 350 ps for the repair that
+# follows; the lane clocks' strip chains lose buffers while that brings the strip
+# nearer to the partition's mean register arrival.
+sod_quad_ROOTS_INSERTION_CLOCKS = core_clk reg_clk
+sod_quad_ROOTS_INSERTION = 330
+sod_quad_ROOTS_LANE_CLOCKS = lane0_clk lane1_clk lane2_clk lane3_clk
+sod_quad_ROOTS_BLOCK_ARRIVAL = $(BUILD)/sod_lane/sod_lane_slow.arrival
 
 # Routing
 # The quad's detailed router runs on twelve threads, which the machine's cores
