@@ -80,7 +80,7 @@ $(call stage,$(1),5_7_balance.odb,$(BUILD)/$(1)/5_6_rehang.odb,BALANCE ROUTE DET
 $(call stage,$(1),5_8_hold.odb,$(BUILD)/$(1)/5_7_balance.odb,ROUTED ROUTE DETAIL PLACE REPAIR HOLD BALANCE FINAL TIMING,flow/eco_hold.tcl,$($(1)_TIMING_SDC) flow/eco_route.tcl flow/clock_slew.tcl)
 $(call stage,$(1),5_9_repair.odb,$(BUILD)/$(1)/5_8_hold.odb,CLOSE ROUTE DETAIL PLACE REPAIR HOLD FINAL TIMING,flow/eco_repair.tcl,$($(1)_TIMING_SDC) flow/eco_route.tcl)
 $(call stage,$(1),5_10_roots.odb,$(BUILD)/$(1)/5_9_repair.odb,ROOTS ROUTE DETAIL PLACE FINAL TIMING,flow/eco_roots.tcl,$($(1)_TIMING_SDC) flow/eco_route.tcl $($(1)_ROOTS_BLOCK_ARRIVAL))
-$(call stage,$(1),5_11_repair.odb,$(BUILD)/$(1)/5_10_roots.odb,CLOSE ROUTE DETAIL PLACE REPAIR HOLD FINAL TIMING,flow/eco_repair.tcl,$($(1)_TIMING_SDC) flow/eco_route.tcl)
+$(call stage,$(1),5_11_repair.odb,$(BUILD)/$(1)/5_10_roots.odb,CLOSE LAST ROUTE DETAIL PLACE REPAIR HOLD FINAL TIMING,flow/eco_repair_last.tcl,$($(1)_TIMING_SDC) flow/eco_repair.tcl flow/eco_route.tcl)
 $(call stage,$(1),final.odb,$(BUILD)/$(1)/$($(1)_LAST_ECO),FINAL TIMING,flow/final.tcl,$($(1)_TIMING_SDC))
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
 $(call stage,$(1),final.rpt,$(BUILD)/$(1)/final.odb,REPORT TIMING CTS,flow/report.tcl,$($(1)_TIMING_SDC))

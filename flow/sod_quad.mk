@@ -186,6 +186,9 @@ sod_quad_ROOTS_INSERTION_CLOCKS = core_clk reg_clk
 sod_quad_ROOTS_INSERTION = 330
 sod_quad_ROOTS_LANE_CLOCKS = lane0_clk lane1_clk lane2_clk lane3_clk
 sod_quad_ROOTS_BLOCK_ARRIVAL = $(BUILD)/sod_lane/sod_lane_slow.arrival
+# The second repair round's router stopped with DRT-1231 at this pin, and its
+# retry left 324 violations (quad-30); its nets are routed in the first round.
+sod_quad_LAST_ACCESS_PINS = u_llr_buffer2.g_word\[2\].word\[45\]_reg/SE
 
 # Routing
 # The quad's detailed router runs on twelve threads, which the machine's cores

@@ -51,3 +51,6 @@ quad-24,sod_quad,"placement, stopped: the skip's new step limit in the path from
 quad-25,sod_quad,"global route (failed): 108 nets sent round the partitions through the south channel, -1096.8 ps before repair, then GRT-0229 in the repair's incremental route (commit cb365da)",8,-1096.8,,-464.4,0,,,,,290 x 176.04,quad_25.rst
 quad-26,sod_quad,"final (not signed off): quad-25's tree database routed with M6 0.0 and M4 0.1 (commit 5e0c1f8), no router violation in any routed stage",8,-6.3,-19.0,-14.3,0,0 (router),36040,5263.4,80.3,290 x 176.04,quad_25.rst
 quad-27,sod_quad,"global route, stopped: 20 um outer halo on the two middle SRAMs; placed at -3.8 ps with no estimated overflow, hold -156.6 ps left by the tree stage (not examined)",8,-0.7,,-156.6,,,30273,4728.8,79.2,290 x 176.04,quad_25.rst
+quad-28,sod_quad,"routed ECO trial, not kept: quad-26's hold-stage database repaired on its extracted wires with pin swaps (+6.2 ps before routing), -19.6 ps once rerouted (commit a7df89d, first trial of 5_9_repair)",8,-19.6,-158.7,5.1,,0 (router),,,,290 x 176.04,quad_29.rst
+quad-29,sod_quad,"final: quad-26's hold-stage database with long wires buffered and setup and hold repaired (5_9_repair, commit a7df89d); signoff passed 29 checks and failed record; the clock check failed insertion and skew",8,1.6,0.0,0.3,0,0 (router),36111,5269.3,80.3,290 x 176.04,quad_29.rst
+quad-30,sod_quad,"routed ECO (failed): quad-29 with four delay buffers out of each of core_clk's and reg_clk's root chains and one out of lane 1's and lane 2's (5_10_roots, setup +1.6 ps, hold -20.9 ps), then the second repair's router left 324 violations after a DRT-1231 stop (commit 1498c11)",8,1.6,0.0,-20.9,,324 (router),,,,290 x 176.04,quad_29.rst
